@@ -1,0 +1,52 @@
+{
+  "top": "credit_bank",
+  "files": [
+    "rtl/daphne_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/secded_encode.sv",
+    "rtl/secded_decode.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/bank_input_queue.sv",
+    "rtl/bank_carry_save.sv",
+    "rtl/bank_multiplier.sv",
+    "rtl/bank_read_path.sv",
+    "rtl/bank_check.sv",
+    "rtl/bank_write_buffer.sv",
+    "rtl/bank_counters.sv",
+    "rtl/credit_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "daphne_me_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/reset_sync.sv",
+      "rtl/skid_register.sv",
+      "rtl/round_robin_arbiter.sv",
+      "rtl/order_intake.sv",
+      "rtl/walk_context.sv",
+      "rtl/book_port.sv",
+      "rtl/screen_xbar.sv",
+      "rtl/fill_port.sv",
+      "rtl/cfg_ahb.sv",
+      "rtl/cfg_sync.sv",
+      "rtl/cfg_engine.sv",
+      "rtl/daphne_me.sv",
+      "TBFILES"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "instance": "dut.u_bank_0",
+    "plusargs": ["PLUSARGS"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/daphne_model.py",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/credit_bank/config.mk", "sdc": ["constraints/credit_bank.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,55 @@
+// SEC-DED decoder for one half of a bank word: corrects a single flipped bit, flags two.
+module secded_decode (
+  input  logic [63:0] half,
+  input  logic        correct,        // low passes the stored bits through and reports nothing
+  output logic [55:0] data,
+  output logic        corrected,
+  output logic        uncorrectable
+);
+
+  function automatic logic [7:0] column(int index);
+    logic [7:0] candidate;
+    int found;
+    column = '0;
+    found = 0;
+    for (int value = 0; value < 256; value++) begin
+      candidate = 8'(value);
+      if (int'(candidate[0]) + int'(candidate[1]) + int'(candidate[2]) + int'(candidate[3]) + int'(candidate[4]) + int'(candidate[5]) + int'(candidate[6]) + int'(candidate[7]) == 3) begin
+        if (found == index) begin
+          column = candidate;
+        end
+        found += 1;
+      end
+    end
+  endfunction
+
+  logic [7:0]  expected;
+  logic [7:0]  syndrome;
+  logic [55:0] flip;
+  logic [7:0]  check_flip;
+  logic        single;
+
+  // SYNDROME
+  secded_encode u_encode (
+    .data (half[55:0]),
+    .check(expected)
+  );
+
+  assign syndrome = half[63:56] ^ expected;
+
+  // DATA AND CHECK BIT MATCHES
+  for (genvar index = 0; index < 56; index++) begin : g_data_match
+    assign flip[index] = syndrome == column(index);
+  end
+
+  for (genvar position = 0; position < 8; position++) begin : g_check_match
+    assign check_flip[position] = syndrome == 8'(1 << position);
+  end
+
+  // CORRECTION
+  assign single = |flip | |check_flip;
+  assign data = half[55:0] ^ (flip & {56{correct}});
+  assign corrected = correct & single;
+  assign uncorrectable = correct & (syndrome != 8'd0) & ~single;
+
+endmodule
