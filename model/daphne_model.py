@@ -20,6 +20,7 @@ LINE_READ = 3
 COUNTER_READ = 4
 RAW_WRITE = 5
 RAW_READ = 6
+NO_OPERATION = 7
 
 # RESPONSE STATUS BITS
 STATUS_CORRECTED = 1
@@ -102,6 +103,16 @@ def word_half(word, half):
     return word >> (64 * half) & MASK64
 
 
+# Status covers the whole word. Bit 0 is dropped when a half is uncorrectable, so bit 0 alone
+# also marks a word that may be written back.
+def word_status(outcomes):
+    if UNCORRECTABLE in outcomes:
+        return STATUS_UNCORRECTABLE
+    if CORRECTED in outcomes:
+        return STATUS_CORRECTED
+    return 0
+
+
 # PAIR MAPPING
 PairLocation = namedtuple("PairLocation", "row column entry bank address sram word")
 
@@ -164,9 +175,8 @@ class CreditBank:
             COUNTER_READ: self._counter_read,
             RAW_WRITE: self._raw_write,
             RAW_READ: self._raw_read,
+            NO_OPERATION: self._no_operation,
         }
-        if request.kind not in handlers:
-            raise ValueError(f"request kind {request.kind} is not defined")
         grant, status, data = handlers[request.kind](request)
         return Response(request.tag, grant, status, data)
 
@@ -180,16 +190,8 @@ class CreditBank:
             outcomes.append(outcome)
         return lines, outcomes
 
-    def _store(self, address, lines, outcomes):
-        # An uncorrectable half goes back with its stored bits. Re-encoding it would hide the error.
-        word = 0
-        for half in 0, 1:
-            if outcomes[half] == UNCORRECTABLE:
-                bits = word_half(self.words[address], half)
-            else:
-                bits = encode_half(lines[2 * half], lines[2 * half + 1])
-            word |= bits << (64 * half)
-        self.words[address] = word
+    def _store(self, address, lines):
+        self.words[address] = encode_word(lines)
 
     def _record_errors(self, address, status):
         if status & STATUS_CORRECTED:
@@ -204,9 +206,7 @@ class CreditBank:
     def _screen(self, request):
         amount = notional(request.quantity, request.rate)
         lines, outcomes = self._load(request.address)
-        status = STATUS_CORRECTED if CORRECTED in outcomes else 0
-        if UNCORRECTABLE in outcomes:
-            status |= STATUS_UNCORRECTABLE
+        status = word_status(outcomes)
 
         grant = not status & STATUS_UNCORRECTABLE and screen_grants(lines, request.quantity, request.rate)
         if grant:
@@ -216,38 +216,33 @@ class CreditBank:
             self.skips = (self.skips + 1) & MASK32
 
         if grant or status & STATUS_CORRECTED:
-            self._store(request.address, lines, outcomes)
+            self._store(request.address, lines)
         self._record_errors(request.address, status)
         return grant, status, amount
 
     def _line_write(self, request):
         line = request.select & 3
-        half = line >> 1
         value = min(request.quantity, LINE_MAX)
         lines, outcomes = self._load(request.address)
-        status = STATUS_CORRECTED if CORRECTED in outcomes else 0
+        status = word_status(outcomes)
 
-        # Zero the partner line of a broken half so that the half can be re-encoded clean.
-        if outcomes[half] == UNCORRECTABLE:
-            status |= STATUS_UNCORRECTABLE
-            lines[line ^ 1] = 0
-            outcomes[half] = CLEAN
+        # Every line of an undecodable half is set to 0, in either half, because the whole
+        # word is re-encoded clean and lost bits must not pass for credit.
+        for index in range(4):
+            if outcomes[index >> 1] == UNCORRECTABLE:
+                lines[index] = 0
 
         lines[line] = value
-        self._store(request.address, lines, outcomes)
+        self._store(request.address, lines)
         self._record_errors(request.address, status)
         return False, status, value
 
     def _line_adjust(self, request):
         line = request.select & 3
-        half = line >> 1
         lines, outcomes = self._load(request.address)
-        status = STATUS_CORRECTED if CORRECTED in outcomes else 0
+        status = word_status(outcomes)
 
-        if outcomes[half] == UNCORRECTABLE:
-            status |= STATUS_UNCORRECTABLE
-            if status & STATUS_CORRECTED:
-                self._store(request.address, lines, outcomes)
+        if status & STATUS_UNCORRECTABLE:
             self._record_errors(request.address, status)
             return False, status, lines[line]
 
@@ -258,7 +253,7 @@ class CreditBank:
         unapplied = abs(total - value)
 
         lines[line] = value
-        self._store(request.address, lines, outcomes)
+        self._store(request.address, lines)
         self._record_errors(request.address, status)
         data = value | clamped_low << 28 | clamped_high << 29 | unapplied << 32
         return False, status, data
@@ -266,12 +261,10 @@ class CreditBank:
     def _line_read(self, request):
         line = request.select & 3
         lines, outcomes = self._load(request.address)
-        status = STATUS_CORRECTED if CORRECTED in outcomes else 0
-        if outcomes[line >> 1] == UNCORRECTABLE:
-            status |= STATUS_UNCORRECTABLE
+        status = word_status(outcomes)
 
         if status & STATUS_CORRECTED:
-            self._store(request.address, lines, outcomes)
+            self._store(request.address, lines)
         self._record_errors(request.address, status)
         return False, status, lines[line]
 
@@ -301,3 +294,7 @@ class CreditBank:
 
     def _raw_read(self, request):
         return False, 0, word_half(self.words[request.address], request.select & 1)
+
+    # UNUSED KIND
+    def _no_operation(self, request):
+        return False, 0, 0

@@ -31,7 +31,7 @@ module bank_check
 
   // ERROR STATUS
   assign damaged = |uncorrectable;
-  assign status = {damaged, corrected};
+  assign status = {damaged, corrected & ~damaged};
 
   // SCREEN
   logic [NOTIONAL_BITS-1:0] notional;

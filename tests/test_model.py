@@ -13,9 +13,9 @@ import gen_vectors  # noqa: E402
 from daphne_model import (  # noqa: E402
     CLEAN, CORRECTED, COUNTER_CORRECTED, COUNTER_GRANTS, COUNTER_READ, COUNTER_SKIPS, COUNTER_STICKY,
     COUNTER_UNCORRECTABLE, HSIAO_COLUMNS, LINE_ADJUST, LINE_MAX, LINE_READ, LINE_WRITE, MASK32,
-    NOTIONAL_SATURATED, PARTIES, RAW_READ, RAW_WRITE, SCREEN, STATUS_CORRECTED, STATUS_UNCORRECTABLE,
-    UNCORRECTABLE, CreditBank, Request, encode_half, encode_word, notional, pair_location,
-    secded_check, secded_decode, secded_encode,
+    NO_OPERATION, NOTIONAL_SATURATED, PARTIES, RAW_READ, RAW_WRITE, SCREEN, STATUS_CORRECTED,
+    STATUS_UNCORRECTABLE, UNCORRECTABLE, CreditBank, Request, encode_half, encode_word, notional,
+    pair_location, secded_check, secded_decode, secded_encode,
 )
 
 
@@ -248,9 +248,14 @@ def test_uncorrectable_screen_and_sticky_address():
 
 def test_counter_clear_needs_sticky_index():
     bank = CreditBank()
+    assert counter(bank, COUNTER_STICKY) == 0
     raw_write(bank, 1, 0, 0b11)
     screen(bank, 1, 0)
-    assert counter(bank, COUNTER_GRANTS, clear=True) == 0
+    for index in 0, 1, 2, 3, 5, 6, 7:
+        counter(bank, index, clear=True)
+    assert counter(bank, COUNTER_STICKY) == 1 << 31 | 1
+    assert [counter(bank, index) for index in (5, 6, 7)] == [0, 0, 0]
+    bank.execute(Request(COUNTER_READ, 0, COUNTER_STICKY, 3))
     assert counter(bank, COUNTER_STICKY) == 1 << 31 | 1
 
 
@@ -265,14 +270,86 @@ def test_line_operations_on_broken_half():
     assert (response.status, response.data) == (STATUS_UNCORRECTABLE, 30)
     assert raw_read(bank, 12, 1) == broken
 
-    assert adjust(bank, 12, 0, 5).status == 0
+    response = read_line(bank, 12, 0)
+    assert (response.status, response.data) == (STATUS_UNCORRECTABLE, 10)
+    response = adjust(bank, 12, 0, 5)
+    assert (response.status, response.data) == (STATUS_UNCORRECTABLE, 10)
     assert screen(bank, 12, 1).status == STATUS_UNCORRECTABLE
-    assert raw_read(bank, 12, 1) == broken
+    assert bank.words[12] == encode_half(10, 20) | broken << 64
 
     response = bank.execute(Request(LINE_WRITE, 0, 12, 2, 77))
     assert (response.status, response.data) == (STATUS_UNCORRECTABLE, 77)
-    assert bank.lines(12) == [15, 20, 77, 0]
-    assert raw_read(bank, 12, 1) == encode_half(77, 0)
+    assert bank.words[12] == encode_word([10, 20, 77, 0])
+    assert counter(bank, COUNTER_UNCORRECTABLE) == 6
+    assert counter(bank, COUNTER_STICKY) == 1 << 31 | 12
+
+
+def test_line_write_clears_broken_other_half():
+    bank = bank_with_lines(13, [10, 20, 30, 40])
+    raw_write(bank, 13, 0, encode_half(10, 20) ^ 1 << 2 ^ 1 << 60)
+    response = bank.execute(Request(LINE_WRITE, 0, 13, 3, 99))
+    assert (response.status, response.data) == (STATUS_UNCORRECTABLE, 99)
+    assert bank.words[13] == encode_word([0, 0, 30, 99])
+
+
+def test_line_write_clears_both_broken_halves():
+    bank = bank_with_lines(14, [10, 20, 30, 40])
+    raw_write(bank, 14, 0, encode_half(10, 20) ^ 0b11)
+    raw_write(bank, 14, 1, encode_half(30, 40) ^ 0b11 << 56)
+    assert bank.execute(Request(LINE_WRITE, 0, 14, 1, 55)).status == STATUS_UNCORRECTABLE
+    assert bank.words[14] == encode_word([0, 55, 0, 0])
+
+
+def test_corrected_half_beside_broken_half():
+    bank = bank_with_lines(15, [600, 700, 800, 900])
+    corrected = encode_half(600, 700) ^ 1 << 40
+    broken = encode_half(800, 900) ^ 1 << 1 ^ 1 << 61
+    raw_write(bank, 15, 0, corrected)
+    raw_write(bank, 15, 1, broken)
+
+    # Bit 0 is cleared and the corrected half stays in the SRAM as it was.
+    response = screen(bank, 15, 100)
+    assert (response.grant, response.status) == (False, STATUS_UNCORRECTABLE)
+    response = read_line(bank, 15, 1)
+    assert (response.status, response.data) == (STATUS_UNCORRECTABLE, 700)
+    response = adjust(bank, 15, 1, 5)
+    assert (response.status, response.data) == (STATUS_UNCORRECTABLE, 700)
+    assert raw_read(bank, 15, 0) == corrected
+    assert raw_read(bank, 15, 1) == broken
+
+    response = bank.execute(Request(LINE_WRITE, 0, 15, 0, 650))
+    assert response.status == STATUS_UNCORRECTABLE
+    assert bank.words[15] == encode_word([650, 700, 0, 0])
+    assert counter(bank, COUNTER_CORRECTED) == 0
+    assert counter(bank, COUNTER_UNCORRECTABLE) == 4
+    assert (counter(bank, COUNTER_GRANTS), counter(bank, COUNTER_SKIPS)) == (0, 1)
+
+
+def test_line_operations_count_errors():
+    bank = bank_with_lines(20, [5, 6, 7, 8])
+    raw_write(bank, 20, 1, encode_half(7, 8) ^ 1 << 3)
+    assert read_line(bank, 20, 0).status == STATUS_CORRECTED
+    assert read_line(bank, 20, 0).status == 0
+    raw_write(bank, 20, 0, encode_half(5, 6) ^ 0b110)
+    assert adjust(bank, 20, 3, 1).status == STATUS_UNCORRECTABLE
+    assert counter(bank, COUNTER_CORRECTED) == 1
+    assert counter(bank, COUNTER_UNCORRECTABLE) == 1
+    assert counter(bank, COUNTER_STICKY) == 1 << 31 | 20
+    assert (counter(bank, COUNTER_GRANTS), counter(bank, COUNTER_SKIPS)) == (0, 0)
+
+
+def test_raw_and_unused_requests_report_nothing():
+    bank = bank_with_lines(21, [1, 2, 3, 4])
+    broken = encode_half(1, 2) ^ 0b11
+    response = bank.execute(Request(RAW_WRITE, 0, 21, 0, broken & MASK32, broken >> 32))
+    assert (response.grant, response.status, response.data) == (False, 0, 0)
+    assert bank.execute(Request(RAW_READ, 0, 21, 0)).status == 0
+
+    word = bank.words[21]
+    response = bank.execute(Request(NO_OPERATION, 9, 21, 7, MASK32, MASK32))
+    assert response == (9, False, 0, 0)
+    assert bank.words[21] == word
+    assert [counter(bank, index) for index in range(8)] == [0] * 8
 
 
 # COMMITTED VECTORS
