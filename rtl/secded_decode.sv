@@ -7,21 +7,19 @@ module secded_decode (
   output logic        uncorrectable
 );
 
-  function automatic logic [7:0] column(int index);
-    logic [7:0] candidate;
+  function automatic logic [55:0][7:0] columns();
     int found;
-    column = '0;
+    columns = '0;
     found = 0;
     for (int value = 0; value < 256; value++) begin
-      candidate = 8'(value);
-      if (int'(candidate[0]) + int'(candidate[1]) + int'(candidate[2]) + int'(candidate[3]) + int'(candidate[4]) + int'(candidate[5]) + int'(candidate[6]) + int'(candidate[7]) == 3) begin
-        if (found == index) begin
-          column = candidate;
-        end
+      if (value[0] + value[1] + value[2] + value[3] + value[4] + value[5] + value[6] + value[7] == 3) begin
+        columns[found] = 8'(value);
         found += 1;
       end
     end
   endfunction
+
+  localparam logic [55:0][7:0] COLUMN = columns();
 
   logic [7:0]  expected;
   logic [7:0]  syndrome;
@@ -39,7 +37,7 @@ module secded_decode (
 
   // DATA AND CHECK BIT MATCHES
   for (genvar index = 0; index < 56; index++) begin : g_data_match
-    assign flip[index] = syndrome == column(index);
+    assign flip[index] = syndrome == COLUMN[index];
   end
 
   for (genvar position = 0; position < 8; position++) begin : g_check_match

@@ -5,22 +5,25 @@ module secded_encode (
 );
 
   // Data bit i has as its column the i-th byte of weight three in increasing order
-  function automatic logic [55:0] row(logic [2:0] position);
-    logic [7:0] candidate;
+  function automatic logic [7:0][55:0] rows();
     int found;
-    row = '0;
+    rows = '0;
     found = 0;
     for (int value = 0; value < 256; value++) begin
-      candidate = 8'(value);
-      if (int'(candidate[0]) + int'(candidate[1]) + int'(candidate[2]) + int'(candidate[3]) + int'(candidate[4]) + int'(candidate[5]) + int'(candidate[6]) + int'(candidate[7]) == 3) begin
-        row[found] = candidate[position];
+      if (value[0] + value[1] + value[2] + value[3] + value[4] + value[5] + value[6] + value[7] == 3) begin
+        for (int position = 0; position < 8; position++) begin
+          rows[position][found] = value[position];
+        end
         found += 1;
       end
     end
   endfunction
 
+  // Held as a parameter, so simulators build the table once at elaboration.
+  localparam logic [7:0][55:0] ROW = rows();
+
   for (genvar position = 0; position < 8; position++) begin : g_check
-    assign check[position] = ^(data & row(3'(position)));
+    assign check[position] = ^(data & ROW[position]);
   end
 
 endmodule
