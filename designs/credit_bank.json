@@ -16,8 +16,18 @@
     "rtl/credit_bank.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "daphne_me_tb",
     "files": [
@@ -34,19 +44,49 @@
       "rtl/cfg_sync.sv",
       "rtl/cfg_engine.sv",
       "rtl/daphne_me.sv",
-      "TBFILES"
+      "tb/daphne_tb_pkg.sv",
+      "tb/daphne_ahb_pkg.sv",
+      "tb/daphne_bench_pkg.sv",
+      "tb/daphne_me_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_bank_0",
-    "plusargs": ["PLUSARGS"]
+    "plusargs": [
+      "+test=workload",
+      "+test=same_pair",
+      "+test=config",
+      "+test=ecc",
+      "+test=walks",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=bus_reset",
+      "+test=both_resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/daphne_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/credit_bank/config.mk", "sdc": ["constraints/credit_bank.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/credit_bank/config.mk",
+    "sdc": [
+      "constraints/credit_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
