@@ -2,7 +2,7 @@
 package daphne_pkg;
 
   // SIZES
-  localparam int WALK_CONTEXTS = 16;
+  localparam int WALK_CONTEXTS = 12;
   localparam int CTX_BITS = 5;
   localparam int BANKS = 8;
   localparam int BANK_QUEUE_DEPTH = 6;
