@@ -8,12 +8,15 @@ changes, then budgets. Findings that two readings reached from different
 sides are merged into one row. A second review of the plan, after the walk
 protocol and the bank were reworked, added six cases.
 
-Every finding below was fixed in the plan. A fault is serious when it gives
-a wrong result, loses or invents credit, or misses a target, and minor when
-it costs margin or throughput. The last column names the bench run (by its
-plusarg), the protocol model or the flow run that covers the case. The flow
-runs are planned and have not been run, and the protocol models have not
-been run yet. Their results go into the run records.
+Every finding of the two reviews was fixed in the plan. A fault is serious
+when it gives a wrong result, loses or invents credit, or misses a target,
+and minor when it costs margin or throughput. The last column names the
+bench run (by its plusarg), the protocol model or the flow run that covers
+the case. The protocol models have been run, and their results are in the
+note Protocol models. Of the flow runs, the trial synthesis of the top
+(daphne_me run r1) and the placement of the partition (credit_bank
+placement run r1) have been run, and the others are planned. One later
+finding, made while the specification was written, is listed at the end.
 
 
 First review
@@ -72,7 +75,8 @@ First review
      - Overlapped walks, with a next order per context and an early OPEN.
        The workload states its screens per order, book latency and grant
        ratio.
-     - ``test=workload``, ``make model`` (walk_protocol)
+     - ``test=workload`` (throughput). The walk_protocol model checks the
+       overlapped walks for correctness only.
    * - 6
      - Four credits only just cover a four-cycle credit loop, and the
        registered counter adds a cycle, which holds a bank to 0.8 requests
@@ -113,7 +117,7 @@ First review
      - serious
      - The ECC status of the SRAM word is ignored when B2 uses forwarded
        data. Raw accesses are barriers and are never forwarded.
-     - ``test=ecc``, ``make model`` (bank_pipeline)
+     - ``test=ecc``. The bank_pipeline model has no ECC.
    * - 11
      - Credits that reset to 4 let a request reach a bank that is still in
        reset. The request and its credit are lost.
@@ -144,9 +148,10 @@ First review
        cells, so the top holds 15,000 cells before any datapath against a
        plan of 20,000.
      - serious
-     - Contexts are kept lean. Trial synthesis sets ``WALK_CONTEXTS`` and
-       corrects the planned size if it is still off.
-     - daphne_me placement run (planned)
+     - Contexts are kept lean. Trial synthesis gave 57,767 cells at 16
+       contexts, so ``WALK_CONTEXTS`` is set to 12. The top is still over
+       its 20,000-cell estimate.
+     - daphne_me run r1 (synth_stat)
    * - 15
      - With 52% counted as standard-cell density, the band above the SRAMs
        is 12 um, about 160 M4 tracks after adjustment, against 276 nets
@@ -155,7 +160,7 @@ First review
      - Utilization is counted as OpenROAD counts it, with macros, which
        gives a band of about 32 um. The floorplan script counts the
        crossing tracks.
-     - credit_bank placement run (planned)
+     - credit_bank placement run r1 (51.9% utilization), routing planned
    * - 16
      - The insertion budget started at the clock root and left out the
        138 um from the port. With derate both levels at their caps exceed
@@ -168,7 +173,7 @@ First review
        room for the logic columns.
      - minor
      - 2 um on the pin sides and 1 um elsewhere.
-     - credit_bank placement run (planned)
+     - floorplan check, credit_bank placement run r1
    * - 18
      - The typical-only SRAM view needs 50 ps of hold on 552 inputs at
        every corner, nearly 10% of the cell area in BUFx2.
@@ -196,10 +201,12 @@ Second review
        order. With a one-bit tag the third walk gets bit 0 again, and the
        late quotes of A are screened for it.
      - serious
-     - The book engine sends one END per walk after its last quote, and a
-       walk bit is reused only after the END of the earlier walk with that
-       bit.
-     - ``test=walks``, ``make model`` (walk_protocol)
+     - The book engine sends one END per walk after its last quote. A walk
+       bit is reused only after the END of the earlier walk with that bit
+       has arrived and every quote of that walk has been answered. The
+       models showed that the END alone is not enough (the variant
+       walk_reuse_after_end fails).
+     - ``test=walks`` (cases W1 and W2), ``make model`` (walk_protocol)
    * - 20
      - Software lowers a line of 100 by 300 while grants are in flight.
        The adjust clamps at 0 and 200 of the decrease is dropped without
@@ -214,9 +221,9 @@ Second review
        keep the other line nor re-encode the word, and the entry cannot be
        repaired without raw access.
      - serious
-     - A line write stores its own line, sets the other line of the half to
-       0 and re-encodes it, with status bit 1 reported. A line adjust on
-       such a half is refused.
+     - A line write stores its own line, sets to 0 every other line of any
+       uncorrectable half and re-encodes the whole word, with status bit 1
+       reported. A line adjust on such a word changes nothing.
      - ``test=ecc``
    * - 22
      - With four 32-bit RESULT records per beat, the type, context, walk
@@ -244,3 +251,30 @@ Second review
      - 8 buffer entries with merging. A request whose address already has
        an entry, or is ahead in the pipeline, needs no new one.
      - ``test=same_pair``, ``make model`` (bank_pipeline)
+
+
+Later finding
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - Every walk costs one END beat on the quote link. The workload at 12
+       contexts needs 0.57 quote beats and 0.13 END beats per screen
+       (7.96 screens per order), which caps the link at 1.43 screens per
+       cycle. Scaled to 16 contexts, 1.77 screens per cycle would need
+       1.24 beats per cycle, so the linear scaling of the goal overstates
+       16 contexts.
+     - serious for 16 contexts
+     - None in this RTL. At 12 contexts the link carries 0.76 quote beats
+       and about 0.17 END beats per cycle. An END that shares a beat with a
+       quote (keep = 2'b10, now reserved) is the change that would remove
+       the END cost.
+     - ``test=workload``, which prints the link loads

@@ -70,9 +70,9 @@ Order link
      - Order record.
 
 ``ord_ready`` comes from a skid register, so that it is driven from a flop.
-Orders are taken in arrival order. Each becomes one walk, except an order of quantity 0,
-which is answered with a DONE record on the fill link. ``ord_ready`` is low
-while the core is in reset.
+Orders are taken in arrival order. Each becomes one walk, except an order of
+quantity 0, which is answered with a DONE record on the fill link.
+``ord_ready`` is low while the core is in reset.
 
 
 Book engine
@@ -444,7 +444,9 @@ Partition ports
 ---------------
 
 All ports of ``credit_bank`` are registered inside the partition, and the
-top registers its side of each one.
+top registers its side of each one. The one exception is ``rsp_data``, which
+the top keeps only for responses tagged 31. It is selected by tag between
+the partition output flop and a single top register.
 
 .. list-table::
    :header-rows: 1
@@ -482,7 +484,8 @@ top registers its side of each one.
    * - ``req_kind``
      - in
      - 3
-     - Operation, 0 SCREEN to 6 RAW_READ.
+     - Operation, 0 SCREEN to 6 RAW_READ. Kind 7 is a no-operation with
+       response data 0 and status 0.
    * - ``req_tag``
      - in
      - 5
@@ -519,8 +522,10 @@ top registers its side of each one.
    * - ``rsp_status``
      - out
      - 2
-     - [0] a corrected error was seen, [1] an uncorrectable one (no change
-       made).
+     - Error status of the whole 128-bit word. [1] either half is
+       uncorrectable, [0] a half was corrected and neither is
+       uncorrectable. Both are 0 when forwarded data replaced the word, and
+       for raw operations and counter reads.
    * - ``rsp_data``
      - out
      - 64
@@ -537,7 +542,7 @@ while it holds a credit for the bank, and the input queue has 6 entries.
 Responses leave in request order, one per request, each valid for one
 cycle. When the queue is empty and no raw barrier waits, a request at the
 input port in cycle *n* gives ``rsp_credit`` at the output port in cycle n+2
-and the response in cycle n+4. ``rsp_credit`` and ``rsp_valid`` are
+and the response in cycle n+5. ``rsp_credit`` and ``rsp_valid`` are
 independent and may be high in the same cycle.
 
 While ``rst_n`` is low the partition takes no request and sends no response
@@ -572,6 +577,12 @@ Contexts on one bank
    requester is granted twice. The order between requests of different
    contexts is free, and the testbench must not assume one.
 
+Two banks of one pair
+   Banks 2p and 2p+1 share one payload multiplexer. When both have a winner
+   in the same cycle they issue in turn, and the winner that waits keeps its
+   place in its own arbiter. Each of the two banks therefore issues at
+   least every second cycle while it has a winner.
+
 A rate write against running walks
    The new rate applies to orders handed to a context after the write has
    completed on the bus. Orders handed before the write started keep the
@@ -580,10 +591,13 @@ A rate write against running walks
 
 Two walks of one context
    A quote is screened only for the walk named by its walk bit, and only
-   when that walk is current. Quotes of the next walk wait in the buffer. A
-   walk bit is reused only after the END of the earlier walk with that bit,
-   so a quote that arrives after its walk has ended is answered with a
-   RESULT of 0 and is not screened.
+   when that walk is current. The oldest quote of the current walk goes
+   first, and quotes of the next walk wait in the buffer without holding it
+   up. A quote of a walk that has sent last, whether buffered then or
+   arriving later, is answered with a RESULT of 0 and is not screened. A
+   walk bit is reused only after the END of the earlier walk with that bit
+   has arrived and every quote of that walk has been answered (design plan,
+   section Walk protocol).
 
 AHB-Lite accesses during a pending command
    The bus waits. A remote access holds ``ahb_hreadyout`` low until it

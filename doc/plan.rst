@@ -42,9 +42,9 @@ that carries the consumed quantity, which is zero for a skip. A grant also
 leaves on the fill link as a FILL record. The walk goes on until the order
 is filled or the book engine has no more quotes for it.
 
-There are ``WALK_CONTEXTS`` contexts, 16 in the package now. Trial
-synthesis may set any value from 12 to 24, and throughput scales roughly
-with it. Each context has one screen in flight. Walks overlap. When no
+There are ``WALK_CONTEXTS`` contexts. The accepted range is 12 to 24, and
+throughput scales roughly with it. Trial synthesis set 12 (section Cell and
+area budgets). Each context has one screen in flight. Walks overlap. When no
 context is free, an order is handed to a busy context as its next order, and
 that context opens the next walk at once, so the latency of the book engine
 is hidden behind the current walk.
@@ -68,8 +68,10 @@ is hidden behind the current walk.
        quote beats and steers them to the contexts.
    * - ``screen_xbar``
      - Round-robin arbitration per bank over the contexts and the
-       configuration engine, gated by a credit counter per bank. Holds the
-       top-side port registers of each bank and returns responses by tag.
+       configuration engine, gated by a credit counter per bank. Banks 2p
+       and 2p+1 share one payload multiplexer and take turns when both have
+       a winner. Holds the top-side port registers of each bank and returns
+       responses by tag.
    * - ``fill_port``
      - Fill record queue and the fill link.
    * - ``cfg_ahb``
@@ -256,29 +258,36 @@ Book engine side:
   the RESULT of that walk with last set. Quotes that it launched before it
   saw last still arrive before the END.
 - It sends two quotes in a beat whenever the walk has two credits.
+- A CREDIT can cross the END of its walk on the links. The book engine
+  drops a CREDIT for a walk that it has already ended.
 
 Core side:
 
-- Quotes of the current walk are screened in arrival order, and each gets
-  one RESULT. The consumed quantity is the granted fill quantity, or 0 for
+- The quote buffer is served per walk. The oldest quote of the current walk
+  is screened first, and each quote gets one RESULT. Quotes of the next walk
+  wait in the buffer and never hold up the current walk.
+- The consumed quantity in a RESULT is the granted fill quantity, or 0 for
   a skip. last is set on the RESULT whose grant fills the order.
-- Quotes of the next walk wait in the quote buffer until that walk becomes
-  current.
-- A quote that arrives for a walk that has already sent last is stale. It
-  is dropped without a screen and answered with a RESULT of consumed 0 and
+- A quote of a walk that has sent last is stale, whether it arrives later
+  or is still buffered at that point. Stale quotes are dropped without a
+  screen and answered in arrival order with a RESULT of consumed 0 and
   last 0.
 - A quote whose maker equals the taker, or whose quantity is 0, is answered
   with a RESULT of 0 without a screen.
-- A RESULT returns one credit to its walk when the walk has not sent last
-  and the RESULT itself does not carry last. Any other RESULT returns none.
-- Free buffer slots may be given to a walk that has not sent last by CREDIT
-  records.
+- A RESULT returns one credit to its walk when the walk has not sent last,
+  its END has not arrived and the RESULT itself does not carry last. Any
+  other RESULT returns none.
+- When the END of a walk arrives, the outstanding credits of that walk
+  become free slots. Free slots may be given by CREDIT records to a walk
+  that has not sent last and whose END has not arrived.
 - The quote buffer is not over-committed. Buffered quotes plus outstanding
   credits of both walks of a context are at most 4 at all times.
 - A walk bit is reused only after the END of the earlier walk with that bit
-  has arrived. The OPEN of a next order therefore leaves at once unless the
-  END of the walk before the current one is still due, and then it leaves
-  when that END arrives.
+  has arrived and every quote of that walk has been answered. A context
+  takes a next order only then, so the OPEN leaves at hand-off, and the book
+  engine has received all RESULTs of the earlier walk with that bit before
+  it sees the OPEN. While no context can take an order, the order waits in
+  ``order_intake``.
 
 A walk ends in one of two ways:
 
@@ -287,14 +296,13 @@ A walk ends in one of two ways:
    If quantity is left, the order ends partly filled with a DONE record.
 
 When a walk ends, the next order, if there is one, becomes current. Its OPEN
-has already been sent and its first quotes may already be buffered. The
-credits that the ended walk still held are released when its END arrives,
-and the context passes them on by CREDIT records.
+has already been sent and its first quotes may already be buffered.
 
 One walk bit is enough for any number of walks because of the reuse rule.
-Without it, a third walk could take the bit of a walk whose stale quotes
-were still on the link, and those quotes would be screened for the wrong
-order.
+Waiting for the END alone is not enough. The protocol models showed that a
+stale quote of the earlier walk can still be buffered when its END arrives,
+and a new walk with the same bit would take it as its own (section Protocol
+models).
 
 
 Pair mapping
@@ -417,10 +425,10 @@ Two encoded halves for cross-checks: lines 1,000 and 0 give
 64'h1200_0000_0000_03E8, and lines 5,000 and 12,345 give
 64'h1000_0303_9000_1388. All-zero and all-one halves are both code words.
 
-A word in which either half was corrected is written back corrected, unless
-stage B2 used forwarded data for it. Forwarded data was encoded by the bank
-itself after the SRAM read, so the ECC status of the stale SRAM word is
-ignored in that case.
+A word in which a half was corrected is written back corrected, unless the
+other half is uncorrectable or forwarded data replaced the SRAM word.
+Forwarded data is newer than the stale SRAM word, so the ECC status of that
+word is ignored in that case.
 
 
 Bank pipeline
@@ -437,14 +445,22 @@ it through three stages.
      - Work
    * - B0
      - The request register drives the SRAM address. Forwarding lookup in
-       the write buffer and the later stages. Multiplier stage 1.
+       the write buffer. Multiplier stage 1.
    * - B1
      - SRAM read, 4:1 read mux, ECC decode of both halves, forwarding
-       select from the write buffer and B2, multiplier stage 2.
+       select, multiplier stage 2.
    * - B2
-     - Check and decrement of the four lines, with bypass from B2 itself
-       and from the write buffer. The result loads the response output
-       register and, when the word changes, the write buffer.
+     - Check and decrement of the four lines, or the line operation. The
+       result loads the response register and, when the word changes, the
+       write buffer.
+
+The request reaches B0 through the partition input register and the input
+queue, which is bypassed when it is empty. A request at the partition port
+in cycle n therefore gives its response at the port in cycle n+5.
+
+The forwarding select in B1 takes the newest of four sources: the result
+leaving B2 in the same cycle, the previous B2 result (held in a register),
+the write buffer entry found in B0, and the corrected SRAM word.
 
 The SRAM model gives 218 ps from clock to read data (a typical-only model,
 so this is an estimate), which leaves about 870 ps of B1 for the mux, the
@@ -453,21 +469,27 @@ decode and the select.
 Same-pair loop
 ~~~~~~~~~~~~~~
 
-The loop from B2 back to B2 closes in one cycle. It contains the bypassed
-line values, four compares with the notional, four subtracts and the select.
-Screens on one pair can therefore follow each other cycle by cycle without a
-stall, and each one sees the decrement of the one before.
+The loop from the B2 register back to itself closes in one cycle. It
+contains four compares with the notional, four subtracts, the result select
+and the forwarding select of B1, which loads the result into the B2 register
+of the request behind. Screens on one pair can therefore follow each other
+cycle by cycle without a stall, and each one sees the decrement of the one
+before.
 
 Write buffer
 ~~~~~~~~~~~~
 
 Reads have priority at the SRAM port, so writes wait in a write buffer.
 
-- The buffer has 8 entries. Each holds a bank address and a 128-bit encoded
-  word.
-- A write to an address that already has an entry merges into it.
-- The buffer forwards to B1 and B2.
-- An entry drains to its SRAM in a cycle in which that SRAM is not read.
+- The buffer has 8 entries. Each holds a bank address, four lines and 16
+  check bits. The check bits are encoded in the cycle after the entry is
+  loaded, which keeps the encoder out of the B2 loop.
+- A write to an address that already has an entry merges into it. A merge
+  into an entry in the cycle in which that entry drains keeps the entry
+  valid with the merged lines.
+- The buffer forwards to the B1 select.
+- At most one entry drains per cycle, over one write-data bus shared by the
+  four SRAMs, and only into an SRAM that B0 does not read in that cycle.
 - An entry does not drain while a request in B0 or B1 holds its address.
   That request read the SRAM before the write, and it must get the new
   value from the buffer.
@@ -491,9 +513,7 @@ Configuration operations
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Configuration operations travel the same pipeline in order with screens, so
-they are atomic against them. Their response fields are given below. A
-response also carries ``rsp_status``, where bit 0 means a corrected error was
-seen and bit 1 means an uncorrectable one.
+they are atomic against them. Their response fields are given below.
 
 .. list-table::
    :header-rows: 1
@@ -533,14 +553,37 @@ seen and bit 1 means an uncorrectable one.
      - RAW_READ
      - sel[0] half
      - [63:0] the half as stored, without correction
+   * - 7
+     - no operation
+     - none
+     - 0. Nothing changes.
+
+Every response carries ``rsp_status``, which describes the whole 128-bit
+word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ``rsp_status``
+     - Meaning
+   * - 2'b00
+     - Both halves clean. Also the value whenever forwarded data replaced
+       the SRAM word, and always for raw operations, counter reads and
+       kind 7.
+   * - 2'b01
+     - A half was corrected and neither half is uncorrectable.
+   * - 2'b10
+     - At least one half is uncorrectable.
 
 Counter indices are 0 grants, 1 skips, 2 corrected errors, 3 uncorrectable
 errors and 4 the sticky error ({[31] valid, [9:0] bank address}). Indices 5
 to 7 read 0. Counters are 32 bits and wrap. Every screen counts once as a
-grant or a skip. The error counters count every request that decodes a word
-and finds a corrected or an uncorrectable half, at most one of each per
-request. The sticky error holds the address of the first uncorrectable word
-seen by any decoding request since it was last cleared.
+grant or a skip. The corrected counter adds one for each response that
+carries status bit 0, and the uncorrectable counter one for each response
+that carries status bit 1. Only screens and line operations set these bits.
+The sticky error holds the address of the first uncorrectable word met by a
+screen or a line operation since it was last cleared.
 
 A line adjust clamps the result to 0 and 2^28 − 1 and returns the part of
 the delta that could not be applied. Software subtracts it from later
@@ -551,21 +594,22 @@ credit. For example line 100 with delta −300 gives 0, clamped at 0, with
 Uncorrectable halves
 ~~~~~~~~~~~~~~~~~~~~
 
-- A screen on a word with an uncorrectable half is skipped and changes
-  nothing.
-- A line write on an uncorrectable half stores its own line, sets the other
-  line of that half to 0 and re-encodes the half. Status bit 1 is reported.
-  Zero is the safe value for a line whose content is lost.
-- A line adjust on an uncorrectable half changes nothing and reports status
-  bit 1, because it needs the old value.
-- A line read on an uncorrectable half returns the stored bits of the line
-  and reports status bit 1.
-- The other half of the word is written back as it was read, corrected if
-  it was correctable and unchanged if not.
+The rules below apply when either half of the word is uncorrectable, and
+every such response carries status bit 1.
+
+- A screen is skipped, counts as a skip and changes nothing.
+- A line write stores its own line and sets to 0 every other line of any
+  uncorrectable half, which includes both lines of the other half when that
+  half is uncorrectable. It re-encodes the whole word clean. Zero is the
+  safe value for a line whose content is lost.
+- A line adjust changes nothing, because it needs the old value. It returns
+  the stored bits of its line in [27:0] and zero in [63:28].
+- A line read returns the stored bits of its line.
+- No corrected half is written back.
 
 At power-up the SRAMs hold random data. Software initializes each entry by
-writing its four lines. The first write to each half may report status bit 1,
-and the write of the second line then finds a clean half.
+writing its four lines. The first write may report status bit 1, and it
+leaves the word clean for the other three.
 
 
 Screen round trip and throughput
@@ -577,7 +621,7 @@ win again.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 78
+   :widths: 12 12 76
 
    * - Cycle
      - Place
@@ -591,33 +635,69 @@ win again.
      - The request crosses to the partition input register.
    * - 2
      - bank
-     - B0.
+     - Input queue, bypassed when empty. The request loads the B0 register.
    * - 3
      - bank
-     - B1.
+     - B0.
    * - 4
      - bank
-     - B2, which loads the partition response register.
+     - B1.
    * - 5
-     - spine
-     - The response crosses to the top-side response register.
+     - bank
+     - B2, which loads the partition response register.
    * - 6
      - spine
-     - Context update, which computes and registers the next request.
+     - The response crosses to the top-side response register.
    * - 7
      - spine
-     - Next arbitration.
+     - Context update. After a skip the next request is registered.
+   * - 8
+     - spine
+     - After a skip, next arbitration. After a grant, the next request is
+       registered from the reduced remaining quantity.
+   * - 9
+     - spine
+     - After a grant, next arbitration.
 
-As drawn the round trip is 7 cycles. We plan for 8, keeping one cycle for
-whichever stage the first placement shows to be long. The limit is 9 cycles
-without contention.
+The round trip is 8 cycles after a skip and 9 after a grant. After a grant
+the context waits one cycle for the reduced remaining quantity, so that no
+subtractor sits between the response and the request register. The limit of
+9 cycles without contention is met exactly on grants, and no cycle is left
+in reserve.
 
-Peak throughput is ``WALK_CONTEXTS`` divided by the round trip, 16 / 8 = 2.0
-screens per cycle. Bank conflicts and the time between walks bring it down,
-and the requirement is at least 1.7 sustained at 16 contexts. The workload
-run reports ``FIGURE screens_per_kcycle`` and ``FIGURE walk_contexts``, and
-states its screens per order, its book latency (4 cycles) and its grant
-ratio.
+Peak throughput is ``WALK_CONTEXTS`` divided by the mean round trip. At a
+grant ratio of one half this is 12 / 8.5 = 1.41 screens per cycle at 12
+contexts. Bank conflicts, the sharing of one payload multiplexer by two
+banks and the time between walks bring it down.
+
+The goal is at least 1.7 screens per cycle at 16 contexts, with throughput
+taken as proportional to the number of contexts. The workload run
+(``test=workload`` in the sign-off bench check) gave the figures below at
+12 contexts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Workload figure
+     - Result
+   * - ``FIGURE screens_per_kcycle``
+     - 1327
+   * - Screens per order
+     - 7.96
+   * - Book engine latency
+     - 4 cycles
+   * - Grant ratio
+     - 0.502
+   * - Quote link, beats with quotes per cycle
+     - 0.76
+   * - Request link, beats per cycle
+     - 0.99
+   * - Scaled to 16 contexts, 1327 × 16 / 12
+     - 1769, against 1700
+
+The scaled figure overstates 16 contexts, because the quote link would not
+carry that rate (section Link loads).
 
 Credit loop
 ~~~~~~~~~~~
@@ -631,20 +711,31 @@ holds 6 credits per bank, which covers the loop at one request per cycle.
 Link loads
 ~~~~~~~~~~
 
-The links limit the sustained rate as follows, for *S* screens per cycle, *w*
-screened quotes per walk and *k* stale quotes per walk.
+The quote link carries at most two quotes per beat, and every walk also
+costs one END beat. In the workload run the beats with quotes came to 0.76
+per cycle, or 0.57 per screen. The END beats add 1 / 7.96 = 0.13 per screen,
+about 0.17 per cycle, so the link was busy in about 0.93 of the cycles.
 
-- The quote link carries two quotes per beat at best, and each walk also
-  costs one END beat. It needs S/2 + S(1 + k/2)/w beats per cycle, which
-  must stay below 1. At S = 1.7 and k = 1 this holds from w = 17, and at
-  k = 2 from w = 23. Walks shorter than that, or beats with one quote, lower
-  the sustained rate.
-- The request link needs one RESULT slot per quote and two OPEN slots per
-  walk. At S = 1.7, w = 17 and k = 1 this is about 2.0 slots per cycle, or
-  0.7 beats per cycle.
-- The fill link carries one record per cycle. The workload therefore skips
-  about half of its screens for credit. A full fill queue holds the contexts
-  that have a record to write.
+- At this packing the link carries at most 1 / (0.57 + 0.13) = 1.43 screens
+  per cycle.
+- The 1.77 screens per cycle scaled to 16 contexts would need 1.24 beats per
+  cycle. Even with two quotes in every beat they would need
+  1.77 / 2 + 1.77 / 7.96 = 1.11 beats per cycle.
+- The scaled figure therefore overstates 16 contexts for walks of about 8
+  screens. An END that shares a beat with a quote (keep = 2'b10, now
+  reserved) is the change that would remove the END cost. It is not in
+  this RTL. Without END beats the limit at this packing would be
+  1 / 0.57 = 1.75.
+
+The request link carries up to three records per beat. ``book_port`` sends a
+beat whenever a record waits, and ``bk_req_ready`` stayed high in the
+workload, so its beats carried one or two records at 0.99 beats per cycle.
+When ``bk_req_ready`` is low the records wait and later beats carry up to
+three.
+
+The fill link carries one record per cycle. The workload therefore skips
+about half of its screens for credit. A full fill queue holds the contexts
+that have a record to write.
 
 
 Crossings between hclk and clk
@@ -858,9 +949,10 @@ The design has full scan with 40 chains, split by clock domain and balanced.
      - ``hclk``
      - Top flops of the ``hclk`` domain.
 
-No chain may hold more than about 2,500 flops. At the estimates below a
-partition has about 2,500 flops, or 625 per chain, and the top has about
-9,700 on ``clk``, or 1,400 per chain. The ``hclk`` domain holds a few hundred.
+No chain may hold more than about 2,500 flops. By the estimates made before
+synthesis a partition has about 2,500 flops, or 625 per chain, and the top
+has about 9,700 on ``clk`` at 16 contexts, or 1,400 per chain. The ``hclk``
+domain holds a few hundred. Measured flop counts are not recorded yet.
 No chain ends on the first stage of a synchronizer.
 
 In ``shift`` mode ``scan_en`` and ``scan_mode`` are held at 1 by case
@@ -875,9 +967,10 @@ Floorplan
 Utilization in this project is the area of standard cells, taps and macros
 over the core area, as OpenROAD reports it. A project script measures it on
 the placed database before clock tree synthesis. The partition outline is
-fixed at RTL freeze so that this is 52%. The sizes below assume 2,200 um2
-of standard cells per partition, an estimate that the first synthesis will
-replace.
+fixed at RTL freeze so that this is 52%. It was first sized for 2,200 um2 of
+standard cells, an estimate made before synthesis. The sizes below are
+derived from credit_bank placement run r1 instead, which placed 2,880 um2 of
+standard cells and taps.
 
 Partition
 ~~~~~~~~~
@@ -885,26 +978,30 @@ Partition
 The SRAM macro is 16.72 um by 84 um (1,404 um2), with all signal pins on
 one long side on M4.
 
-- Core area (2,200 + 4 × 1,404) / 0.52 = 15,035 um2. We take 128 um by
-  118 um (15,104 um2, 51.8%).
+- Core area (2,880 + 4 × 1,404) / 0.52 = 16,338 um2. The flow takes a core
+  of 132.95 um by 123.12 um (16,369 um2) inside an outline of 135.108 um by
+  125.28 um. Run r1 placed it at 51.9%.
 - The four SRAMs sit on the edge away from the ports as two facing pairs,
   S0 (MY), logic column, S1 (R0) and S2 (MY) back to back, logic column,
   S3 (R0). Each pair has its pins toward the logic column between them.
 - Halos are 2 um on the pin side and 1 um elsewhere. The platform default of
   10 um would leave no logic columns.
-- Across the width the macros and halos take 4 × (16.72 + 3) = 78.9 um,
-  which leaves two logic columns of about 24.5 um.
-- Up the height the macros and halos take 84 + 2 = 86 um, which leaves a
-  band of 32 um on the port side. The band holds the port registers, the
-  input queue and the multiplier.
-- The standard cells fill 2,200 / (15,104 − 4 × 19.72 × 86) = 26% of the
-  area left for them, so the outline is set by the macros and the band.
+- Across the width the macros and the 2 um gap between S1 and S2 take
+  4 × 16.72 + 2 = 68.9 um, which leaves two logic columns of 32.0 um, or
+  28.0 um of rows inside the pin-side halos.
+- Up the height the macros and their halo take 84 + 1 = 85 um, which leaves
+  a band of 38.1 um on the port side. The band holds the port registers,
+  the input queue and the multiplier.
+- The standard cells and taps fill 2,880 / (16,369 − 4 × 19.72 × 85) = 30%
+  of the area left for them, so the outline is set by the macros and the
+  band.
 
 The SRAMs block M1 to M4, and M5 runs vertically, so every net between the
-two logic columns crosses in the band. The band gives 32 / 0.048 = 666 M4
-tracks, or 500 after the global router's 0.25 layer adjustment. About 276
-nets cross between the columns, plus the port nets that spread along the
-band. The floorplan script counts the crossing tracks on the placed design.
+two logic columns crosses in the band. The band gives 38.1 / 0.048 = 794 M4
+tracks, or about 595 after the global router's 0.25 layer adjustment. About
+276 nets cross between the columns (an estimate made before synthesis), plus
+the port nets that spread along the band. The floorplan script counts the
+crossing tracks on the placed design.
 
 Partition signals and power use M1 to M5. The 171 signal pins sit on M5 on
 the port edge, with the clock pin at the centre of that edge. The power pins
@@ -916,16 +1013,19 @@ Die
 The die is 2:1. Banks 0 to 3 form the south row (R0) and banks 4 to 7 the
 north row (MX), west to east. Both rows face a horizontal spine of top logic.
 
-- Width 4 × 128 + 3 × 10 + 2 × 5 = 552 um, with 10 um channels between
-  partitions (12 um at most) and 5 um margins at the die edges.
-- Height 2 × 118 + 30 + 2 × 5 = 276 um, with a 30 um spine.
-- Partition origins (lower left) are x = 5, 143, 281 and 419 um, at y = 5 um
-  for the south row and y = 153 um for the north row. The spine runs from
-  y = 123 um to y = 153 um.
+- Width 4 × 135.108 + 3 × 10 + 2 × 5 = 580.4 um, with 10 um channels
+  between partitions (12 um at most) and 5 um margins at the die edges.
+- Height 2 × 125.28 + 30 + 2 × 5 = 290.6 um, with a 30 um spine.
+- Partition origins (lower left) are at about x = 5, 150, 295 and 440 um,
+  snapped to 0.432 um so that the partition M5 pins stay on the top tracks.
+  They are at y = 5 um for the south row and y = 160.28 um for the north
+  row. The spine runs from y = 130.28 um to y = 160.28 um.
 
-The spine and the channels give about 23,300 um2 for top cells (542 × 30
-in the spine, 6 × 10 × 118 in the channels), against an estimate of
-4,500 um2.
+The spine and the channels give about 24,600 um2 for top cells (570 × 30 in
+the spine, 6 × 10 × 125 in the channels). The 4,500 um2 of top cells
+estimated before synthesis no longer holds, because the top is over its
+cell estimate (section Cell and area budgets), and its placed area is not
+recorded yet.
 
 Along the spine ``book_port`` sits at the west end, ``fill_port`` at the east
 end, and the contexts and ``order_intake`` in the middle. The top port
@@ -961,9 +1061,9 @@ Clocking
 --------
 
 ``clk`` enters at the south edge in the centre channel and reaches a root
-buffer at the centre of the spine, 138 um away. An H-tree on M6 and M7 with
-three levels of equal branches (138 um, 69 um and 15 um) reaches the eight
-partition clock pins, so each pin is 222 um of wire from the root. The
+buffer at the centre of the spine, 145 um away. An H-tree on M6 and M7 with
+three levels of equal branches (145 um, 72 um and 15 um) reaches the eight
+partition clock pins, so each pin is 232 um of wire from the root. The
 top registers hang on a tree from the same root that is balanced to
 the partition flops.
 
@@ -1006,19 +1106,19 @@ the same insertion, so one partition clock tree serves all eight placements.
 Partition port budgets
 ----------------------
 
-Every path between the top and a partition runs from one flop to one flop.
-On the way in it starts at the top bank port register, crosses a top wire
-and ends at the partition input register. On the way out it starts at the
-partition output register and ends at the top response register. The top
-register is placed under the partition pins, but the budget allows the
-placer to pull it toward the crossbar, up to about 140 um along or across
-the spine plus a 10 um channel. The longest wire is therefore taken as
-150 um.
+Every path between the top and a partition runs from one flop to one flop,
+with one exception given below. On the way in it starts at the top bank
+port register, crosses a top wire and ends at the partition input register.
+On the way out it starts at the partition output register and ends at the
+top response register. The top register is placed under the partition
+pins, but the budget allows the placer to pull it toward the crossbar, up
+to about 140 um along or across the spine plus a 10 um channel. The longest
+wire is therefore taken as 150 um.
 
-We give 60% of the 1176 ps period to the outside of the partition and 40% to
-the inside, for inputs and outputs alike. The outside share depends on the
-placement and the inside share does not, so the larger share goes to the
-top. Clock uncertainty is taken inside.
+We give 60% of the 1176 ps period to the outside of the partition, 705.6 ps,
+and 40% to the inside, for inputs and outputs alike. The outside share
+depends on the placement and the inside share does not, so the larger share
+goes to the top. Clock uncertainty is taken inside.
 
 .. list-table:: Input path (top register to partition input register)
    :header-rows: 1
@@ -1039,7 +1139,7 @@ top. Clock uncertainty is taken inside.
      -
    * - Outside, 0.60 × 1176
      - 270 ps
-     - 706 ps
+     - 705 ps
    * - Port to input register, one buffer
      - 30 ps
      -
@@ -1083,16 +1183,27 @@ top. Clock uncertainty is taken inside.
      -
    * - Outside, 0.60 × 1176
      - 200 ps
-     - 706 ps
+     - 705 ps
 
-The partition SDC therefore has a maximum input delay and a maximum output
-delay of 706 ps on all signal ports except ``clk``.
+The partition SDC therefore sets a maximum input delay and a maximum output
+delay of 0.6 times the period on all signal ports except ``clk``, and
+sign-off holds the ports to 0.705 ns.
+
+The configuration response data is the exception. The top keeps
+``rsp_data`` only for responses tagged 31, and one register serves all eight
+banks. The data therefore passes a tag compare on ``rsp_tag`` and an
+eight-way AND-OR between the partition output flop and that register, and
+its wire from the farthest bank is longer than the 150 um taken above. It
+has the same 705 ps outside budget, and flat timing checks it.
 
 For hold, the top flop may be clocked up to 40 ps before the partition flop
-and its fastest clock to output at FF is about 30 ps. The minimum input
-delay is 30 − 40 = −10 ps. The top register may be clocked up to 40 ps after
-the partition flop, so the minimum output delay is −40 ps. Each side then
-needs less than 20 ps of added delay to meet hold.
+and its fastest clock to output at FF is about 30 ps, which would give a
+minimum input delay of 30 − 40 = −10 ps. The top register may be clocked up
+to 40 ps after the partition flop, which would give a minimum output delay
+of −40 ps. The partition SDC bounds both minimum delays at 0, as the
+sign-off port budget does. The partition thus closes hold against a zero
+minimum delay, and the rest, up to 40 ps, must be met on the top side of
+the boundary nets. Flat timing with extracted parasitics checks it.
 
 These values are stated against the clock at the flops on both sides,
 because the top tree is balanced to the partition flops. The SDC therefore
@@ -1128,36 +1239,52 @@ from the activity of the workload run.
 Cell and area budgets
 ---------------------
 
-All figures here are estimates until the first synthesis and will be
-updated from the runs.
+The estimates were made before synthesis. The runs below replace them where
+they exist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 28 18 26 28
 
    * - Item
-     - ``credit_bank`` (each)
-     - ``daphne_me`` top
-   * - Cells
+     - Estimate
+     - Result
+     - Run
+   * - ``credit_bank`` cells
      - 20,000
-     - 20,000
-   * - Flops
-     - about 2,500
-     - about 9,700 at 16 contexts
-   * - Standard-cell area
+     - 18,762 synthesized, 20,993 placed
+     - credit_bank placement run r1
+   * - ``credit_bank`` standard cells and taps
      - 2,200 um2
+     - 2,880 um2 placed, 51.9% utilization
+     - credit_bank placement run r1
+   * - ``daphne_me`` cells at 16 contexts
+     - 20,000
+     - 57,767 synthesized
+     - daphne_me run r1 (synth_stat)
+   * - ``daphne_me`` standard-cell area
      - 4,500 um2
-   * - Cell limit
-     - 40,000
-     - 40,000
+     - not recorded yet
+     -
+   * - Flops
+     - about 2,500 per partition, about 9,700 at the top at 16 contexts
+     - not recorded yet
+     -
 
-The core comes to about 180,000 cells. A scan flop (SDFHx1) is 0.36 um2, so
-the 2,500 flops of a partition take about 900 um2 and the rest of its cells
-about 1,300 um2. At the top the quote buffers, order state, rate table and
-port registers come to about 9,700 flops (3,500 um2), and the crossbar alone
-to about 5,000 cells. The top is therefore tight at 20,000 cells. Contexts
-are kept lean, and trial synthesis sets ``WALK_CONTEXTS`` and corrects the
-planned size if it is still off.
+The cell limit is 40,000 per level. The top at 16 contexts was nearly three
+times its estimate and over that limit. ``WALK_CONTEXTS`` is therefore set
+to 12, the lowest accepted value and so the nearest to 20,000 cells. The top
+is still over its 20,000-cell estimate at 12 contexts. The partitions alone
+come to 8 × 20,993 = 167,944 placed cells, so the core will be larger than
+the 180,000 cells that were planned.
+
+Before synthesis the estimate went as follows. A scan flop (SDFHx1) is
+0.36 um2, so the 2,500 flops of a partition take about 900 um2 and the rest
+of its cells about 1,300 um2. At the top the quote buffers, order state, rate
+table and port registers come to about 9,700 flops (3,500 um2) at 16
+contexts, and the crossbar alone to about 5,000 cells. Since then the
+crossbar lets banks 2p and 2p+1 share one payload multiplexer, which saved
+about 4,200 cells in trial synthesis.
 
 Further limits per level and overall:
 
@@ -1172,23 +1299,37 @@ Further limits per level and overall:
 Protocol models
 ---------------
 
-The walk protocol and the bank pipeline are checked with two Murphi models
-before their RTL is written, run by ``make model``.
+The walk protocol and the bank pipeline are checked with two Murphi models.
+``make model`` runs them with rumur, together with variants that must fail.
+The sizes, state counts, what each model leaves out and the bench cases
+taken from the counterexamples are in the note Protocol models.
 
-- ``walk_protocol`` has one context with two walks, a book engine with
-  credits, and messages that a state does not expect counted as errors. It
-  checks that a quote is screened only for its own walk, that the quote
-  buffer is not over-committed, that each quote gets one RESULT, and that
-  there is no deadlock.
-- ``bank_pipeline`` models one bank cycle by cycle with its tables, the
-  forwarding paths and the write buffer, and only the stalls and bypasses
-  given above. It checks that no decrement is lost, that a word read after
-  a grant sees it, and that the intake rule keeps the buffer from
-  overflowing.
+- ``walk_protocol`` has one context with two walks and a quote buffer of two
+  slots, a book engine with credits, one bank and the configuration engine.
+  A message that a state does not expect is an error.
+- ``bank_pipeline`` models one bank cycle by cycle with two words, two write
+  buffer entries, the forwarding select and only the stalls and bypasses
+  given above. It leaves out ECC, so the rules for corrected and
+  uncorrectable words are covered by the bench alone.
 
-The models have not been run yet. Their results, what each leaves out to
-stay under five minutes, and any decision their writer had to make will be
-added here, and each counterexample becomes a bench test.
+In the ``make model`` run recorded there (section Results), both models
+ran without error and every variant failed with the property expected of
+it. The walk protocol model also ran once at the design's 4 slots, without
+the liveness check, and found no error. What the models
+found is now part of this plan:
+
+- A walk bit that waits only for the END of its earlier walk can be reused
+  while a stale quote of that walk is still buffered (variant
+  ``walk_reuse_after_end``). The reuse rule therefore also waits until every
+  quote of the earlier walk has been answered.
+- A quote buffer served strictly oldest first deadlocks when a quote of the
+  next walk sits ahead of the current walk with no slot free (variant
+  ``walk_shared_fifo``). The buffer is served per walk.
+- A CREDIT can cross the END of its walk, so the book engine must drop it
+  instead of treating it as an error (variant ``walk_late_credit``).
+- A merge into a write buffer entry in the cycle in which that entry drains
+  must keep the entry valid, or the second of two back-to-back screens of
+  one pair is lost (variant ``bank_merge_drain``).
 
 
 RTL freeze
