@@ -77,7 +77,8 @@
       "+test=bus_reset",
       "+test=both_resets",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=banks +hclk_ns=2"
     ]
   },
   "spec": "doc/plan.rst",

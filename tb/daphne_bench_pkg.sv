@@ -131,6 +131,7 @@ package daphne_bench_pkg;
     int fill_ready_burst = 0;            // longest run of a held level, 0 for cycle by cycle
     int request_ready_burst = 0;
     int fill_hold_left = 0;
+    bit fill_pattern[$];                 // repeating fill_ready levels, used when not empty
     int request_hold_left = 0;
 
     function new(real clk_ns, real hclk_ns);
@@ -872,7 +873,10 @@ package daphne_bench_pkg;
       drive_order(order_taken);
       drive_quotes(quote_taken);
       if (traffic_on) begin
-        ports.fill_ready = next_ready(fill_ready_percent, fill_ready_burst, fill_hold_left, ports.fill_ready);
+        if (fill_pattern.size() != 0)
+          ports.fill_ready = fill_pattern[cycle % fill_pattern.size()];
+        else
+          ports.fill_ready = next_ready(fill_ready_percent, fill_ready_burst, fill_hold_left, ports.fill_ready);
         ports.bk_req_ready = next_ready(request_ready_percent, request_ready_burst, request_hold_left, ports.bk_req_ready);
       end else begin
         ports.fill_ready = 0;
@@ -1831,6 +1835,7 @@ package daphne_bench_pkg;
 
     task automatic test_config();
       logic [31:0] value;
+      logic [63:0] bits;
       logic [63:0] result;
       logic [1:0] status;
       longint new_value;
@@ -2053,6 +2058,23 @@ package daphne_bench_pkg;
       check_entry_lines(e);
       for (int c = 0; c < 8; c++)
         check_rate(c);
+
+      // Commands back to back with new data each time, rate accesses between them
+      for (int n = 0; n < 16; n++) begin
+        e = entries[n % BANKS];
+        line_write(e, n % 4, random_between(0, LINE_FULL));
+        set_rate(8 + n % 8, $urandom());
+        line_adjust(e, (n + 1) % 4, random_between(-200_000, 200_000), new_value, unapplied);
+        check_rate(8 + (n + 3) % 8);
+        line_read(e, (n + 2) % 4, new_value);
+        check_error_banks();
+      end
+
+      // Raw reads in every bank
+      foreach (entries[b]) begin
+        raw_read(entries[b], 0, bits);
+        raw_read(entries[b], 1, bits);
+      end
     endtask
 
     // ECC
@@ -2410,6 +2432,24 @@ package daphne_bench_pkg;
       fill_ready_percent = 100;
       request_ready_percent = 100;
       order_gap_percent = 0;
+
+      // Single-cycle stalls inside a row of fill records, each one caught by the skid register
+      book_random_pick = 0;
+      for (int pattern = 0; pattern < 4; pattern++) begin
+        case (pattern)
+          0: fill_pattern = '{1, 0};
+          1: fill_pattern = '{1, 1, 0};
+          2: fill_pattern = '{1, 0, 1, 1, 0};
+          default: fill_pattern = '{1, 1, 1, 0, 1, 0, 0, 1};
+        endcase
+        for (int n = 0; n < 40; n++) begin
+          wait_orders_below(12);
+          submit(pool_order($urandom_range(6, 3), 4));
+        end
+        wait_quiet(20000);
+      end
+      fill_pattern.delete();
+      $display("backpressure: %0d orders, %0d fills after the stall patterns", orders.size(), fill_total);
       check_counters();
       check_sample_entries(2);
     endtask
@@ -2864,6 +2904,427 @@ package daphne_bench_pkg;
       check_all_entries();
     endtask
 
+    // BANK SWEEPS
+    localparam real BANK_RATE_MIN = 0.9;   // screens per cycle with every context on one bank
+
+    int bank_zero[BANKS][$];             // entries with all four lines at 0
+    int bank_barrier[BANKS];             // entry that only raw reads touch
+
+    // Untouched entries of bank b, in SRAM s, or in any SRAM when s is negative.
+    function automatic void bank_entries(int b, int s, int count, ref int found[$]);
+      int start;
+      int wanted;
+      start = $urandom_range(1023, 0);
+      wanted = found.size() + count;
+      for (int n = 0; n < 1024 && found.size() < wanted; n++) begin
+        int address;
+        int e;
+        address = (start + 389 * n) % 1024;
+        e = 8 * address + b;
+        if (entry_valid(e) && !entry_touched[e] && (s < 0 || address % 4 == s) && !(e inside {found}))
+          found.push_back(e);
+      end
+      if (found.size() < wanted)
+        fail($sformatf("bench: bank %0d has too few free entries", b));
+    endfunction
+
+    function automatic order_c entry_order(int e, int currency, longint quantity, int quotes);
+      order_c o;
+      int maker;
+      int taker;
+      entry_pair(e, maker, taker);
+      o = new_order(taker, $urandom_range(1, 0), currency, quantity * quotes);
+      for (int q = 0; q < quotes; q++)
+        add_quote(o, maker, quantity);
+      return o;
+    endfunction
+
+    function automatic logic [31:0] odd_inverse(logic [31:0] value);
+      logic [31:0] inverse;
+      inverse = value;
+      repeat (5)
+        inverse = inverse * (32'd2 - value * inverse);
+      return inverse;
+    endfunction
+
+    function automatic logic [31:0] dense_odd(int width);
+      return (32'($urandom()) & ((32'd1 << width) - 1)) | (32'd1 << (width - 1)) | 32'd1;
+    endfunction
+
+    task automatic load_random_entry(input int e);
+      load_entry(e, random_between(1_000_000, 200_000_000), random_between(1_000_000, 200_000_000),
+                 random_between(1_000_000, 200_000_000), random_between(1_000_000, 200_000_000));
+    endtask
+
+    // Waits for bank b to settle into its stream and measures its rate, then keeps raw reads
+    // going until the stream ends. Each raw read stops intake while the contexts keep sending,
+    // so the input queue fills up to the credits the top holds.
+    task automatic bank_stream(input int b, input longint base, input int first, input int last,
+                               input int total);
+      longint start_cycle;
+      real rate;
+      logic [63:0] bits;
+      int reads;
+      while (bank_screens[b] - base < first)
+        @(ports.clk_edge);
+      start_cycle = cycle;
+      while (bank_screens[b] - base < last)
+        @(ports.clk_edge);
+      rate = real'(last - first) / real'(cycle - start_cycle);
+      $display("banks: bank %0d took %0.3f screens per cycle from every context", b, rate);
+      if (rate < BANK_RATE_MIN)
+        fail($sformatf("bank %0d took %0.3f screens per cycle with every context waiting on it, expected at least %0.2f",
+                       b, rate, BANK_RATE_MIN));
+      reads = 0;
+      while (bank_screens[b] - base < total - 48) begin
+        raw_read(bank_barrier[b], reads % 2, bits);
+        reads++;
+      end
+      wait_quiet(20000);
+    endtask
+
+    // Quantity 2^i at rate 2^j on lines of 0 always skips. A lost partial product or sum bit
+    // gives notional 0, which these lines grant.
+    task automatic bank_one_hot(input int b);
+      longint base;
+      int barrier[$];
+      bank_entries(b, -1, 4, bank_zero[b]);
+      foreach (bank_zero[b][k])
+        load_entry(bank_zero[b][k], 0, 0, 0, 0);
+      bank_entries(b, -1, 1, barrier);
+      bank_barrier[b] = barrier[0];
+      load_random_entry(bank_barrier[b]);
+
+      base = bank_screens[b];
+      for (int j = 0; j < 32; j++) begin
+        order_c o;
+        int maker;
+        int taker;
+        entry_pair(bank_zero[b][j % 4], maker, taker);
+        o = new_order(taker, j % 2, j, 64'hFFFF_FFFF);
+        for (int i = 0; i < 32; i++)
+          add_quote(o, maker, 64'd1 << ((i + j) % 32));
+        submit(o);
+      end
+      bank_stream(b, base, 128, 640, 1024);
+
+      // Lines at exactly the notional, and one line short of it
+      for (int k = 0; k < 4; k++) begin
+        int i;
+        int j;
+        int picked[$];
+        longint need;
+        longint lines[4];
+        do begin
+          i = $urandom_range(31, 0);
+          j = $urandom_range(31, 0);
+        end while (i + j < 33 || i + j > 59);
+        need = notional(32'd1 << i, 32'd1 << j);
+        foreach (lines[n])
+          lines[n] = need;
+        if (k % 2 == 1)
+          lines[$urandom_range(3, 0)] = need - 1;
+        bank_entries(b, -1, 1, picked);
+        load_entry(picked[0], lines[0], lines[1], lines[2], lines[3]);
+        submit(entry_order(picked[0], j, 64'd1 << i, 1));
+      end
+      wait_quiet(4000);
+    endtask
+
+    // Dense operands whose product is 1 or 2 above or below a multiple of 2^32, so that a lost or
+    // added bit anywhere in the carry-save tree moves the rounded notional. The narrow operand
+    // keeps the notional below 2^27, so several grants fit on one entry.
+    logic [31:0] dense_quantity[$];
+    int dense_currency[$];
+
+    task automatic dense_vectors();
+      int currency;
+      int rate_widths[4];
+      int quantity_widths[2];
+      rate_widths = '{27, 25, 23, 21};
+      quantity_widths = '{27, 24};
+      currency = 0;
+      foreach (rate_widths[n]) begin
+        logic [31:0] rate;
+        logic [31:0] inverse;
+        rate = dense_odd(rate_widths[n]);
+        inverse = odd_inverse(rate);
+        set_rate(currency, rate);
+        for (int k = 1; k <= 2; k++) begin
+          dense_quantity.push_back(32'(k) * inverse);
+          dense_currency.push_back(currency);
+          dense_quantity.push_back(-(32'(k) * inverse));
+          dense_currency.push_back(currency);
+        end
+        currency++;
+      end
+      foreach (quantity_widths[n]) begin
+        for (int sign = 0; sign < 2; sign++) begin
+          logic [31:0] quantity;
+          quantity = dense_odd(quantity_widths[n]);
+          set_rate(currency, sign ? -odd_inverse(quantity) : odd_inverse(quantity));
+          dense_quantity.push_back(quantity);
+          dense_currency.push_back(currency);
+          currency++;
+        end
+      end
+    endtask
+
+    // Packs the dense vectors onto full entries of bank b, all granted.
+    task automatic bank_dense(input int b, ref int loaded[$]);
+      int shuffled[$];
+      longint room;
+      room = -1;
+      foreach (dense_quantity[n])
+        shuffled.push_back(n);
+      shuffled.shuffle();
+      foreach (shuffled[k]) begin
+        int n;
+        longint need;
+        n = shuffled[k];
+        need = notional(dense_quantity[n], rate_table[dense_currency[n]]);
+        if (need > room) begin
+          bank_entries(b, -1, 1, loaded);
+          load_entry(loaded[$], LINE_FULL, LINE_FULL, LINE_FULL, LINE_FULL);
+          room = LINE_FULL;
+        end
+        room -= need;
+        submit(entry_order(loaded[$], dense_currency[n], longint'(dense_quantity[n]), 1));
+      end
+    endtask
+
+    // Every bit position of both halves flipped once in every bank, then corrected and written
+    // back. Even rounds carry rate 0, so only the correction rewrites the word.
+    task automatic bank_single_errors(input int currency_grant, input int currency_zero);
+      int entry[BANKS];
+      logic [63:0] bits;
+      logic [31:0] value;
+      for (int b = 0; b < BANKS; b++) begin
+        int picked[$];
+        bank_entries(b, -1, 1, picked);
+        entry[b] = picked[0];
+        load_random_entry(entry[b]);
+      end
+      for (int round = 0; round < 64; round++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          int e;
+          e = entry[b];
+          raw_write(e, 0, flip(encode_half(line_value[e][0], line_value[e][1]), (round + 7*b) % 64));
+          raw_write(e, 1, flip(encode_half(line_value[e][2], line_value[e][3]), (round + 32 + 7*b) % 64));
+        end
+        for (int b = 0; b < BANKS; b++)
+          submit(entry_order(entry[b], (round % 2) ? currency_grant : currency_zero, random_between(1, 3000), 1));
+        wait_quiet(4000);
+        for (int b = 0; b < BANKS; b++) begin
+          raw_read(entry[b], 0, bits);
+          raw_read(entry[b], 1, bits);
+        end
+      end
+      for (int b = 0; b < BANKS; b++)
+        counter_read(b, 2, 0, value);
+
+      // Double errors, every pair of check bits and data bits paired with a check bit
+      for (int h = 0; h < 2; h++) begin
+        for (int first = 0; first < 8; first++) begin
+          for (int second = first + 1; second < 8; second++) begin
+            for (int b = 0; b < BANKS; b++) begin
+              int e;
+              e = entry[b];
+              raw_write(e, h, flip(flip(encode_half(line_value[e][2*h], line_value[e][2*h+1]), 56 + first),
+                                   56 + second));
+            end
+            for (int b = 0; b < BANKS; b++)
+              submit(entry_order(entry[b], currency_grant, random_between(1, 3000), 1));
+            wait_quiet(4000);
+          end
+        end
+        for (int k = 0; k < 14; k++) begin
+          for (int b = 0; b < BANKS; b++) begin
+            int e;
+            e = entry[b];
+            raw_write(e, h, flip(flip(encode_half(line_value[e][2*h], line_value[e][2*h+1]), (4*k + b + 2*h) % 56),
+                                 56 + (k + b + h) % 8));
+          end
+          for (int b = 0; b < BANKS; b++)
+            submit(entry_order(entry[b], currency_grant, random_between(1, 3000), 1));
+          wait_quiet(4000);
+        end
+        for (int b = 0; b < BANKS; b++)
+          raw_write(entry[b], h, encode_half(line_value[entry[b]][2*h], line_value[entry[b]][2*h+1]));
+      end
+      check_counters();
+      for (int b = 0; b < BANKS; b++)
+        counter_read(b, 4, 1, value);
+      check_error_banks();
+      clear_error_banks(8'hFF);
+      for (int b = 0; b < BANKS; b++)
+        check_entry_lines(entry[b]);
+    endtask
+
+    // Writes, reads and adjusts on every line, with the other three lines all different.
+    task automatic bank_line_operations(input int b);
+      int picked[$];
+      int e;
+      longint new_value;
+      longint unapplied;
+      bank_entries(b, -1, 1, picked);
+      e = picked[0];
+      load_random_entry(e);
+      for (int line = 0; line < 4; line++)
+        line_write(e, line, random_between(0, LINE_FULL));
+      check_entry_lines(e);
+
+      // Values above the maximum, one high bit each
+      for (int line = 0; line < 4; line++)
+        line_write(e, line, (64'd1 << (28 + line)) + random_between(0, LINE_FULL));
+      check_entry_lines(e);
+
+      for (int line = 0; line < 4; line++) begin
+        logic [27:0] pattern;
+        line_write(e, line, random_between(1_000_000, LINE_FULL - 1_000_000));
+        line_adjust(e, line, random_between(1, 900_000), new_value, unapplied);
+        line_adjust(e, line, -random_between(1, 900_000), new_value, unapplied);
+        check_entry_lines(e);
+
+        // Clamps at both ends, the low bits of the delta complemented between them
+        pattern = 28'($urandom());
+        line_adjust(e, line, (64'd1 << 28) + longint'(pattern) + (longint'(line) << 29), new_value, unapplied);
+        line_adjust(e, line, (64'd1 << 28) + longint'(~pattern), new_value, unapplied);
+        line_adjust(e, line, -((64'd1 << 28) + longint'(pattern)), new_value, unapplied);
+        check_entry_lines(e);
+        line_adjust(e, line, random_between(1, LINE_FULL), new_value, unapplied);
+        line_adjust(e, line, -((64'd1 << 28) + longint'(~pattern) + (longint'(line) << 29)), new_value, unapplied);
+        line_write(e, line, random_between(0, LINE_FULL));
+        check_entry_lines(e);
+      end
+    endtask
+
+    // Screens on a hot pair among screens on other pairs of its bank, all granted, with line
+    // operations racing them.
+    task automatic forwarding_stream(input int hot, input int others[$], input int orders, input int currency);
+      longint new_value;
+      longint unapplied;
+      longint value;
+      for (int n = 0; n < orders; n++) begin
+        int e;
+        e = (n % 3 == 0) ? hot : others[$urandom_range(others.size() - 1, 0)];
+        submit(entry_order(e, currency, random_between(500, 20_000), 6));
+      end
+      for (int n = 0; n < 6; n++) begin
+        int e;
+        wait_cycles($urandom_range(40, 5));
+        e = (n % 2 == 0) ? hot : others[$urandom_range(others.size() - 1, 0)];
+        case (n % 3)
+          0: line_adjust(e, $urandom_range(3, 0), random_between(1, 100_000), new_value, unapplied);
+          1: line_adjust(e, $urandom_range(3, 0), -random_between(1, 100_000), new_value, unapplied);
+          default: line_read(e, $urandom_range(3, 0), value);
+        endcase
+      end
+      wait_quiet(20000);
+      check_entry_lines(hot);
+      foreach (others[k]) begin
+        line_read(others[k], 0, value);
+        line_read(others[k], 3, value);
+      end
+    endtask
+
+    // First with eleven other pairs of the hot pair's SRAM, more than the write buffer holds, so
+    // the buffer fills and the hot entry waits in it. Then with one pair in each other SRAM, so
+    // the hot entry drains between its screens.
+    task automatic bank_forwarding(input int b, input int currency);
+      int sram;
+      int same[$];
+      int apart[$];
+      int hot;
+      sram = $urandom_range(3, 0);
+      bank_entries(b, sram, 12, same);
+      for (int s = 0; s < 4; s++)
+        if (s != sram)
+          bank_entries(b, s, 1, apart);
+      foreach (same[k])
+        load_entry(same[k], random_between(100_000_000, LINE_FULL), random_between(100_000_000, LINE_FULL),
+                   random_between(100_000_000, LINE_FULL), random_between(100_000_000, LINE_FULL));
+      foreach (apart[k])
+        load_entry(apart[k], random_between(100_000_000, LINE_FULL), random_between(100_000_000, LINE_FULL),
+                   random_between(100_000_000, LINE_FULL), random_between(100_000_000, LINE_FULL));
+      hot = same.pop_front();
+      forwarding_stream(hot, same, 30, currency);
+      forwarding_stream(hot, apart, 18, currency);
+    endtask
+
+    task automatic quiet_core_reset();
+      #(clk_period * ($urandom_range(99, 0) / 100.0));
+      ports.rst_n = 0;
+      -> ports.reset_change;
+      #(clk_period * CORE_RESET_CYCLES);
+      ports.rst_n = 1;
+      -> ports.reset_change;
+      core_state_lost();
+      wait_core_up();
+    endtask
+
+    task automatic test_banks();
+      int loaded[$];
+      longint value;
+      if (!$test$plusargs("watchdog="))
+        watchdog_cycles = 600_000;
+
+      // ONE-HOT NOTIONAL AND BANK RATE
+      for (int j = 0; j < 32; j++)
+        set_rate(j, 32'd1 << j);
+      for (int b = 0; b < BANKS; b++)
+        bank_one_hot(b);
+      check_counters();
+
+      // DENSE PRODUCTS
+      dense_vectors();
+      for (int b = 0; b < BANKS; b++)
+        bank_dense(b, loaded);
+      wait_quiet(20000);
+      foreach (loaded[k]) begin
+        line_read(loaded[k], 0, value);
+        line_read(loaded[k], 3, value);
+      end
+
+      // SEC-DED
+      set_rate(8, 32'hFFFF_FFFF);
+      set_rate(9, 32'h0);
+      bank_single_errors(8, 9);
+
+      // LINE OPERATIONS
+      for (int b = 0; b < BANKS; b++)
+        bank_line_operations(b);
+
+      // FORWARDING
+      set_rate(10, 32'hFFFF_FFFF);
+      for (int b = 0; b < BANKS; b++)
+        bank_forwarding(b, 10);
+      check_counters();
+
+      // BANK RATE AFTER A CORE RESET
+      // The counter reads reach every bank before its stream, so each bank has sent its reset
+      // credits by the time it is measured.
+      quiet_core_reset();
+      check_counters();
+      set_rate(0, 32'hFFFF_FFFF);
+      for (int b = 0; b < BANKS; b++) begin
+        longint base;
+        base = bank_screens[b];
+        for (int n = 0; n < 32; n++) begin
+          order_c o;
+          int maker;
+          int taker;
+          entry_pair(bank_zero[b][n % 4], maker, taker);
+          o = new_order(taker, n % 2, 0, 64'hFFFF_FFFF);
+          for (int q = 0; q < 12; q++)
+            add_quote(o, maker, random_between(1, 64'hFFFF_FFFF));
+          submit(o);
+        end
+        bank_stream(b, base, 64, 256, 384);
+      end
+      check_counters();
+    endtask
+
     // REFERENCE VECTORS
     task automatic check_reference_functions();
       int errors;
@@ -2997,6 +3458,7 @@ package daphne_bench_pkg;
         "bus_reset": test_bus_reset();
         "both_resets": test_both_resets();
         "random": test_random();
+        "banks": test_banks();
         default: fail($sformatf("no test named %s", test_name));
       endcase
       if (!quiet())

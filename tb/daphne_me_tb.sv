@@ -87,6 +87,9 @@ module daphne_me_tb;
   // CLOCKS
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
+    // A run may clock the bus faster than 4 ns. The handshake must hold at any ratio, and at 2 ns
+    // the clk side samples the request bundle one hclk edge later than at 4 ns.
+    void'($value$plusargs("hclk_ns=%f", hclk_period));
     bench = new(clk_period, hclk_period);
     fork
       forever #(clk_period / 2.0) clk = ~clk;
