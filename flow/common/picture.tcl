@@ -1,0 +1,8 @@
+read_db $::env(RESULTS_DIR)/$::env(PICTURE_DATABASE)
+
+# The supply straps would hide the cells, so only signal shapes are drawn.
+# Cells smaller than a pixel are not drawn, hence the fine resolution.
+save_image -resolution 0.12 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(PICTURE_FILE)

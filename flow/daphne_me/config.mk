@@ -1,0 +1,73 @@
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = daphne_me
+PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))../..)
+FLOW_WORK_ROOT ?= $(PROJECT_ROOT)/build
+BLOCK_DIR = $(PROJECT_ROOT)/flow/daphne_me
+COMMON_DIR = $(PROJECT_ROOT)/flow/common
+PARTITION = $(FLOW_WORK_ROOT)/credit_bank/results
+
+# The partition is read as its abstract and timing views only.
+PARTITION_RTL = credit_bank.sv bank_% secded_% sram_256x128.sv daphne_pkg.sv
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/daphne_pkg.sv \
+  $(filter-out $(addprefix $(PROJECT_ROOT)/rtl/,$(PARTITION_RTL)),$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/daphne_me.sdc
+export BLOCK_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(PARTITION)/credit_bank.lef
+export ADDITIONAL_LIBS = $(PARTITION)/credit_bank_slow.lib
+export SYNTH_BLACKBOXES = credit_bank
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION)/credit_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION)/credit_bank_fast.lib
+export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/setup.tcl
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# FLOORPLAN
+# Four partitions of 135.108 um and three 10 um channels across, two rows of
+# 125.28 um and a 30 um spine up, 5 um margins all round.
+export DIE_AREA = 0 0 580.432 290.56
+export CORE_AREA = 1.08 1.08 579.352 289.44
+export PARTITION_MARGIN = 5.0
+export PARTITION_CHANNEL = 10.0
+export PARTITION_HALO = 1.0
+export MACRO_ROWS_HALO_X = $(PARTITION_HALO)
+export MACRO_ROWS_HALO_Y = $(PARTITION_HALO)
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(BLOCK_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+
+# ROUTING LAYERS
+# M6 and M7 alone pass over the partitions; M8 and M9 carry power only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL = $(BLOCK_DIR)/setup.tcl
+export IO_PLACER_H = M6
+export IO_PLACER_V = M7
+
+# PLACEMENT
+export SCAN_CHAINS = clk:32:7 hclk:39:1
+export SCAN_EDGE = south
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+export POST_RESIZE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+export PLACE_DENSITY = 0.60
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export POST_CTS_TCL = $(COMMON_DIR)/repair_after_tree.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10

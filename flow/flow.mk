@@ -1,0 +1,113 @@
+# FLOW SETTINGS
+FLOW_WORK ?= build
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+
+# The platform's own list is replaced on the command line, because it would
+# overwrite one from a design's config. DFFHQx4 has no scan twin, and flops
+# stay LVT.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* \
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+FLOW_SYNTH_DONT_USE := $(FLOW_DONT_USE) SDF*
+
+flow_dir = $(abspath $(FLOW_WORK)/$(1))
+flow_results = $(call flow_dir,$(1))/results
+flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_WORK_ROOT=$(abspath $(FLOW_WORK)) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call flow_dir,$(1)) \
+  RESULTS_DIR=$(call flow_dir,$(1))/results LOG_DIR=$(call flow_dir,$(1))/logs \
+  REPORTS_DIR=$(call flow_dir,$(1))/reports OBJECTS_DIR=$(call flow_dir,$(1))/objects \
+  DONT_USE_CELLS='$(2)'
+flow_check = $(call flow_make,$(1),$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/common/check_stage.tcl \
+  RUN_LOG_NAME_STEM=check_$(2) CHECK_STAGE=$(2) CHECK_DATABASE=$(3) run
+
+.PHONY: abstract-credit_bank early-credit_bank early-daphne_me floorplan-check floorplan-check-bad bump-sources
+
+# SYNTHESIS
+synth-%:
+	$(call flow_make,$*,$(FLOW_SYNTH_DONT_USE)) synth
+	$(call flow_check,$*,synth,1_synth.odb)
+	@grep -E "Chip area|cells$$" $(call flow_dir,$*)/reports/synth_stat.txt | tail -2
+
+# FLOORPLAN
+floorplan-%: synth-%
+	$(call flow_make,$*,$(FLOW_DONT_USE)) floorplan
+	$(call flow_check,$*,floorplan,2_floorplan.odb)
+
+# PLACEMENT
+# Stops after global placement; the checks fail on an unconstrained endpoint,
+# an unmatched constraint, an illegal macro or an unconnected supply.
+place-%: floorplan-%
+	$(call flow_make,$*,$(FLOW_DONT_USE)) 3_3_place_gp
+	$(call flow_check,$*,place,3_3_place_gp.odb)
+
+detail-place-%: place-%
+	$(call flow_make,$*,$(FLOW_DONT_USE)) place
+	$(call flow_check,$*,detail_place,3_place.odb)
+	$(call flow_make,$*,$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=timing_3_place TIMING_DATABASE=3_place.odb run
+
+# CLOCK TREE, ROUTING AND FINISH
+cts-%: detail-place-%
+	$(call flow_make,$*,$(FLOW_DONT_USE)) cts
+	$(call flow_check,$*,cts,4_cts.odb)
+	$(call flow_make,$*,$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=timing_4_cts TIMING_DATABASE=4_cts.odb run
+
+route-%: cts-%
+	$(call flow_make,$*,$(FLOW_DONT_USE)) route
+	$(call flow_check,$*,route,5_route.odb)
+
+final-%: route-%
+	$(call flow_make,$*,$(FLOW_DONT_USE)) finish
+
+# PARTITION VIEWS
+# One session a corner, from an SDC without driving cells.
+ABSTRACT_STAGE ?= 3_place
+abstract-credit_bank:
+	for corner in slow fast; do \
+	  $(call flow_make,credit_bank,$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_DATABASE=$(ABSTRACT_STAGE).odb \
+	    SDC_DRIVERS=0 run || exit 1; \
+	done
+
+# The top reads the partition through these views, so they come first.
+synth-daphne_me: $(call flow_results,credit_bank)/credit_bank.lef
+
+$(call flow_results,credit_bank)/credit_bank.lef:
+	$(MAKE) detail-place-credit_bank abstract-credit_bank
+
+# LAYOUT PICTURES
+# The GUI renders off screen, with no display.
+picture-%:
+	QT_QPA_PLATFORM=offscreen $(call flow_make,$*,$(FLOW_DONT_USE)) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  PICTURE_DATABASE=3_place.odb PICTURE_FILE=$(call flow_dir,$*)/reports/$*_placed.png run
+
+# EARLY SIGN-OFF
+early-credit_bank:
+	signoff run signoff/credit_bank.toml --early $(FLOW_WORK)/credit_bank/results/3_3_place_gp.odb
+
+early-daphne_me:
+	signoff run signoff/daphne_me.toml --early $(FLOW_WORK)/daphne_me/results/1_2_yosys.v
+
+# FLOORPLAN AND SCAN TARGETS
+floorplan_check = FLOORPLAN_BLOCK=$(1) FLOORPLAN_DATABASE=$(FLOW_WORK)/$(1)/results/$(2) \
+  FLOORPLAN_SETTINGS=$(3) openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
+
+floorplan-check:
+	$(call floorplan_check,credit_bank,3_3_place_gp.odb,flow/credit_bank/config.mk)
+	if [ -f $(FLOW_WORK)/daphne_me/results/3_3_place_gp.odb ]; then \
+	  $(call floorplan_check,daphne_me,3_3_place_gp.odb,flow/daphne_me/config.mk); fi
+
+# The settings in tests/cases give the SRAMs a 1 um halo on the pin side.
+floorplan-check-bad:
+	$(call floorplan_check,credit_bank,3_3_place_gp.odb,tests/cases/credit_bank_wrong_halo.mk) \
+	  > $(FLOW_WORK)/credit_bank/floorplan_check_bad.log 2>&1; \
+	  status=$$?; cat $(FLOW_WORK)/credit_bank/floorplan_check_bad.log; \
+	  [ $$status -ne 0 ] && grep -q "FLOORPLAN FAIL: .*halo" $(FLOW_WORK)/credit_bank/floorplan_check_bad.log
+
+# BUMP MODEL
+# Prints the [power] sources of the top's sign-off configuration.
+bump-sources:
+	@DIE_AREA="$$(sed -n 's/^export DIE_AREA = //p' flow/daphne_me/config.mk)" tclsh flow/daphne_me/bumps.tcl
