@@ -5,7 +5,7 @@ LEVELS := credit_bank daphne_me
 SIGNOFF_JOBS ?= 8
 export NUM_CORES ?= 4
 
-.PHONY: ci function early model-test floorplan-check signoff clean
+.PHONY: ci model-test
 
 # CI
 ci:
@@ -15,8 +15,10 @@ ci:
 	  "reference model" "$(MAKE) model-test" \
 	  "credit_bank placement" "$(MAKE) place-credit_bank" \
 	  "early credit_bank" "$(MAKE) early-credit_bank" \
-	  "early daphne_me" "$(MAKE) early-daphne_me" \
-	  "floorplan check" "$(MAKE) floorplan-check"
+	  "floorplan check" "$(MAKE) floorplan-check" \
+	  "floorplan check on a bad input" "$(MAKE) floorplan-check-bad" \
+	  "daphne_me synthesis" "$(MAKE) synth-daphne_me" \
+	  "early daphne_me" "$(MAKE) early-daphne_me"
 
 # FUNCTION
 function-%:
