@@ -84,6 +84,13 @@ picture-%:
 	  RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  PICTURE_DATABASE=3_place.odb PICTURE_FILE=$(call flow_dir,$*)/reports/$*_placed.png run
 
+# Small copies for the run records and the README.
+runs-picture-%:
+	QT_QPA_PLATFORM=offscreen $(call flow_make,$*,$(FLOW_DONT_USE)) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_small \
+	  PICTURE_DATABASE=3_place.odb PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  PICTURE_FILE=$(CURDIR)/runs/$(RUN)/$*_placed.png run
+
 # EARLY SIGN-OFF
 early-credit_bank:
 	signoff run signoff/credit_bank.toml --early $(FLOW_WORK)/credit_bank/results/3_3_place_gp.odb

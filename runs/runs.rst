@@ -1,0 +1,64 @@
+Runs
+====
+
+One row per flow run that decided something. Slacks are at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and 35 ps of setup uncertainty, from the
+flow's own timing after the stage named. Hold is not judged before the clock
+tree. Overflow is the global router's count of overflowed edges (from the
+estimate that placement timing uses). Area is standard cells and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - contexts
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - r1
+     - credit_bank
+     - n/a
+     - detailed placement, scan stitched
+     - +61.3
+     - 0
+     - not run
+     - 9
+     - not run
+     - 20,726
+     - 2,836
+   * - r1
+     - daphne_me
+     - 16
+     - detailed placement
+     - -428.4
+     - -499.7
+     - not run
+     - not recorded
+     - not run
+     - 57,767 (synthesis)
+     - not recorded
+   * - r2
+     - daphne_me
+     - 12
+     - detailed placement
+     - -333.1
+     - -618.0
+     - not run
+     - 185 (1.2% of tiles)
+     - not run
+     - 47,281 (synthesis)
+     - see record
+
+Records:
+
+* ``r1_trial_synthesis.rst``: cell counts of the first synthesis and the choice of
+  ``WALK_CONTEXTS``.
+* ``r1_credit_bank_place.rst``: the partition on its floorplan.
+* ``r2_daphne_me_place.rst``: the top at 12 contexts, against r1 at 16.
+* ``bench_mutants.rst``: the first mutant runs of both sign-off configurations.

@@ -1,0 +1,84 @@
+# Daphne-ME
+
+Daphne-ME is the credit-screened matching core of an FX venue matching chip, in
+ASAP7 at 850 MHz. An aggressor order from the sequencer is taken by one of the
+walk contexts, which pulls resting quotes from the book engine best price first
+and sends each one as a screen request to the credit bank that owns the
+maker-taker pair. Eight copies of one hardened partition, `credit_bank`, hold the
+bilateral credit matrix of 128 parties in 32 SRAMs with SEC-DED. A bank converts
+the fill to USD notional, checks and decrements the four remaining lines of the
+pair in one cycle, and grants or skips. Grants leave as fill records to the
+publisher and as consumed quantities back to the book engine. Limits, rates and
+counters sit behind an AHB-Lite port on its own 250 MHz clock.
+
+![daphne_me after placement, run r2](runs/r2/daphne_me_placed.png)
+
+The design is **not signed off**. The RTL, the testbench and both levels through
+detailed placement exist; the clock trees, routing, GDS and the full `signoff`
+runs do not yet. The top misses its placed-timing target (see below).
+
+## Targets and results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock, partition, placed | within 59 ps of 1176 ps | +61.3 ps slack | credit_bank r1 |
+| core clock, top, placed | within 59 ps of 1176 ps | -333 ps slack, missed | daphne_me r2 |
+| throughput, scaled to 16 contexts | at least 1700 screens per 1000 cycles | 1769 (1327 at 12 contexts) | bench `test=workload` |
+| screen round trip | at most 9 cycles | 8 after a skip, 9 after a grant (by design, not measured by a committed check) | RTL |
+| cells per level | 40,000 (planned 20,000) | partition 18,676; top 47,281 at 12 contexts | credit_bank r1, daphne_me r2 |
+| partition utilization | 52% | 51.6% | credit_bank r1 |
+| die outline | 2:1, channels at most 12 um | 580.4 by 290.6 um, channels 10 um | daphne_me r2 |
+| SLVT share | at most 32% | partition 11.2% | credit_bank r1 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 (partition), 28 of 30 and 18 of 20 (top) | `make ci` |
+| insertion delay, skew, hold buffers, IR drop | 595 ps, 100 ps, 10%, 3% | not run yet | |
+| setup and hold at both corners, DRC, LVS | none failing | not run yet | |
+
+The run records are in [runs/](runs/runs.rst). Figures that rest on the
+fakeram SRAM views are estimates, since those views have a typical corner only.
+
+## What is open
+
+- The top misses placed timing by 333 ps. The worst paths run from a context's
+  request through the crossbar's per-bank grant back into the context's credit
+  update in the same cycle; that path must be cut by a register in the RTL.
+- The top synthesizes to 47,281 cells at 12 walk contexts, over its planned
+  20,000. The contexts hold about 675 flops each.
+- On the quote link every walk costs one END beat, so the scaling of the measured
+  throughput to 16 contexts is optimistic (design review, later finding).
+- Clock trees, routing, GDS, hand-off views, flat timing, power and IR drop, and
+  the full `signoff` runs at both levels have not been run. Coverage is measured
+  from RTL freeze on, which has not been declared.
+
+## Building and testing
+
+The test command is `make ci`. It runs what CI runs (`.ci/run` installs what it
+needs first): the function checks with mutants of `signoff` on both levels, the
+reference model's self-test, the partition through global placement, the early
+sign-off of both levels, and the floorplan check on the placed partition and on a
+bad input. It takes about half an hour on 15 cores.
+
+Other targets:
+
+- `make detail-place-credit_bank`, `make detail-place-daphne_me`: each level
+  through detailed placement, with databases per stage under `build/LEVEL/`.
+- `make model`: the Murphi models of the walk protocol and the bank pipeline
+  (needs the Debian package `rumur`, which the target installs); outside CI.
+- `make runs-picture-LEVEL RUN=rN PICTURE_RESOLUTION=0.16`: the layout pictures
+  under `runs/`.
+
+Tools: the machine's `signoff` command is the project's sign-off and is needed
+for `make ci`. The flow is OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7
+platform; Yosys, Verilator and Python 3 with pytest are also used.
+
+## Contents
+
+- `rtl/`: the SystemVerilog RTL, one module per file.
+- `tb/`: the self-checking top-level testbench and the SRAM simulation model.
+- `model/`: the Python reference model and the generator of `tests/cases/`.
+- `formal/`: the Murphi models.
+- `constraints/`: SDC by level, both modes.
+- `flow/`: the Tcl flow library, per block and common.
+- `signoff/`: the sign-off configurations and the locked limits.
+- `doc/`: the specification (`plan.rst`), the interface (`interface.rst`),
+  the design review (`design_review.rst`) and the protocol models.
+- `runs/`: the run table, run records and layout pictures.
