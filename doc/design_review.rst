@@ -241,7 +241,10 @@ Second review
      - serious
      - Both edges of each reset are synchronized by two plain flops in its
        domain, and synchronous resets are driven only from their output.
-     - ``test=core_reset``, ``test=bus_reset``, ``test=both_resets``
+     - The crossings check of sign-off (reset scheme) on the final netlist
+       shows the structure; it has not been run yet. ``test=core_reset``,
+       ``test=bus_reset`` and ``test=both_resets`` check the behaviour at
+       each reset, which RTL simulation cannot show for this case.
    * - 24
      - The intake rule needs one free entry plus one for each of three
        requests in flight. A same-pair stream keeps its SRAM read every
@@ -250,7 +253,10 @@ Second review
      - serious
      - 8 buffer entries with merging. A request whose address already has
        an entry, or is ahead in the pipeline, needs no new one.
-     - ``test=same_pair``, ``make model`` (bank_pipeline)
+     - ``test=same_pair`` (correctness), ``test=banks`` (at least 0.9
+       screens per cycle on one bank, distinct pairs), ``make model``
+       (bank_pipeline). No bench check yet measures the rate of a
+       same-pair stream, which is what shows a stall; that check is missing.
 
 
 Later finding
