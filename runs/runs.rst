@@ -4,8 +4,8 @@ Runs
 One row per flow run that decided something. Slacks are at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and 35 ps of setup uncertainty, from the
 flow's own timing after the stage named. Hold is not judged before the clock
-tree. Overflow is the global router's count of overflowed edges (from the
-estimate that placement timing uses). Area is standard cells and taps.
+tree. Overflow is the global router's total overflow (from the estimate that
+placement timing uses). Area is standard cells and taps.
 
 .. list-table::
    :header-rows: 1
@@ -28,10 +28,21 @@ estimate that placement timing uses). Area is standard cells and taps.
      - +61.3
      - 0
      - not run
-     - 9
+     - 9,396
      - not run
      - 20,726
      - 2,836
+   * - r1
+     - credit_bank
+     - n/a
+     - clock tree, hold repaired
+     - +16.6
+     - 0
+     - +9.6 ps (fast)
+     - not run
+     - not run
+     - not recorded
+     - hold buffers 4.8%
    * - r1
      - daphne_me
      - 16

@@ -30,7 +30,8 @@ runs do not yet. The top misses its placed-timing target (see below).
 | die outline | 2:1, channels at most 12 um | 580.4 by 290.6 um, channels 10 um | daphne_me r2 |
 | SLVT share | at most 32% | partition 11.2% | credit_bank r1 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 (partition), 28 of 30 and 18 of 20 (top) | `make ci` |
-| insertion delay, skew, hold buffers, IR drop | 595 ps, 100 ps, 10%, 3% | not run yet | |
+| partition clock tree: latency, skew, hold buffers | 300 ps, 40 ps, under 10% | 129 to 346 ps, 217 ps (missed), 4.8% | credit_bank r1, clock tree |
+| insertion delay and skew across both levels, IR drop | 595 ps, 100 ps, 3% | not run yet | |
 | setup and hold at both corners, DRC, LVS | none failing | not run yet | |
 
 The run records are in [runs/](runs/runs.rst). Figures that rest on the
