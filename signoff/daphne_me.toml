@@ -16,6 +16,46 @@ sdc = ["constraints/daphne_me.sdc"]
 name = "shift"
 sdc = ["constraints/daphne_me.sdc"]
 
+# SCAN PORTS
+# Half the period of the clock that times them, in each mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# FUNCTIONAL PORTS IN SHIFT MODE
+# The functional budgets of the specification are kept while the chains shift.
+[[timing.port]]
+name = "ord_*"
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "fill_*"
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = "bk_*"
+modes = ["shift"]
+input_ns = [0.0, 0.765]
+output_ns = [0.0, 0.765]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
 # DRIVERS AND LOADS
 [[timing.port]]
 name = "*"
@@ -27,11 +67,12 @@ load_ff = 4
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# The partition's Liberty is left out until views of all three corners exist, so
+# an early run judges the top's own constraints without the partition's arcs.
 [[macro]]
 name = "credit_bank"
 lef = "build/credit_bank/results/credit_bank.lef"
 gds = "build/credit_bank/results/6_final.gds"
-lib = { slow = "build/credit_bank/results/credit_bank_slow.lib", fast = "build/credit_bank/results/credit_bank_fast.lib" }
 
 # SCAN
 [[inserted]]
