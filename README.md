@@ -56,7 +56,7 @@ The test command is `make ci`. It runs what CI runs (`.ci/run` installs what it
 needs first): the function checks with mutants of `signoff` on both levels, the
 reference model's self-test, the partition through global placement, the early
 sign-off of both levels, and the floorplan check on the placed partition and on a
-bad input. It takes about half an hour on 15 cores.
+bad input. A run on a clean clone took 22 minutes on 15 cores.
 
 Other targets:
 
