@@ -14,6 +14,7 @@ package daphne_ahb_pkg;
 
     port_state ports;
     bit checks_on = 0;
+    bit outside_reset = 0;                // this master keeps running through hresetn
 
     // TRANSFER TABLE
     logic        transfer_write [int];
@@ -38,6 +39,7 @@ package daphne_ahb_pkg;
     bit          data_idle_ours = 0;     // idle transfer addressed to this slave
     bit          error_first_seen = 0;
     int          other_wait_percent = 0;
+    longint      finished_address_cycle;  // address phase of the transfer that finish returned last
 
     function new(port_state bus);
       ports = bus;
@@ -51,7 +53,7 @@ package daphne_ahb_pkg;
     // One hclk edge of the bus, called at every rising hclk.
     function automatic void bus_edge();
       cycle++;
-      if (!ports.hresetn) begin
+      if (!ports.hresetn && !outside_reset) begin
         if (address_valid)
           finish_transfer(address_id, '0, RESP_ABORTED);
         if (data_valid)
@@ -173,6 +175,7 @@ package daphne_ahb_pkg;
       end
       rdata = transfer_rdata[id];
       resp = transfer_resp[id];
+      finished_address_cycle = transfer_address_cycle[id];
       transfer_write.delete(id);
       transfer_address.delete(id);
       transfer_data.delete(id);

@@ -1427,6 +1427,7 @@ package daphne_bench_pkg;
     endtask
 
     task automatic power_on_reset();
+      longint bus_up;
       ports.rst_n = 0;
       -> ports.reset_change;
       ports.hresetn = 0;
@@ -1438,9 +1439,15 @@ package daphne_bench_pkg;
       #(clk_period * ($urandom_range(99, 0) / 100.0));
       ports.hresetn = 1;
       -> ports.reset_change;
+      bus_up = ahb.cycle;
       #(clk_period * $urandom_range(8, 1));
       ports.rst_n = 1;
       -> ports.reset_change;
+
+      // The bus slave refuses transfers in the two hclk cycles after hresetn rises, and the core
+      // reset may end within them.
+      while (ahb.cycle < bus_up + 2)
+        @(ports.hclk_edge);
       wait_core_up();
       for (int b = 0; b < BANKS; b++) begin
         for (int k = 0; k < 4; k++) begin
@@ -2643,6 +2650,109 @@ package daphne_bench_pkg;
       wait_core_up();
     endtask
 
+    // Sweeps the start of a core reset across one remote access at a time, on a quiet core.
+    task automatic core_reset_during_access();
+      int e;
+      int id;
+      int resp;
+      int steps;
+      int refused;
+      int applied;
+      real start_ns;
+      real handshake_ns;
+      longint expected;
+      logic [31:0] data;
+      logic [31:0] answer;
+      logic [31:0] rate;
+      logic [63:0] result;
+      logic [1:0] status;
+
+      do begin
+        e = $urandom_range(ENTRIES - 1, 0);
+      end while (!entry_valid(e) || entry_touched[e]);
+      load_entry(e, 5000, 6000, 7000, 8000);
+
+      // Length of one command, address phase to completion
+      ahb_acquire();
+      stage(e, 0, 32'd1, '0, resp);
+      id = ahb.post(1, REG_OP_COMMAND, 32'(REQ_LINE_ADJUST), 3'd2, 1);
+      while (ahb.address_cycle(id) < 0)
+        @(ports.hclk_edge);
+      start_ns = $realtime;
+      ahb.finish(id, data, resp);
+      handshake_ns = $realtime - start_ns;
+      ahb_release();
+      if (resp != RESP_OKAY)
+        fail($sformatf("line adjust on a running core answered %0d", resp));
+      line_value[e][0] += 1;
+      steps = int'((handshake_ns + 2 * hclk_period) / clk_period) + 2;
+
+      refused = 0;
+      applied = 0;
+      for (int step = 0; step < steps; step++) begin
+        bit rate_access;
+        rate_access = step % 2 == 1;
+        expected = line_value[e][0];
+        rate = 32'(random_between(1, 64'hFFFF_FFFF));
+        if (rate_access)
+          set_rate(9, rate);
+        ahb_acquire();
+        if (rate_access) begin
+          id = ahb.post(0, REG_RATE_BASE + 16'(4*9), '0, 3'd2, 1);
+        end else begin
+          stage(e, 0, 32'd1, '0, resp);
+          id = ahb.post(1, REG_OP_COMMAND, 32'(REQ_LINE_ADJUST), 3'd2, 1);
+        end
+        while (ahb.address_cycle(id) < 0)
+          @(ports.hclk_edge);
+        #(clk_period * step + 0.01);
+        ports.rst_n = 0;
+        -> ports.reset_change;
+        #(clk_period * CORE_RESET_CYCLES);
+        ports.rst_n = 1;
+        -> ports.reset_change;
+        ahb.finish(id, answer, resp);
+        core_state_lost();
+
+        // ERROR unless the acknowledge crossed before the reset, and STATUS[1] follows the answer
+        if (resp != RESP_OKAY && resp != RESP_ERROR)
+          fail($sformatf("access pending across a core reset answered %0d", resp));
+        if (step == 0 && resp != RESP_ERROR)
+          fail("access whose address phase met the core reset answered OKAY, expected ERROR");
+        ahb_read(REG_STATUS, data, RESP_OKAY);
+        if (data[1] != (resp == RESP_ERROR))
+          fail($sformatf("STATUS reads %08h after a remote access answered %0d", data, resp));
+        if (resp == RESP_ERROR)
+          refused++;
+        if (rate_access && resp == RESP_OKAY && answer != rate)
+          fail($sformatf("RATE[9] read across a core reset answered OKAY with %08h, expected %08h", answer, rate));
+        ahb_release();
+        wait_core_up();
+        if (rate_access)
+          check_rate(9);
+
+        // The interrupted command either ran or did not, and an OKAY means it ran
+        if (!rate_access) begin
+          ahb_acquire();
+          bank_op_okay(REQ_LINE_READ, e, 0, '0, '0, result, status);
+          ahb_release();
+          if (longint'(result[27:0]) != expected && longint'(result[27:0]) != expected + 1)
+            fail($sformatf("core reset %0d ns into a line adjust: line went from %0d to %0d",
+                           int'(clk_period * step), expected, result[27:0]));
+          if (resp == RESP_OKAY && longint'(result[27:0]) != expected + 1)
+            fail($sformatf("line adjust answered OKAY across a core reset, but the line holds %0d, expected %0d",
+                           result[27:0], expected + 1));
+          if (longint'(result[27:0]) != expected)
+            applied++;
+          line_value[e][0] = longint'(result[27:0]);
+        end
+        expect_register(REG_STATUS, 32'h3, 32'h0);
+      end
+      $display("core_reset: %0d of %0d accesses refused, %0d of %0d adjusts ran", refused, steps, applied,
+               (steps + 1) / 2);
+      check_entry_lines(e);
+    endtask
+
     task automatic test_core_reset();
       build_pool(4, 64'd200_000_000, 0);
       foreach (pool_maker[key])
@@ -2670,6 +2780,9 @@ package daphne_bench_pkg;
         wait_quiet(20000);
       end
 
+      core_reset_during_access();
+      restart_after_core_reset(4);
+
       random_stop = 0;
       fork
         feed_pool_orders(16, 4);
@@ -2682,6 +2795,180 @@ package daphne_bench_pkg;
     endtask
 
     // BUS RESET
+    // A master outside the bus reset offers a stream of transfers across one hresetn pulse. Those
+    // whose address phase falls in the slave's reset, from the third hclk edge after hresetn falls
+    // to the second after it rises, get ERROR and have no effect. Later ones are served.
+    task automatic transfers_during_bus_reset(input int e, input int offset);
+      localparam int STREAM = 7;
+      int ids[STREAM];
+      int kinds[STREAM];
+      logic [31:0] values[STREAM];
+      longint fall_edge;
+      longint window_end;
+      longint address;
+      int resp;
+      int adjusts;
+      logic [31:0] data;
+      logic [31:0] data1;
+      logic [63:0] result;
+      logic [1:0] status;
+      longint value;
+
+      ahb_acquire();
+      stage(e, 1, 32'd1, 32'(offset), resp);
+      data1 = staged[3];
+      value = line_value[e][1];
+      ahb.outside_reset = 1;
+      @(ports.hclk_edge);
+      #(hclk_period * 0.3);
+      ports.hresetn = 0;
+      -> ports.reset_change;
+      fall_edge = ahb.cycle + 1;
+      window_end = fall_edge + BUS_RESET_CYCLES + 1;
+      while (ahb.cycle < fall_edge + offset)
+        @(ports.hclk_edge);
+      for (int n = 0; n < STREAM; n++) begin
+        kinds[n] = (n + 2 * offset) % 5;
+        values[n] = 32'h7100_0000 + 32'(16 * offset + n);
+        case (kinds[n])
+          0: ids[n] = ahb.post(0, REG_ID, '0, 3'd2, 1);
+          1: ids[n] = ahb.post(1, REG_OP_DATA1, values[n], 3'd2, 1);
+          2: ids[n] = ahb.post(1, REG_RATE_BASE + 16'(4*6), values[n], 3'd2, 1);
+          3: ids[n] = ahb.post(1, REG_OP_COMMAND, 32'(REQ_LINE_ADJUST), 3'd2, 1);
+          default: ids[n] = ahb.post(0, REG_ERROR_BANKS, '0, 3'd2, 1);
+        endcase
+      end
+      while (ahb.cycle < fall_edge + BUS_RESET_CYCLES - 1)
+        @(ports.hclk_edge);
+      #(hclk_period * 0.3);
+      ports.hresetn = 1;
+      -> ports.reset_change;
+
+      adjusts = 0;
+      for (int n = 0; n < STREAM; n++) begin
+        ahb.finish(ids[n], data, resp);
+        address = ahb.finished_address_cycle;
+        if (address < fall_edge + 2)
+          fail($sformatf("bench: transfer %0d of the bus reset stream started before the reset", n));
+        if (address <= window_end) begin
+          if (resp != RESP_ERROR)
+            fail($sformatf("transfer of kind %0d in hclk cycle %0d of a bus reset answered %0d, expected ERROR",
+                           kinds[n], address - fall_edge, resp));
+          continue;
+        end
+        if (resp != RESP_OKAY)
+          fail($sformatf("transfer of kind %0d %0d hclk cycles after a bus reset answered %0d, expected OKAY",
+                         kinds[n], address - window_end, resp));
+        case (kinds[n])
+          0: begin
+            if (data != ID_VALUE)
+              fail($sformatf("ID reads %08h after a bus reset", data));
+          end
+          1: data1 = values[n];
+          2: begin
+            rate_table[6] = values[n];
+            rate_version[6]++;
+          end
+          3: adjusts++;
+          default: begin
+            if (error_banks_known && data[7:0] != error_banks)
+              fail($sformatf("ERROR_BANKS reads %02h after a bus reset, expected %02h", data[7:0], error_banks));
+          end
+        endcase
+      end
+      ahb.outside_reset = 0;
+      ahb_release();
+
+      // Only the transfers after the reset took effect
+      expect_register(REG_OP_ENTRY, 32'h1FFF, 32'(e));
+      expect_register(REG_OP_DATA1, '1, data1);
+      staged[3] = data1;
+      check_rate(6);
+      ahb_acquire();
+      bank_op_okay(REQ_LINE_READ, e, 1, '0, '0, result, status);
+      ahb_release();
+      if (longint'(result[27:0]) != value + adjusts)
+        fail($sformatf("line reads %0d after %0d adjusts behind a bus reset, expected %0d", result[27:0], adjusts,
+                       value + adjusts));
+      line_value[e][1] = value + adjusts;
+    endtask
+
+    // With scan_mode high both resets act at the first edge of their clock after a change.
+    task automatic resets_in_test_mode();
+      int id;
+      int resp;
+      longint edge_expected;
+      logic [31:0] data;
+
+      ahb_acquire();
+      @(ports.clk_edge);
+      #(clk_period * 0.3);
+      ports.scan_mode = 1;
+      -> ports.reset_change;
+
+      // Bus reset: a read at the first edge after hresetn falls is refused, one at the first edge
+      // after it rises is served
+      ahb.outside_reset = 1;
+      @(ports.hclk_edge);
+      id = ahb.post(0, REG_ID, '0, 3'd2, 1);
+      @(ports.hclk_edge);
+      #(hclk_period * 0.3);
+      ports.hresetn = 0;
+      -> ports.reset_change;
+      edge_expected = ahb.cycle + 1;
+      ahb.finish(id, data, resp);
+      if (ahb.finished_address_cycle != edge_expected)
+        fail("bench: ID read did not meet the first edge of the bus reset");
+      if (resp != RESP_ERROR)
+        fail($sformatf("ID read at the first hclk edge of a bus reset in test mode answered %0d, expected ERROR", resp));
+      while (ahb.cycle < edge_expected + BUS_RESET_CYCLES - 2)
+        @(ports.hclk_edge);
+      id = ahb.post(0, REG_ID, '0, 3'd2, 1);
+      @(ports.hclk_edge);
+      #(hclk_period * 0.3);
+      ports.hresetn = 1;
+      -> ports.reset_change;
+      edge_expected = ahb.cycle + 1;
+      ahb.finish(id, data, resp);
+      if (ahb.finished_address_cycle != edge_expected)
+        fail("bench: ID read did not meet the first edge after the bus reset");
+      if (resp != RESP_OKAY || data != ID_VALUE)
+        fail($sformatf("ID read at the first hclk edge after a bus reset in test mode answered %0d with %08h",
+                       resp, data));
+      ahb.outside_reset = 0;
+      ahb_release();
+
+      // Core reset: the link readies fall at the first clk edge after rst_n falls, and the quote
+      // link is ready again at the first edge after it rises
+      @(ports.clk_edge);
+      if (ports.ord_ready !== 1'b1 || ports.bk_quote_ready !== 1'b1)
+        fail("ord_ready or bk_quote_ready low on an idle core");
+      #(clk_period * 0.3);
+      ports.rst_n = 0;
+      -> ports.reset_change;
+      repeat (2)
+        @(ports.clk_edge);
+      if (ports.ord_ready !== 1'b0 || ports.bk_quote_ready !== 1'b0)
+        fail($sformatf("ord_ready %b and bk_quote_ready %b after the first clk edge of a core reset in test mode",
+                       ports.ord_ready, ports.bk_quote_ready));
+      repeat (CORE_RESET_CYCLES - 2)
+        @(ports.clk_edge);
+      #(clk_period * 0.3);
+      ports.rst_n = 1;
+      -> ports.reset_change;
+      core_state_lost();
+      repeat (2)
+        @(ports.clk_edge);
+      if (ports.bk_quote_ready !== 1'b1)
+        fail("bk_quote_ready low after the first clk edge behind a core reset in test mode");
+      wait_core_up();
+
+      @(ports.clk_edge);
+      #(clk_period * 0.3);
+      ports.scan_mode = 0;
+      -> ports.reset_change;
+    endtask
+
     task automatic test_bus_reset();
       int e;
       int f;
@@ -2812,6 +3099,12 @@ package daphne_bench_pkg;
           fail($sformatf("RATE[4] reads %08h after a bus reset in the write of %08h over %08h", data, step, rate_table[4]));
         rate_table[4] = data;
       end
+
+      // Transfers from a master outside the bus reset
+      for (int offset = 0; offset < 3; offset++)
+        transfers_during_bus_reset(e, offset);
+
+      resets_in_test_mode();
       wait_cycles(200);
       check_entry_lines(e);
       check_entry_lines(f);

@@ -107,6 +107,7 @@ module daphne_me_tb;
     forever begin
       rst_n = bench.ports.rst_n;
       hresetn = bench.ports.hresetn;
+      scan_mode = bench.ports.scan_mode;
       @(bench.ports.reset_change);
     end
   end

@@ -190,6 +190,7 @@ package daphne_tb_pkg;
     event reset_change;
     logic                   rst_n = 0;
     logic                   hresetn = 0;
+    logic                   scan_mode = 0;
     logic                   ord_valid = 0;
     logic                   ord_ready;
     logic [127:0]           ord_data = '0;
