@@ -24,6 +24,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/setup.tcl
 
 # SYNTHESIS
@@ -44,6 +45,10 @@ export SRAM_HALO_OTHER = 1.0
 export MACRO_ROWS_HALO_X = $(SRAM_HALO_PIN_SIDE)
 export MACRO_ROWS_HALO_Y = $(SRAM_HALO_OTHER)
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
+# The columns below the band get a soft blockage, so the band takes most
+# of the logic at a higher density.
+export COLUMN_DENSITY = soft
+export COLUMN_OPEN_HEIGHT = 0
 export IO_CONSTRAINTS = $(BLOCK_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
@@ -53,6 +58,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL = $(BLOCK_DIR)/setup.tcl
+# The band above the SRAMs is the only way between the logic columns, and the
+# global router leaves some overflow at its mouths for detailed routing.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
@@ -60,15 +68,19 @@ export IO_PLACER_V = M5
 export SCAN_CHAINS = clk:0:4
 export SCAN_EDGE = north
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/band_cells.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/connect_supplies.tcl
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.70
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(COMMON_DIR)/repair_after_tree.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Level balancing puts as many buffers above the flops behind a clock gate as
+# above the ungated ones, which the stock tree left 217 ps apart.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list {$(CTS_BUF_LIST)}
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

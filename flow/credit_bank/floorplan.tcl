@@ -98,3 +98,24 @@ foreach layer_name {M2 M4} {
   incr tracks $count
 }
 puts "floorplan: band [format %.2f $band_height] um tall, $tracks horizontal tracks"
+
+# LOGIC COLUMNS
+# A gate that joins SRAMs of both pairs and is placed low in a column gets nets
+# straight over the SRAMs, where M2 to M4 have no tracks. A partial blockage
+# over each column below the band pushes such logic up into the band and
+# leaves the columns to pair-local logic and buffers.
+if {[info exists ::env(COLUMN_DENSITY)] && $::env(COLUMN_DENSITY) ne ""} {
+  set column_top [expr {$band_bottom - $::env(COLUMN_OPEN_HEIGHT)}]
+  set first_left [expr {$core_left + $sram_width + $pin_halo}]
+  set second_left [expr {$s2_left + $sram_width + $pin_halo}]
+  foreach left [list $first_left $second_left] {
+    set right [expr {$left + $column_width - 2 * $pin_halo}]
+    if {$::env(COLUMN_DENSITY) eq "soft"} {
+      create_blockage -region [list $left $core_bottom $right $column_top] -soft
+    } else {
+      create_blockage -region [list $left $core_bottom $right $column_top] -max_density $::env(COLUMN_DENSITY)
+    }
+    puts [format "floorplan: column blockage %.2f to %.2f um, up to %.2f um, density %s" \
+      $left $right $column_top $::env(COLUMN_DENSITY)]
+  }
+}

@@ -1,0 +1,152 @@
+set block [ord::get_db_block]
+
+# COLUMNS AND BAND
+# M2 to M4 are blocked over the SRAMs, so a net between the two logic
+# columns can only cross in the band above them. Global placement still puts
+# some gates that join both SRAM pairs (the last stage of the read mux) low in
+# one column, and the router then sends their nets straight over the SRAMs.
+# Such gates are moved up into the band before legalization.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    regexp {u_sram_([0-3])} [$inst getName] -> number
+    dict set srams $number $inst
+  }
+}
+set s1 [[dict get $srams 1] getBBox]
+set s2 [[dict get $srams 2] getBBox]
+set ::band_middle [expr {([$s1 xMax] + [$s2 xMin]) / 2}]
+set ::band_bottom [expr {[$s1 yMax] + round($::env(SRAM_HALO_OTHER) * [$block getDbUnitsPerMicron])}]
+set ::band_pairs {}
+foreach number {0 1 2 3} {
+  dict set ::band_pairs [dict get $srams $number] [expr {$number < 2 ? 0 : 1}]
+}
+
+# Each pair's logic column, between the pin sides of its two SRAMs.
+set columns [list \
+  [list [[[dict get $srams 0] getBBox] xMax] [[[dict get $srams 1] getBBox] xMin]] \
+  [list [[[dict get $srams 2] getBBox] xMax] [[[dict get $srams 3] getBBox] xMin]]]
+set pin_halo [expr {round($::env(SRAM_HALO_PIN_SIDE) * [$block getDbUnitsPerMicron])}]
+
+proc side {inst} {
+  if {[dict exists $::band_pairs $inst]} {
+    return [dict get $::band_pairs $inst]
+  }
+  lassign [$inst getLocation] x y
+  if {$y + [[$inst getMaster] getHeight] / 2 >= $::band_bottom} {
+    return band
+  }
+  return [expr {$x < $::band_middle ? 0 : 1}]
+}
+
+# GATES THAT JOIN BOTH COLUMNS
+# A gate on the pins of one pair is kept above that pair's column, so that its
+# SRAM nets run straight up the column. One that also shares a net with a gate
+# low in the other column goes up into the band as well.
+# Moved gates are spread over the lower 12 um of the band, and a second pass
+# catches gates whose neighbours the first one moved.
+set spread [expr {round(12.0 * [$block getDbUnitsPerMicron])}]
+set moved 0
+set aligned 0
+foreach pass {1 2} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set pairs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[dict exists $::band_pairs [$other getInst]]} {
+          dict set pairs [dict get $::band_pairs [$other getInst]] 1
+        }
+      }
+    }
+    if {[dict size $pairs] == 1} {
+      lassign [lindex $columns [lindex [dict keys $pairs] 0]] left right
+      set width [[$inst getMaster] getWidth]
+      lassign [$inst getLocation] x y
+      set clamped [expr {max($left + $pin_halo, min($x, $right - $pin_halo - $width))}]
+      if {$clamped != $x} {
+        $inst setLocation $clamped $y
+        incr aligned
+      }
+    }
+    set own [side $inst]
+    if {$own eq "band"} {
+      continue
+    }
+    set crosses 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_side [side [$other getInst]]
+        if {$other_side ne "band" && $other_side != $own} {
+          set crosses 1
+          break
+        }
+      }
+      if {$crosses} {
+        break
+      }
+    }
+    if {$crosses} {
+      lassign [$inst getLocation] x y
+      $inst setLocation $x [expr {$::band_bottom + ($moved * 7919) % $spread}]
+      incr moved
+    }
+  }
+}
+puts "band: $moved gates that join both SRAM pairs moved into the band,\
+  $aligned gates on one pair's pins moved over its column"
+
+# SRAM INPUTS SHARED BY BOTH PAIRS
+# Write data and address reach all four SRAMs, and their Steiner trees run
+# straight across the SRAMs at the pin height. Each such net gets a buffer
+# in the band above each column, which then drives its own pair.
+set db [ord::get_db]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [list {} {}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $::band_pairs $inst] && [$iterm isInputSignal]} {
+      set pair [dict get $::band_pairs $inst]
+      lset loads $pair [concat [lindex $loads $pair] [list $iterm]]
+    }
+  }
+  if {[llength [lindex $loads 0]] == 0 || [llength [lindex $loads 1]] == 0} {
+    continue
+  }
+  foreach pair {0 1} {
+    lassign [lindex $columns $pair] left right
+    set span [expr {$right - $left - 2 * $pin_halo - [$buffer_master getWidth]}]
+    set x [expr {$left + $pin_halo + ($split * 997) % $span}]
+    set name [$net getName]
+    set buffer [odb::dbInst_create $block $buffer_master band_split_${split}_$pair]
+    set pair_net [odb::dbNet_create $block band_split_${split}_$pair]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pair_net
+    foreach iterm [lindex $loads $pair] {
+      $iterm disconnect
+      $iterm connect $pair_net
+    }
+    $buffer setLocation $x $::band_bottom
+    $buffer setPlacementStatus PLACED
+  }
+  incr split
+}
+puts "band: $split shared SRAM input nets split by pair"
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] common connect_supplies.tcl]
