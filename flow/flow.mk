@@ -65,7 +65,7 @@ final-%: route-%
 # One session a corner, from an SDC without driving cells.
 ABSTRACT_STAGE ?= 3_place
 abstract-credit_bank:
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(call flow_make,credit_bank,$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_DATABASE=$(ABSTRACT_STAGE).odb \
 	    SDC_DRIVERS=0 run || exit 1; \

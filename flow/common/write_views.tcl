@@ -18,7 +18,18 @@ read_sdc $::env(SDC_FILE)
 if {$stage >= 4} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# PARASITICS
+# A routed database is read with its extracted SPEF, anything earlier with
+# placement estimates.
+set spef $::env(RESULTS_DIR)/[file rootname $::env(VIEW_DATABASE)].spef
+if {$stage >= 6 && [file exists $spef]} {
+  read_spef $spef
+} elseif {$stage >= 6} {
+  error "views: $spef is missing"
+} else {
+  estimate_parasitics -placement
+}
 
 # VIEWS
 set name $::env(DESIGN_NAME)
