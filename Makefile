@@ -5,7 +5,7 @@ LEVELS := credit_bank daphne_me
 SIGNOFF_JOBS ?= 8
 export NUM_CORES ?= 4
 
-.PHONY: ci model-test
+.PHONY: ci signoff model-test
 
 # CI
 ci:
@@ -27,6 +27,31 @@ ci:
 
 # The partition as CI places it, with its scan chains stitched.
 PLACED_PARTITION := build/credit_bank/results/3_3_place_gp.odb
+
+# SIGN-OFF
+# Every level from the RTL to GDS, the partition first because the top reads
+# its views of the routed layout, then the sign-off command and our own checks.
+signoff:
+	@scripts/run_steps.sh \
+	  "credit_bank to GDS" "$(MAKE) final-credit_bank" \
+	  "credit_bank views" "$(MAKE) abstract-credit_bank ABSTRACT_STAGE=6_final" \
+	  "daphne_me to GDS" "$(MAKE) final-daphne_me" \
+	  "sign-off credit_bank" "signoff run signoff/credit_bank.toml -j $(SIGNOFF_JOBS)" \
+	  "sign-off daphne_me" "signoff run signoff/daphne_me.toml -j $(SIGNOFF_JOBS)" \
+	  "credit_bank scan shift" "$(MAKE) scan-shift-credit_bank" \
+	  "daphne_me scan shift" "$(MAKE) scan-shift-daphne_me" \
+	  "scan shift on a bad input" "$(MAKE) scan-shift-bad" \
+	  "four-state reset" "$(MAKE) x-after-reset" \
+	  "four-state reset on a bad input" "$(MAKE) x-after-reset-bad" \
+	  "SLVT share" "$(MAKE) slvt-share" \
+	  "SLVT share on a bad input" "$(MAKE) slvt-share-bad" \
+	  "hold buffer area" "$(MAKE) hold-buffer-area" \
+	  "hold buffer area on a bad input" "$(MAKE) hold-buffer-area-bad" \
+	  "flat timing" "$(MAKE) flat-timing" \
+	  "flat timing on a bad input" "$(MAKE) flat-timing-bad" \
+	  "IR sum" "$(MAKE) ir-sum" \
+	  "IR sum on a bad input" "$(MAKE) ir-sum-bad" \
+	  "floorplan check" "$(MAKE) floorplan-check"
 
 # FUNCTION
 function-%:

@@ -99,10 +99,12 @@ for {set chain 0} {$chain < 39} {incr chain} {
 set_port_budget $core_outside $scan_budget $core_chains
 set_port_budget $bus_outside $scan_budget {scan_in[39] scan_out[39]}
 
-# The flow's free scan enable reaches registers of both clocks.
+# The flow's free scan enable reaches registers of both clocks. It never
+# changes while the clocks run at speed, so its tree of about 11,600 loads
+# gets the whole period, and hold is kept at zero delay.
 if {!$enables_held} {
-  set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-  set_input_delay {*}$bus_outside -add_delay -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$bus_outside -add_delay -max 0 [get_ports scan_en]
   set_input_delay {*}$bus_outside -add_delay -min 0 [get_ports scan_en]
 }

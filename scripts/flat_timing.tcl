@@ -63,6 +63,23 @@ set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+
+# OpenSTA passes no rising edge through a clock gate whose test enable is held
+# at 1, which would leave every gated flop untimed in shift mode. The shift
+# case is therefore moved from the scan_en port to the scan flops' own SE pins.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_pins [get_pins -hierarchical -filter "lib_pin_name == SE"]
+  set flop_pins {}
+  foreach pin $scan_pins {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend flop_pins $pin
+    }
+  }
+  set_case_analysis 1 $flop_pins
+  puts "flat: shift case on [llength $flop_pins] scan flop SE pins"
+}
+
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$::env(FLAT_SRAM)]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$::env(FLAT_SRAM)]
 
