@@ -665,6 +665,12 @@ subtractor sits between the response and the request register. The limit of
 9 cycles without contention is met exactly on grants, and no cycle is left
 in reserve.
 
+The request register holds the quantity of the quote and a flag that the
+quote covers the remaining quantity of the order. The cap at the remaining
+quantity is a multiplexer behind the register, so the path from the
+request register through the crossbar to the bank port register contains no
+compare or subtractor.
+
 Peak throughput is ``WALK_CONTEXTS`` divided by the mean round trip. At a
 grant ratio of one half this is 12 / 8.5 = 1.41 screens per cycle at 12
 contexts. Bank conflicts, the sharing of one payload multiplexer by two
@@ -682,19 +688,19 @@ taken as proportional to the number of contexts. The workload run
    * - Workload figure
      - Result
    * - ``FIGURE screens_per_kcycle``
-     - 1327
+     - 1313
    * - Screens per order
-     - 7.96
+     - 8.00
    * - Book engine latency
      - 4 cycles
    * - Grant ratio
-     - 0.502
+     - 0.498
    * - Quote link, beats with quotes per cycle
-     - 0.76
+     - 0.75
    * - Request link, beats per cycle
      - 0.99
-   * - Scaled to 16 contexts, 1327 × 16 / 12
-     - 1769, against 1700
+   * - Scaled to 16 contexts, 1313 × 16 / 12
+     - 1751, against 1700
 
 The scaled figure overstates 16 contexts, because the quote link would not
 carry that rate (section Link loads).
@@ -712,20 +718,20 @@ Link loads
 ~~~~~~~~~~
 
 The quote link carries at most two quotes per beat, and every walk also
-costs one END beat. In the workload run the beats with quotes came to 0.76
-per cycle, or 0.57 per screen. The END beats add 1 / 7.96 = 0.13 per screen,
-about 0.17 per cycle, so the link was busy in about 0.93 of the cycles.
+costs one END beat. In the workload run the beats with quotes came to 0.75
+per cycle, or 0.57 per screen. The END beats add 1 / 8.00 = 0.13 per screen,
+about 0.16 per cycle, so the link was busy in about 0.92 of the cycles.
 
 - At this packing the link carries at most 1 / (0.57 + 0.13) = 1.43 screens
   per cycle.
-- The 1.77 screens per cycle scaled to 16 contexts would need 1.24 beats per
+- The 1.75 screens per cycle scaled to 16 contexts would need 1.22 beats per
   cycle. Even with two quotes in every beat they would need
-  1.77 / 2 + 1.77 / 7.96 = 1.11 beats per cycle.
+  1.75 / 2 + 1.75 / 8.00 = 1.09 beats per cycle.
 - The scaled figure therefore overstates 16 contexts for walks of about 8
   screens. An END that shares a beat with a quote (keep = 2'b10, now
   reserved) is the change that would remove the END cost. It is not in
   this RTL. Without END beats the limit at this packing would be
-  1 / 0.57 = 1.75.
+  1 / 0.57 = 1.74.
 
 The request link carries up to three records per beat. ``book_port`` sends a
 beat whenever a record waits, and ``bk_req_ready`` stayed high in the
@@ -735,7 +741,10 @@ three.
 
 The fill link carries one record per cycle. The workload therefore skips
 about half of its screens for credit. A full fill queue holds the contexts
-that have a record to write.
+that have a record to write. ``fill_port`` chooses the next record a cycle
+ahead and holds the choice until the record is taken, so a FILL record
+reaches the link three cycles after the context update of its grant at the
+earliest.
 
 
 Crossings between hclk and clk

@@ -21,6 +21,8 @@ module book_port
   output logic [WALK_CONTEXTS-1:0] quote_write,
   output logic [QUOTE_SLOTS-1:0]   lane_write,
   output quote_t                   lane_quote [QUOTE_SLOTS],
+  output logic [QUOTE_SLOTS-1:0]   lane_zero,
+  output logic [1:0]               beat_count [2],
   output logic [WALK_CONTEXTS-1:0] end_write,
   output logic                     end_walk,
 
@@ -59,13 +61,19 @@ module book_port
   logic [1:0] quote_keep_q;
   logic beat;
 
+  // The ready flop is held inverted, so that synthesis does not merge it with the bank reset
+  // flops of the same value at the centre of the spine, and the pin is driven straight from it.
+  logic quote_stop;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bk_quote_ready <= 1'b0;
+      quote_stop <= 1'b1;
     end else begin
-      bk_quote_ready <= 1'b1;
+      quote_stop <= 1'b0;
     end
   end
+
+  assign bk_quote_ready = ~quote_stop;
 
   always_ff @(posedge clk) begin
     quote_valid_q <= bk_quote_valid;
@@ -84,6 +92,8 @@ module book_port
   logic [QUOTE_SLOTS-1:0] highest_free;
   quote_t quote_older;
   quote_t quote_younger;
+  logic older_zero;
+  logic younger_zero;
 
   assign beat = quote_valid_q & quote_ready_q;
   assign quote_older = quote_t'(quote_data_q[63:0]);
@@ -116,6 +126,24 @@ module book_port
   always_comb begin
     for (int s = 0; s < QUOTE_SLOTS; s++) begin
       lane_quote[s] = (quote_keep_q[1] & highest_free[s]) ? quote_younger : quote_older;
+      lane_zero[s] = (quote_keep_q[1] & highest_free[s]) ? younger_zero : older_zero;
+    end
+  end
+
+  // Quotes of a quantity of 0 are marked once here for every context.
+  assign older_zero = quote_older.quantity == 32'd0;
+  assign younger_zero = quote_younger.quantity == 32'd0;
+
+  // The credit count of a walk takes the quotes of a beat by their walk bits, which does not
+  // depend on the slots that they land in.
+  logic [1:0] older_in_walk;
+  logic [1:0] younger_in_walk;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      older_in_walk[w] = quote_keep_q[0] & (quote_older.walk == 1'(w));
+      younger_in_walk[w] = quote_keep_q[0] & quote_keep_q[1] & (quote_younger.walk == 1'(w));
+      beat_count[w] = {older_in_walk[w] & younger_in_walk[w], older_in_walk[w] ^ younger_in_walk[w]};
     end
   end
 

@@ -138,10 +138,12 @@ module daphne_me
   logic [WALK_CONTEXTS-1:0] quote_write;
   logic [QUOTE_SLOTS-1:0] lane_write;
   quote_t lane_quote [QUOTE_SLOTS];
+  logic [QUOTE_SLOTS-1:0] lane_zero;
+  logic [1:0] beat_count [2];
   logic [WALK_CONTEXTS-1:0] end_write;
   logic end_walk;
   logic [WALK_CONTEXTS-1:0] screen_valid;
-  logic [2:0] screen_bank [WALK_CONTEXTS];
+  logic [BANKS-1:0] screen_bank [WALK_CONTEXTS];
   logic [9:0] screen_addr [WALK_CONTEXTS];
   logic [31:0] screen_quantity [WALK_CONTEXTS];
   logic [31:0] screen_rate [WALK_CONTEXTS];
@@ -187,6 +189,8 @@ module daphne_me
       .quote_write        (quote_write[n]),
       .lane_write         (lane_write),
       .lane_quote         (lane_quote),
+      .lane_zero          (lane_zero),
+      .beat_count         (beat_count),
       .end_write          (end_write[n]),
       .end_walk           (end_walk),
       .screen_valid       (screen_valid[n]),
@@ -236,6 +240,8 @@ module daphne_me
     .quote_write        (quote_write),
     .lane_write         (lane_write),
     .lane_quote         (lane_quote),
+    .lane_zero          (lane_zero),
+    .beat_count         (beat_count),
     .end_write          (end_write),
     .end_walk           (end_walk),
     .book_valid         (book_valid),

@@ -38,26 +38,42 @@ module fill_port
   localparam int RECORD_BITS = 114;
 
   logic [PORTS-1:0] request;
+  logic [PORTS-1:0] candidates;
   logic [PORTS-1:0] grant;
+  logic [PORTS-1:0] pick;               // record to be taken, one-hot, from a flop
+  logic capture;
   logic record_ready;
   logic load;
 
   // ARBITRATION
+  // The winner is chosen a cycle ahead and held in a register until it is taken, so the record
+  // multiplexer and the subtractor behind it start from a flop. A record stays offered until it
+  // is taken, so the held winner is still valid when it is used.
   assign request = {done_valid, record_valid};
-  assign load = (|request) & record_ready;
+  assign load = (|pick) & record_ready;
+  assign capture = load | ~(|pick);
+  assign candidates = request & ~(load ? pick : '0);
 
   round_robin_arbiter #(
     .WIDTH(PORTS)
   ) u_arbiter (
     .clk    (clk),
     .rst_n  (rst_n),
-    .request(request),
-    .advance(record_ready),
+    .request(candidates),
+    .advance(capture),
     .grant  (grant)
   );
 
-  assign record_taken = load ? grant[WALK_CONTEXTS-1:0] : '0;
-  assign done_taken = load & grant[INTAKE_PORT];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick <= '0;
+    end else if (capture) begin
+      pick <= grant;
+    end
+  end
+
+  assign record_taken = load ? pick[WALK_CONTEXTS-1:0] : '0;
+  assign done_taken = load & pick[INTAKE_PORT];
 
   // WINNER
   // An empty order from the intake is a done record with nothing filled and nothing left.
@@ -73,27 +89,27 @@ module fill_port
   logic side;
 
   always_comb begin
-    done = grant[INTAKE_PORT];
+    done = pick[INTAKE_PORT];
     last = 1'b0;
-    order_id = grant[INTAKE_PORT] ? done_order_id : '0;
+    order_id = pick[INTAKE_PORT] ? done_order_id : '0;
     order_quantity = '0;
     quantity = '0;
     remaining = '0;
     maker = '0;
     reference = '0;
-    taker = grant[INTAKE_PORT] ? done_taker : '0;
-    side = grant[INTAKE_PORT] & done_side;
+    taker = pick[INTAKE_PORT] ? done_taker : '0;
+    side = pick[INTAKE_PORT] & done_side;
     for (int c = 0; c < WALK_CONTEXTS; c++) begin
-      done |= grant[c] & record_done[c];
-      last |= grant[c] & record_last[c];
-      order_id |= grant[c] ? record_order_id[c] : '0;
-      order_quantity |= grant[c] ? record_order_quantity[c] : '0;
-      quantity |= grant[c] ? record_quantity[c] : '0;
-      remaining |= grant[c] ? record_remaining[c] : '0;
-      maker |= grant[c] ? record_maker[c] : '0;
-      reference |= grant[c] ? record_reference[c] : '0;
-      taker |= grant[c] ? record_taker[c] : '0;
-      side |= grant[c] & record_side[c];
+      done |= pick[c] & record_done[c];
+      last |= pick[c] & record_last[c];
+      order_id |= pick[c] ? record_order_id[c] : '0;
+      order_quantity |= pick[c] ? record_order_quantity[c] : '0;
+      quantity |= pick[c] ? record_quantity[c] : '0;
+      remaining |= pick[c] ? record_remaining[c] : '0;
+      maker |= pick[c] ? record_maker[c] : '0;
+      reference |= pick[c] ? record_reference[c] : '0;
+      taker |= pick[c] ? record_taker[c] : '0;
+      side |= pick[c] & record_side[c];
     end
   end
 
@@ -116,7 +132,7 @@ module fill_port
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
-    .in_valid (|request),
+    .in_valid (|pick),
     .in_ready (record_ready),
     .in_data  (record),
     .out_valid(fill_valid),

@@ -50,7 +50,7 @@ module order_intake
   logic capture_valid;
   logic [ORDER_BITS-1:0] capture_data;
   logic held_valid;
-  logic [ORDER_BITS-1:0] held_data;
+  logic [ORDER_BITS-1:0] held_data_n;
   logic hold_load;
   logic held_valid_next;
   logic capture_clk;
@@ -61,9 +61,12 @@ module order_intake
   order_t order;
   /* verilator lint_on UNUSEDSIGNAL */
   logic empty_order;
+  logic [WALK_CONTEXTS-1:0] idle_accept;
   logic [WALK_CONTEXTS-1:0] idle_candidates;
   logic [WALK_CONTEXTS-1:0] candidates;
   logic [WALK_CONTEXTS-1:0] choice;
+  logic [WALK_CONTEXTS-1:0] chosen;     // one-hot, from a flop
+  logic chosen_ready;
   logic handoff;
   logic pop;
 
@@ -82,6 +85,8 @@ module order_intake
   end
 
   // SKID REGISTER
+  // Held inverted. The library's flops have an inverted output only, so the copy from the port
+  // register then needs no inverter.
   assign hold_load = ord_ready & capture_valid & ~pop;
   assign held_valid_next = held_valid ? ~pop : hold_load;
 
@@ -93,7 +98,7 @@ module order_intake
   );
 
   always_ff @(posedge held_clk) begin
-    held_data <= capture_data;
+    held_data_n <= ~capture_data;
   end
 
   always_ff @(posedge clk) begin
@@ -112,17 +117,29 @@ module order_intake
 
   // OLDEST ORDER
   assign waiting = held_valid | capture_valid;
-  assign order = order_t'({{(128 - ORDER_BITS){1'b0}}, held_valid ? held_data : capture_data});
+  assign order = order_t'({{(128 - ORDER_BITS){1'b0}}, held_valid ? ~held_data_n : capture_data});
   assign empty_order = order.quantity == 32'd0;
 
   // CONTEXT CHOICE
   // An idle context starts the walk at once, so it is preferred over a context that would
-  // hold the order as its next one.
-  assign idle_candidates = context_accept & context_idle;
-  assign candidates = (|idle_candidates) ? idle_candidates : context_accept;
+  // hold the order as its next one. The choice is made a cycle ahead and registered, so the
+  // hand-off checks again that the chosen context accepts and that no idle one was passed over.
+  assign idle_accept = context_accept & context_idle;
+  assign idle_candidates = idle_accept & ~context_load;
+  assign candidates = (|idle_candidates) ? idle_candidates : context_accept & ~context_load;
   assign choice = candidates & (~candidates + 1'b1);
-  assign handoff = waiting & ~empty_order & ~open_busy & (|candidates);
-  assign context_load = handoff ? choice : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chosen <= '0;
+    end else begin
+      chosen <= choice;
+    end
+  end
+
+  assign chosen_ready = (|(chosen & context_accept)) & ((|(chosen & context_idle)) | ~(|idle_accept));
+  assign handoff = waiting & ~empty_order & ~open_busy & chosen_ready;
+  assign context_load = handoff ? chosen : '0;
 
   assign done_valid = waiting & empty_order;
   assign pop = handoff | done_taken;
@@ -141,9 +158,9 @@ module order_intake
     open_walk = 1'b0;
     open_credits = '0;
     for (int n = 0; n < WALK_CONTEXTS; n++) begin
-      open_context |= choice[n] ? CTX_BITS'(n) : '0;
-      open_walk |= choice[n] & context_open_walk[n];
-      open_credits |= choice[n] ? context_open_credits[n] : '0;
+      open_context |= chosen[n] ? CTX_BITS'(n) : '0;
+      open_walk |= chosen[n] & context_open_walk[n];
+      open_credits |= chosen[n] ? context_open_credits[n] : '0;
     end
   end
 

@@ -8,7 +8,7 @@ module screen_xbar
 
   // WALK CONTEXTS
   input  logic [WALK_CONTEXTS-1:0] screen_valid,
-  input  logic [2:0]               screen_bank [WALK_CONTEXTS],
+  input  logic [BANKS-1:0]         screen_bank [WALK_CONTEXTS],  // one-hot
   input  logic [9:0]               screen_addr [WALK_CONTEXTS],
   input  logic [31:0]              screen_quantity [WALK_CONTEXTS],
   input  logic [31:0]              screen_rate [WALK_CONTEXTS],
@@ -74,20 +74,23 @@ module screen_xbar
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [PORTS-1:0] request;
     logic [2:0] credits;                // free entries of the bank's input queue
-    logic [2:0] kind_q;
-    logic [CTX_BITS-1:0] tag_q;
-    logic [9:0] addr_q;
-    logic [2:0] sel_q;
-    logic [31:0] quantity_q;
-    logic [31:0] rate_q;
+    logic has_credit;
+    logic [2:0] kind_n;                 // port register, held inverted
+    logic [CTX_BITS-1:0] tag_n;
+    logic [9:0] addr_n;
+    logic [2:0] sel_n;
+    logic [31:0] quantity_n;
+    logic [31:0] rate_n;
     logic port_clk;
 
     // ARBITRATION
+    assign has_credit = credits != 3'd0;
+
     always_comb begin
       for (int c = 0; c < WALK_CONTEXTS; c++) begin
-        request[c] = screen_valid[c] & (screen_bank[c] == 3'(b)) & (credits != 3'd0);
+        request[c] = screen_valid[c] & screen_bank[c][b] & has_credit;
       end
-      request[CFG_PORT] = cfg_req_valid & (cfg_req_bank == 3'(b)) & (credits != 3'd0);
+      request[CFG_PORT] = cfg_req_valid & (cfg_req_bank == 3'(b)) & has_credit;
     end
 
     round_robin_arbiter #(
@@ -118,21 +121,23 @@ module screen_xbar
       .gated_clk  (port_clk)
     );
 
+    // The library's flops have an inverted output only, so the payload is registered inverted and
+    // each partition pin is then driven straight from a flop.
     always_ff @(posedge port_clk) begin
-      kind_q <= lane_kind[b / 2];
-      tag_q <= lane_tag[b / 2];
-      addr_q <= lane_addr[b / 2];
-      sel_q <= lane_sel[b / 2];
-      quantity_q <= lane_quantity[b / 2];
-      rate_q <= lane_rate[b / 2];
+      kind_n <= ~lane_kind[b / 2];
+      tag_n <= ~lane_tag[b / 2];
+      addr_n <= ~lane_addr[b / 2];
+      sel_n <= ~lane_sel[b / 2];
+      quantity_n <= ~lane_quantity[b / 2];
+      rate_n <= ~lane_rate[b / 2];
     end
 
-    assign bank_req_kind[b] = kind_q;
-    assign bank_req_tag[b] = tag_q;
-    assign bank_req_addr[b] = addr_q;
-    assign bank_req_sel[b] = sel_q;
-    assign bank_req_quantity[b] = quantity_q;
-    assign bank_req_rate[b] = rate_q;
+    assign bank_req_kind[b] = ~kind_n;
+    assign bank_req_tag[b] = ~tag_n;
+    assign bank_req_addr[b] = ~addr_n;
+    assign bank_req_sel[b] = ~sel_n;
+    assign bank_req_quantity[b] = ~quantity_n;
+    assign bank_req_rate[b] = ~rate_n;
 
     // QUEUE CREDITS
     // The counter starts empty and fills from the bank's own credit pulses after its reset.

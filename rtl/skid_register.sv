@@ -15,6 +15,7 @@ module skid_register #(
 
   logic skid_valid;
   logic [WIDTH-1:0] skid_data;
+  logic [WIDTH-1:0] out_data_n;
   logic accepted;
   logic out_open;                       // output register may take a beat
   logic out_load;
@@ -45,6 +46,8 @@ module skid_register #(
   end
 
   // DATA
+  // The output register is held inverted. The library's flops have an inverted output only, so
+  // the port is then driven straight from the flop with no inverter.
   clock_gate u_out_gate (
     .clk        (clk),
     .enable     (out_load),
@@ -53,8 +56,10 @@ module skid_register #(
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
+    out_data_n <= ~(skid_valid ? skid_data : in_data);
   end
+
+  assign out_data = ~out_data_n;
 
   clock_gate u_skid_gate (
     .clk        (clk),

@@ -23,12 +23,14 @@ module walk_context
   input  logic                   quote_write,
   input  logic [QUOTE_SLOTS-1:0] lane_write,
   input  quote_t                 lane_quote [QUOTE_SLOTS],
+  input  logic [QUOTE_SLOTS-1:0] lane_zero,      // the lane's quote has quantity 0
+  input  logic [1:0]             beat_count [2], // quotes of the beat, by walk bit
   input  logic                   end_write,
   input  logic                   end_walk,
 
   // SCREEN
   output logic                   screen_valid,
-  output logic [2:0]             screen_bank,
+  output logic [BANKS-1:0]       screen_bank,
   output logic [9:0]             screen_addr,
   output logic [31:0]            screen_quantity,
   output logic [31:0]            screen_rate,
@@ -82,19 +84,20 @@ module walk_context
   logic [1:0] end_pending;              // walk opened and its END not yet seen
   logic [2:0] credits_out [2];
   logic [31:0] remaining;
-  logic [31:0] remaining_after;         // remaining once the screen in flight is granted
 
   // CURRENT AND NEXT ORDER
+  // The next order is held inverted. The library's flops have an inverted output only, so the copy
+  // into the current slot then needs no inverter.
   logic [31:0] current_id;
   logic [31:0] current_quantity;
   logic [6:0] current_taker;
   logic current_side;
   logic [31:0] current_rate;
-  logic [31:0] next_id;
-  logic [31:0] next_quantity;
-  logic [6:0] next_taker;
-  logic next_side;
-  logic [31:0] next_rate;
+  logic [31:0] next_id_n;
+  logic [31:0] next_quantity_n;
+  logic [6:0] next_taker_n;
+  logic next_side_n;
+  logic [31:0] next_rate_n;
 
   // QUOTE BUFFER
   logic [QUOTE_SLOTS-1:0] quote_valid;
@@ -102,15 +105,16 @@ module walk_context
   logic [6:0] slot_maker [QUOTE_SLOTS];
   logic [23:0] slot_reference [QUOTE_SLOTS];
   logic [QUOTE_SLOTS-1:0] slot_walk;
+  logic [QUOTE_SLOTS-1:0] slot_zero;
   logic [PAIRS-1:0] quote_age;          // set when the lower slot of the pair is older
 
   // SCREEN
   logic request_valid;
-  logic request_issued;
+  logic screen_waiting;                 // issued and not yet taken by the crossbar
+  logic [QUOTE_SLOTS-1:0] request_slot; // one-hot, clear while no screen is in flight
+  logic [31:0] request_quantity;        // quote quantity, before the cap at the remaining quantity
   logic request_final;                  // a grant fills the order
-  logic [1:0] request_slot;
-  logic [31:0] request_quantity;
-  logic [2:0] request_bank;
+  logic [BANKS-1:0] request_bank;
   logic [9:0] request_addr;
   logic response_pending;
   logic response_grant;
@@ -118,14 +122,14 @@ module walk_context
   // QUOTE CLASSES
   logic [QUOTE_SLOTS-1:0] slot_in_walk [2];
   logic [QUOTE_SLOTS-1:0] slot_current;
+  logic [QUOTE_SLOTS-1:0] slot_skip;
   logic [QUOTE_SLOTS-1:0] stale;
-  logic [QUOTE_SLOTS-1:0] screening;
   logic [QUOTE_SLOTS-1:0] eligible;
   logic older [QUOTE_SLOTS][QUOTE_SLOTS];
   logic [QUOTE_SLOTS-1:0] head;
-  logic [1:0] head_index;
   logic [31:0] head_quantity;
   logic [6:0] head_maker;
+  logic head_skip;
   logic [QUOTE_SLOTS-1:0] stale_pick;
   logic stale_walk;
 
@@ -134,8 +138,13 @@ module walk_context
   assign slot_current = current ? slot_in_walk[1] : slot_in_walk[0];
   assign stale = (slot_in_walk[0] & {QUOTE_SLOTS{~order_valid[0]}})
                | (slot_in_walk[1] & {QUOTE_SLOTS{~order_valid[1]}});
-  assign screening = request_valid ? QUOTE_SLOTS'(1) << request_slot : '0;
-  assign eligible = slot_current & ~screening;
+  assign eligible = slot_current & ~request_slot;
+
+  // Quotes that are answered without a screen are marked per slot from flops, so that the head
+  // only selects the mark.
+  for (genvar s = 0; s < QUOTE_SLOTS; s++) begin : g_skip
+    assign slot_skip[s] = slot_zero[s] | (slot_maker[s] == current_taker);
+  end
 
   // OLDEST QUOTE OF THE CURRENT WALK
   always_comb begin
@@ -149,9 +158,9 @@ module walk_context
   end
 
   always_comb begin
-    head_index = '0;
     head_quantity = '0;
     head_maker = '0;
+    head_skip = 1'b0;
     for (int s = 0; s < QUOTE_SLOTS; s++) begin
       head[s] = eligible[s];
       for (int j = 0; j < QUOTE_SLOTS; j++) begin
@@ -159,9 +168,9 @@ module walk_context
           head[s] = head[s] & ~(eligible[j] & older[j][s]);
         end
       end
-      head_index |= head[s] ? 2'(s) : '0;
       head_quantity |= head[s] ? slot_quantity[s] : '0;
       head_maker |= head[s] ? slot_maker[s] : '0;
+      head_skip |= head[s] & slot_skip[s];
     end
   end
 
@@ -173,13 +182,11 @@ module walk_context
   logic [5:0] column;
   logic row_is_taker;
   logic [6:0] row;
-  logic head_skip;
 
   assign distance = current_taker - head_maker;
   assign column = distance[6] ? ~distance[5:0] : distance[5:0] - 6'd1;
   assign row_is_taker = distance[6] & ((|distance[5:0]) | head_maker[6]);
   assign row = row_is_taker ? current_taker : head_maker;
-  assign head_skip = (distance == 7'd0) | (head_quantity == 32'd0);
 
   // CREDIT ACCOUNTING
   // Free slots go to the current walk while the book engine still serves it, otherwise to the
@@ -209,9 +216,6 @@ module walk_context
   logic update;
   logic granted;
   logic finish;
-  logic [32:0] difference;
-  logic quote_smaller;
-  logic order_covered;
   logic walk_active;
   logic ready_to_issue;
   logic skip_answer;
@@ -224,15 +228,14 @@ module walk_context
   assign finish = granted & request_final;
 
   // After a skip the next screen is registered in the update cycle itself. After a grant it is
-  // registered one cycle later from the reduced remaining quantity, so no subtractor sits
-  // between the response and the request register.
+  // registered one cycle later, once the reduced remaining quantity is in its register. The
+  // request holds the quote quantity and whether it covers the order, and the cap at the
+  // remaining quantity follows the register, so no subtractor or compare lies on the way from
+  // the request register to the crossbar.
   assign walk_active = order_valid[current];
   assign ready_to_issue = ~request_valid & walk_active & (|eligible);
   assign skip_answer = ready_to_issue & head_skip & ~book_valid;
   assign issue = (ready_to_issue | (update & ~grant_now & (|eligible))) & ~head_skip;
-  assign difference = {1'b0, remaining} - {1'b0, head_quantity};
-  assign quote_smaller = ~difference[32];
-  assign order_covered = difference[32] | (difference[31:0] == 32'd0);
 
   // OTHER RECORDS
   logic stale_answer;
@@ -247,11 +250,11 @@ module walk_context
   assign stale_answer = (|stale) & ~book_valid & ~update & ~skip_answer;
   assign done = walk_active & ~end_pending[current] & ~(|slot_current) & ~request_valid
               & ~fill_valid & ~book_valid;
-  assign credit_send = credit_possible & ~book_valid & ~update & ~skip_answer & ~stale_answer;
+  assign credit_send = credit_possible & ~book_valid & ~update & ~skip_answer & ~(|stale);
   assign book_load = update | skip_answer | stale_answer | credit_send;
   assign fill_load = granted | done;
   assign result_credit = (update & ~finish) | skip_answer;
-  assign slot_release = (update ? QUOTE_SLOTS'(1) << request_slot : '0)
+  assign slot_release = (update ? request_slot : '0)
                       | (skip_answer ? head : '0)
                       | (stale_answer ? stale_pick : '0);
 
@@ -261,28 +264,14 @@ module walk_context
 
   // QUOTE ARRIVAL
   logic [QUOTE_SLOTS-1:0] slot_write;
-  logic [QUOTE_SLOTS-1:0] lane_walk;
-  logic [2:0] arrivals [2];
 
   assign quote_free = ~quote_valid;
   assign slot_write = quote_write ? lane_write : '0;
 
-  always_comb begin
-    for (int w = 0; w < 2; w++) begin
-      arrivals[w] = '0;
-      for (int s = 0; s < QUOTE_SLOTS; s++) begin
-        arrivals[w] = arrivals[w] + 3'(slot_write[s] & (lane_walk[s] == 1'(w)));
-      end
-    end
-  end
-
   for (genvar s = 0; s < QUOTE_SLOTS; s++) begin : g_slot
     logic slot_clk;
-    quote_t incoming;
     quote_t held;
-
-    assign incoming = lane_quote[s];
-    assign lane_walk[s] = incoming.walk;
+    logic held_zero;
 
     clock_gate u_slot_gate (
       .clk        (clk),
@@ -292,13 +281,15 @@ module walk_context
     );
 
     always_ff @(posedge slot_clk) begin
-      held <= incoming;
+      held <= lane_quote[s];
+      held_zero <= lane_zero[s];
     end
 
     assign slot_quantity[s] = held.quantity;
     assign slot_maker[s] = held.maker;
     assign slot_reference[s] = held.reference;
     assign slot_walk[s] = held.walk;
+    assign slot_zero[s] = held_zero;
   end
 
   // Two quotes of one beat always land with the older one in the lower slot.
@@ -332,11 +323,11 @@ module walk_context
   );
 
   always_ff @(posedge next_clk) begin
-    next_id <= order_id;
-    next_quantity <= order_quantity;
-    next_taker <= order_taker;
-    next_side <= order_side;
-    next_rate <= order_rate;
+    next_id_n <= ~order_id;
+    next_quantity_n <= ~order_quantity;
+    next_taker_n <= ~order_taker;
+    next_side_n <= ~order_side;
+    next_rate_n <= ~order_rate;
   end
 
   clock_gate u_current_gate (
@@ -347,14 +338,34 @@ module walk_context
   );
 
   always_ff @(posedge current_clk) begin
-    current_id <= next_id;
-    current_quantity <= next_quantity;
-    current_taker <= next_taker;
-    current_side <= next_side;
-    current_rate <= next_rate;
+    current_id <= ~next_id_n;
+    current_quantity <= ~next_quantity_n;
+    current_taker <= ~next_taker_n;
+    current_side <= ~next_side_n;
+    current_rate <= ~next_rate_n;
   end
 
   // WALKS AND CREDITS
+  // The sums for each outcome are formed from flops and the outcome only selects one, so the
+  // late answer and credit decisions pass a multiplexer and no adder.
+  logic [2:0] arrivals [2];
+  logic [2:0] credits_kept [2];
+  logic [2:0] credits_plus_one [2];
+  logic [2:0] credits_plus_free [2];
+  logic [1:0] gets_one;
+  logic [1:0] gets_free;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      arrivals[w] = quote_write ? {1'b0, beat_count[w]} : 3'd0;
+      credits_kept[w] = credits_out[w] - arrivals[w];
+      credits_plus_one[w] = credits_kept[w] + 3'd1;
+      credits_plus_free[w] = credits_kept[w] + free_slots;
+      gets_one[w] = result_credit & (current == 1'(w)) & end_pending[w];
+      gets_free[w] = credit_send & (credit_walk == 1'(w));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current <= 1'b0;
@@ -379,10 +390,12 @@ module walk_context
           if (end_write && end_walk == 1'(w)) begin
             end_pending[w] <= 1'b0;
             credits_out[w] <= '0;
+          end else if (gets_one[w]) begin
+            credits_out[w] <= credits_plus_one[w];
+          end else if (gets_free[w]) begin
+            credits_out[w] <= credits_plus_free[w];
           end else begin
-            credits_out[w] <= credits_out[w] - arrivals[w]
-                            + {2'd0, result_credit & (current == 1'(w)) & end_pending[w]}
-                            + ((credit_send && credit_walk == 1'(w)) ? free_slots : 3'd0);
+            credits_out[w] <= credits_kept[w];
           end
         end
       end
@@ -390,6 +403,7 @@ module walk_context
   end
 
   // REMAINING QUANTITY
+  // The difference is wrong when the grant fills the order, and it is not read again then.
   logic remaining_clk;
 
   clock_gate u_remaining_gate (
@@ -400,7 +414,7 @@ module walk_context
   );
 
   always_ff @(posedge remaining_clk) begin
-    remaining <= advance ? next_quantity : remaining_after;
+    remaining <= advance ? ~next_quantity_n : remaining - request_quantity;
   end
 
   // SCREEN REQUEST
@@ -414,31 +428,32 @@ module walk_context
   );
 
   always_ff @(posedge request_clk) begin
-    request_slot <= head_index;
-    request_final <= order_covered;
-    request_quantity <= quote_smaller ? head_quantity : remaining;
-    remaining_after <= difference[31:0];
-    request_bank <= column[2:0];
+    request_quantity <= head_quantity;
+    request_final <= head_quantity >= remaining;
+    request_bank <= BANKS'(1) << column[2:0];
     request_addr <= {row, column[5:3]};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
-      request_issued <= 1'b0;
+      screen_waiting <= 1'b0;
+      request_slot <= '0;
       response_pending <= 1'b0;
       response_grant <= 1'b0;
     end else begin
       if (issue) begin
         request_valid <= 1'b1;
+        request_slot <= head;
       end else if (update) begin
         request_valid <= 1'b0;
+        request_slot <= '0;
       end
 
-      if (issue || update) begin
-        request_issued <= 1'b0;
+      if (issue) begin
+        screen_waiting <= 1'b1;
       end else if (screen_taken) begin
-        request_issued <= 1'b1;
+        screen_waiting <= 1'b0;
       end
 
       response_pending <= response_here & ~update;
@@ -448,10 +463,10 @@ module walk_context
     end
   end
 
-  assign screen_valid = request_valid & ~request_issued;
+  assign screen_valid = screen_waiting;
   assign screen_bank = request_bank;
   assign screen_addr = request_addr;
-  assign screen_quantity = request_quantity;
+  assign screen_quantity = request_final ? remaining : request_quantity;
   assign screen_rate = current_rate;
 
   // BOOK RECORD
@@ -482,8 +497,8 @@ module walk_context
     screened_maker = '0;
     screened_reference = '0;
     for (int s = 0; s < QUOTE_SLOTS; s++) begin
-      screened_maker |= (request_slot == 2'(s)) ? slot_maker[s] : '0;
-      screened_reference |= (request_slot == 2'(s)) ? slot_reference[s] : '0;
+      screened_maker |= request_slot[s] ? slot_maker[s] : '0;
+      screened_reference |= request_slot[s] ? slot_reference[s] : '0;
     end
   end
 
@@ -507,7 +522,7 @@ module walk_context
     fill_last <= finish;
     fill_maker <= screened_maker;
     fill_reference <= screened_reference;
-    record_quantity <= request_quantity;
+    record_quantity <= screen_quantity;
   end
 
   assign record_remaining = remaining;

@@ -65,6 +65,28 @@ placement timing uses). Area is standard cells and taps.
      - not run
      - 47,281 (synthesis)
      - see record
+   * - r3
+     - credit_bank
+     - n/a
+     - detailed placement (run p9 of the record, the flow as committed)
+     - -129.3
+     - -6.0
+     - not run
+     - 1,807
+     - not run
+     - 21,143
+     - 2,876
+   * - r4
+     - daphne_me
+     - 12
+     - detailed placement
+     - -41.3
+     - -0.47
+     - not run
+     - 3,301
+     - not run
+     - 58,340 (44,964 synthesis)
+     - 8,177
 
 Records:
 
@@ -72,4 +94,6 @@ Records:
   ``WALK_CONTEXTS``.
 * ``r1_credit_bank_place.rst``: the partition on its floorplan.
 * ``r2_daphne_me_place.rst``: the top at 12 contexts, against r1 at 16.
+* ``r3_credit_bank_band.rst``: keeping the partition's column nets off the SRAMs.
+* ``r4_daphne_me_place.rst``: the top within 59 ps of the period after the context changes.
 * ``bench_mutants.rst``: the first mutant runs of both sign-off configurations.
