@@ -274,13 +274,13 @@ Later finding
    * - 25
      - Every walk costs one END beat on the quote link. The workload at 12
        contexts needs 0.57 quote beats and 0.13 END beats per screen
-       (7.96 screens per order), which caps the link at 1.43 screens per
-       cycle. Scaled to 16 contexts, 1.77 screens per cycle would need
-       1.24 beats per cycle, so the linear scaling of the goal overstates
+       (8.00 screens per order), which caps the link at 1.43 screens per
+       cycle. Scaled to 16 contexts, 1.75 screens per cycle would need
+       1.22 beats per cycle, so the linear scaling of the goal overstates
        16 contexts.
      - serious for 16 contexts
-     - None in this RTL. At 12 contexts the link carries 0.76 quote beats
-       and about 0.17 END beats per cycle. An END that shares a beat with a
+     - None in this RTL. At 12 contexts the link carries 0.75 quote beats
+       and about 0.16 END beats per cycle. An END that shares a beat with a
        quote (keep = 2'b10, now reserved) is the change that would remove
        the END cost.
      - ``test=workload``, which prints the link loads

@@ -134,7 +134,7 @@ foreach net [$block getNets] {
     set span [expr {$right - $left - 2 * $pin_halo - [$buffer_master getWidth]}]
     set x [expr {$left + $pin_halo + ($split * 997) % $span}]
     set name [$net getName]
-    set buffer [odb::dbInst_create $block $buffer_master band_split_${split}_$pair]
+    set buffer [odb::dbInst_create $block $buffer_master band_buffer_${split}_$pair]
     set pair_net [odb::dbNet_create $block band_split_${split}_$pair]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $pair_net

@@ -60,7 +60,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL = $(BLOCK_DIR)/setup.tcl
 # The band above the SRAMs is the only way between the logic columns, and the
 # global router leaves some overflow at its mouths for detailed routing.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
@@ -79,8 +79,11 @@ export POST_CTS_TCL = $(COMMON_DIR)/repair_after_tree.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # Level balancing puts as many buffers above the flops behind a clock gate as
 # above the ungated ones, which the stock tree left 217 ps apart.
+# The root nets are left without the double-spacing rule: with it, every
+# round of the global router's congestion repair dropped the rule again and
+# restarted, which took over 40 minutes.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
-  -buf_list {$(CTS_BUF_LIST)}
+  -apply_ndr none -buf_list {$(CTS_BUF_LIST)}
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
