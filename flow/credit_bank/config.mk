@@ -61,6 +61,10 @@ export FASTROUTE_TCL = $(BLOCK_DIR)/setup.tcl
 # The band above the SRAMs is the only way between the logic columns, and the
 # global router leaves some overflow at its mouths for detailed routing.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Each incremental reroute after repair at global route took over 20 minutes
+# in the congested band; setup and hold are repaired after the tree instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 

@@ -11,26 +11,29 @@ pair in one cycle, and grants or skips. Grants leave as fill records to the
 publisher and as consumed quantities back to the book engine. Limits, rates and
 counters sit behind an AHB-Lite port on its own 250 MHz clock.
 
-![daphne_me after placement, run r2](runs/r2/daphne_me_placed.png)
+![daphne_me after placement, run r4](runs/r4/daphne_me_placed.png)
 
 The design is **not signed off**. The RTL, the testbench and both levels through
-detailed placement exist; the clock trees, routing, GDS and the full `signoff`
-runs do not yet. The top misses its placed-timing target (see below).
+detailed placement exist, and the top meets its placed-timing target. The
+partition has been taken through its clock tree (setup +1.1 ps, hold +9.6 ps
+at the fast corner); its routing, the top's clock tree and routing, GDS and
+the full `signoff` runs do not exist yet.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, partition, placed | within 59 ps of 1176 ps | +61.3 ps slack | credit_bank r1 |
-| core clock, top, placed | within 59 ps of 1176 ps | -333 ps slack, missed | daphne_me r2 |
-| throughput, scaled to 16 contexts | at least 1700 screens per 1000 cycles | 1769 (1327 at 12 contexts) | bench `test=workload` |
+| core clock, partition, placed | within 59 ps of 1176 ps | +61.3 ps slack (r1); -129.3 ps with the band moves, +1.1 ps after the clock tree (r3) | credit_bank r1, r3 |
+| core clock, top, placed | within 59 ps of 1176 ps | -41.3 ps slack (book request outputs) | daphne_me r4 |
+| throughput, scaled to 16 contexts | at least 1700 screens per 1000 cycles | 1751 (1313 at 12 contexts) | bench `test=workload` |
 | screen round trip | at most 9 cycles | 8 after a skip, 9 after a grant (by design, not measured by a committed check) | RTL |
-| cells per level | 40,000 (planned 20,000) | partition 18,676; top 47,281 at 12 contexts | credit_bank r1, daphne_me r2 |
+| cells per level | 40,000 (planned 20,000) | partition 18,676 (synthesis); top 44,964 at 12 contexts, missed | credit_bank r1, daphne_me r4 |
 | partition utilization | 52% | 51.6% | credit_bank r1 |
 | die outline | 2:1, channels at most 12 um | 580.4 by 290.6 um, channels 10 um | daphne_me r2 |
 | SLVT share | at most 32% | partition 11.2% | credit_bank r1 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 (partition), 28 of 30 and 18 of 20 (top) | `make ci` |
-| partition clock tree: latency, skew, hold buffers | 300 ps, 40 ps, under 10% | 129 to 346 ps, 217 ps (missed), 4.8% | credit_bank r1, clock tree |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 at both levels | `make ci` |
+| coverage, lines and branches | 90% | partition 100%, top 99.5% and 99.4% | `make ci` |
+| partition clock tree: latency, skew, hold buffers | 300 ps, 40 ps, under 10% | flops 240 to 275 ps, SRAM clock pins 269 to 288 ps (48 ps, missed), 1,753 hold buffers | credit_bank r3, clock tree |
 | insertion delay and skew across both levels, IR drop | 595 ps, 100 ps, 3% | not run yet | |
 | setup and hold at both corners, DRC, LVS | none failing | not run yet | |
 
@@ -39,24 +42,34 @@ fakeram SRAM views are estimates, since those views have a typical corner only.
 
 ## What is open
 
-- The top misses placed timing by 333 ps. The worst paths run from a context's
-  request through the crossbar's per-bank grant back into the context's credit
-  update in the same cycle; that path must be cut by a register in the RTL.
-- The top synthesizes to 47,281 cells at 12 walk contexts, over its planned
-  20,000. The contexts hold about 675 flops each.
+- The top synthesizes to 44,964 cells at 12 walk contexts, over the limit of
+  40,000 per level. The largest unit is the rate table in `cfg_engine` (about
+  8,250 cells).
+- The partition's global routing leaves about 3,600 edges of overflow at the
+  band above the SRAMs, which detailed routing must clear (run r3). The band
+  moves cost placed slack on the SRAM read path, which the clock-tree stage
+  repairs.
 - On the quote link every walk costs one END beat, so the scaling of the measured
   throughput to 16 contexts is optimistic (design review, later finding).
-- Clock trees, routing, GDS, hand-off views, flat timing, power and IR drop, and
-  the full `signoff` runs at both levels have not been run. Coverage is measured
-  from RTL freeze on, which has not been declared.
+- The top's clock tree, routing, GDS and views, flat timing, power and IR drop,
+  and the full `signoff` run of the top have not been run. RTL freeze has not
+  been declared.
 
 ## Building and testing
 
 The test command is `make ci`. It runs what CI runs (`.ci/run` installs what it
-needs first): the function checks with mutants of `signoff` on both levels, the
-reference model's self-test, the partition through global placement, the early
-sign-off of both levels, and the floorplan check on the placed partition and on a
-bad input. A run on a clean clone took 22 minutes on 15 cores.
+needs first): the function checks of `signoff` with coverage and mutants on both
+levels, the reference model's self-test, the partition through global placement,
+the early sign-off of both levels, the floorplan check on the placed partition,
+the four-state reset check, the partition's scan shift, and our own checks on
+bad inputs. A run on a clean clone took 24 minutes on 15 cores, beside other
+jobs.
+
+`make signoff` builds both levels to GDS, writes the partition views from its
+routed database, runs `signoff` on both levels and then our own checks: scan
+shift through every chain, the four-state reset check, SLVT share, hold-buffer
+area, flat timing across both levels and the IR drop summed over the levels.
+It has not been run from a clean checkout yet.
 
 Other targets:
 
@@ -69,7 +82,8 @@ Other targets:
 
 Tools: the machine's `signoff` command is the project's sign-off and is needed
 for `make ci`. The flow is OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7
-platform; Yosys, Verilator and Python 3 with pytest are also used.
+platform; Yosys, Verilator, Icarus Verilog and Python 3 with pytest are also
+used.
 
 ## Contents
 
@@ -82,4 +96,5 @@ platform; Yosys, Verilator and Python 3 with pytest are also used.
 - `signoff/`: the sign-off configurations and the locked limits.
 - `doc/`: the specification (`plan.rst`), the interface (`interface.rst`),
   the design review (`design_review.rst`) and the protocol models.
+- `scripts/`: our own checks, with their make fragments.
 - `runs/`: the run table, run records and layout pictures.
