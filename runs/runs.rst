@@ -76,6 +76,17 @@ placement timing uses). Area is standard cells and taps.
      - not run
      - 21,143
      - 2,876
+   * - r3
+     - credit_bank
+     - n/a
+     - clock tree, hold repaired (level balancing, no root rules)
+     - +1.1
+     - 0
+     - +9.6 ps (fast)
+     - 3,602
+     - not run
+     - not recorded
+     - 1,753 hold buffers
    * - r4
      - daphne_me
      - 12
