@@ -79,10 +79,19 @@ routing estimate (10 iterations).
        also moved into the band
      - -119.9
      - 1,731
+   * - p7
+     - p6, and the write data and address nets that reach all four SRAMs
+       split by a buffer above each column
+     - -50.2
+     - 2,241
    * - p9
      - p8 with the moved gates spread over the lower 12 um of the band
      - -129.3
      - 1,807
+   * - p11
+     - p7 again, the flow as committed
+     - -50.2
+     - 2,241
 
 The hard and partial blockages left repair buffers on long column nets where
 the detailed placer could not legalize them. The soft blockage and the moves in
@@ -92,9 +101,11 @@ read mux, the ECC decoder and B2 meet. The negative slack after the moves is the
 SRAM read path and the B1 mux select, which drive gates that now sit further
 away; the clock-tree stage repairs setup.
 
-The flow keeps the soft blockage, the moves and a placement density of 0.70,
-and lets global routing finish with the remaining overflow
-(``-allow_congestion``) for detailed routing to clear. Runs p1 to p9 were made
+The flow keeps the soft blockage, the moves of p7 and a placement density of
+0.70, since p8 and p9 took a fifth off the overflow but 80 ps off the read
+path. Global routing finishes with the remaining overflow
+(``-allow_congestion``) for detailed routing to clear, without repair or
+antenna repair at that stage, whose reroutes stopped on the overflow. Runs p1 to p9 were made
 in scratch folders; only the committed flow files rebuild them. Not tried: an
 RTL change that registers the read data or the write data per SRAM pair, which
 would add a cycle to the bank pipeline.

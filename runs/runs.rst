@@ -68,18 +68,19 @@ placement timing uses). Area is standard cells and taps.
    * - r3
      - credit_bank
      - n/a
-     - detailed placement (run p9 of the record, the flow as committed)
-     - -129.3
-     - -6.0
+     - detailed placement (run p11 of the record, the flow as committed)
+     - -50.2
+     - -1.2
      - not run
-     - 1,807
+     - 2,241
      - not run
-     - 21,143
-     - 2,876
+     - 21,044
+     - 2,863
    * - r3
      - credit_bank
      - n/a
-     - clock tree, hold repaired (level balancing, no root rules)
+     - clock tree, hold repaired (level balancing, no root rules; on the
+       placement of run p9)
      - +1.1
      - 0
      - +9.6 ps (fast)

@@ -65,6 +65,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # in the congested band; setup and hold are repaired after the tree instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
+# Antenna repair after global routing reroutes too, which leaves no routes
+# when overflow remains. The platform has no diode cell, and the check found
+# no violation there.
+export SKIP_ANTENNA_REPAIR = 1
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 

@@ -14,16 +14,17 @@ counters sit behind an AHB-Lite port on its own 250 MHz clock.
 ![daphne_me after placement, run r4](runs/r4/daphne_me_placed.png)
 
 The design is **not signed off**. The RTL, the testbench and both levels through
-detailed placement exist, and the top meets its placed-timing target. The
+detailed placement exist, and both meet the placed-timing target. The
 partition has been taken through its clock tree (setup +1.1 ps, hold +9.6 ps
-at the fast corner); its routing, the top's clock tree and routing, GDS and
-the full `signoff` runs do not exist yet.
+at the fast corner, on an earlier variant of its placement); its detailed
+routing has been tried once and did not finish clean, and the top's clock tree
+and routing, GDS and the full `signoff` runs do not exist yet.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, partition, placed | within 59 ps of 1176 ps | +61.3 ps slack (r1); -129.3 ps with the band moves, +1.1 ps after the clock tree (r3) | credit_bank r1, r3 |
+| core clock, partition, placed | within 59 ps of 1176 ps | -50.2 ps slack with the band moves (+61.3 ps without them, r1) | credit_bank r3 (p11) |
 | core clock, top, placed | within 59 ps of 1176 ps | -41.3 ps slack (book request outputs) | daphne_me r4 |
 | throughput, scaled to 16 contexts | at least 1700 screens per 1000 cycles | 1751 (1313 at 12 contexts) | bench `test=workload` |
 | screen round trip | at most 9 cycles | 8 after a skip, 9 after a grant (by design, not measured by a committed check) | RTL |
@@ -47,8 +48,8 @@ fakeram SRAM views are estimates, since those views have a typical corner only.
   8,250 cells).
 - The partition's global routing leaves about 3,600 edges of overflow at the
   band above the SRAMs, which detailed routing must clear (run r3). The band
-  moves cost placed slack on the SRAM read path, which the clock-tree stage
-  repairs.
+  moves cost placed slack on the SRAM read path (-50.2 ps against +61.3 ps
+  without them), which the clock-tree stage repairs.
 - On the quote link every walk costs one END beat, so the scaling of the measured
   throughput to 16 contexts is optimistic (design review, later finding).
 - The top's clock tree, routing, GDS and views, flat timing, power and IR drop,
