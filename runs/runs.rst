@@ -99,6 +99,17 @@ placement timing uses). Area is standard cells and taps.
      - not run
      - 58,340 (44,964 synthesis)
      - 8,177
+   * - r5
+     - credit_bank
+     - n/a
+     - detailed routing, iteration 5, not finished
+     - not measured
+     - not measured
+     - not measured
+     - 3,603
+     - 3,906 (router's count)
+     - not recorded
+     - not recorded
 
 Records:
 
@@ -108,4 +119,5 @@ Records:
 * ``r2_daphne_me_place.rst``: the top at 12 contexts, against r1 at 16.
 * ``r3_credit_bank_band.rst``: keeping the partition's column nets off the SRAMs.
 * ``r4_daphne_me_place.rst``: the top within 59 ps of the period after the context changes.
+* ``r5_credit_bank_route.rst``: the partition's first detailed routing.
 * ``bench_mutants.rst``: the first mutant runs of both sign-off configurations.

@@ -17,7 +17,8 @@ The design is **not signed off**. The RTL, the testbench and both levels through
 detailed placement exist, and both meet the placed-timing target. The
 partition has been taken through its clock tree (setup +1.1 ps, hold +9.6 ps
 at the fast corner, on an earlier variant of its placement); its detailed
-routing has been tried once and did not finish clean, and the top's clock tree
+routing has been tried once (run r5, 3,906 violations after five iterations,
+not finished), and the top's clock tree
 and routing, GDS and the full `signoff` runs do not exist yet.
 
 ## Targets and results
