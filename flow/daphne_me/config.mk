@@ -66,8 +66,15 @@ export POST_RESIZE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 export PLACE_DENSITY = 0.60
 
 # CLOCK TREE
+# CTS_ARGS repeats the stock buffer and clustering settings as flags, and
+# clock.tcl adds the nets that the tree builder may build. The fast buffer
+# variants make the top register trees quicker at the slow corner.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(COMMON_DIR)/repair_after_tree.tcl
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)}
+# Partition pin to register latency in ps at the slow corner, for a partition
+# view written before its clock tree.
+export PARTITION_CLOCK_LATENCY = 300
 export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,134 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+set database 4_cts.odb
+if {[info exists ::env(CLOCK_DATABASE)]} {
+  set database $::env(CLOCK_DATABASE)
+}
+load_design $database [file rootname $database].sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack -max
+set block [ord::get_db_block]
+
+proc clock_arrival {pin scene} {
+  set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+  set arrival ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> name] && $name eq $scene} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$arrival eq "" || $time > $arrival} {
+        set arrival $time
+      }
+    }
+  }
+  $paths finish
+  if {$arrival eq ""} {
+    error "clock: no clk arrival at [get_full_name $pin] in scene $scene"
+  }
+  return $arrival
+}
+
+proc spread {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {$sum / [llength $values]}]]
+}
+
+# Same reading of the partition view as clock.tcl.
+proc partition_latency {master corner} {
+  foreach view $::env([string toupper $corner]_LIB_FILES) {
+    if {[file tail $view] ne "${master}_$corner.lib"} {
+      continue
+    }
+    set channel [open $view]
+    set text [read $channel]
+    close $channel
+    set value {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)}
+    set found [dict create]
+    foreach {match type time} [regexp -all -inline $value $text] {
+      dict set found $type $time
+    }
+    if {[dict exists $found min] && [dict exists $found max] && [dict get $found min] > 0} {
+      return [list [dict get $found max] "$master view"]
+    }
+  }
+  if {$corner eq "slow"} {
+    return [list $::env(PARTITION_CLOCK_LATENCY) PARTITION_CLOCK_LATENCY]
+  }
+  return {}
+}
+
+# SINKS
+# Top registers are sorted by the tap of the root that they hang from.
+set partitions {}
+set registers {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set inst [sta::sta_to_db_inst [[sta::get_port_pin_error pin $pin] instance]]
+  if {[[$inst getMaster] isBlock]} {
+    lappend partitions $pin
+    continue
+  }
+  set term [$inst findITerm [get_property $pin lib_pin_name]]
+  set branch ""
+  while {$branch eq ""} {
+    set source [[$term getNet] getFirstOutput]
+    if {$source eq "NULL"} {
+      error "clock: [get_full_name $pin] is not below clock_gates or clock_flops"
+    }
+    set driver [$source getInst]
+    if {[$driver getName] in {clock_gates clock_flops}} {
+      set branch [$driver getName]
+    }
+    set term [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+  }
+  dict lappend registers $branch $pin
+}
+set master [[sta::sta_to_db_inst [[sta::get_port_pin_error pin [lindex $partitions 0]] instance]] getMaster]
+puts "clock: [llength $partitions] partition pins, [llength [dict get $registers clock_flops]] ungated and\
+  [llength [dict get $registers clock_gates]] gated top flops"
+
+# LATENCIES
+# Late arrivals of the rising edge, with the derates of the SDC.
+foreach scene {slow fast} {
+  set root [clock_arrival [get_pins clock_root/A] $scene]
+  set pins {}
+  foreach pin $partitions {
+    lappend pins [clock_arrival $pin $scene]
+  }
+  lassign [spread $pins] pin_min pin_max pin_mean
+  puts [format "clock %s: port to root %.1f ps, root to partition pin %.1f ps" $scene $root [expr {$pin_mean - $root}]]
+  puts [format "clock %s: partition pins %.1f to %.1f ps, skew %.1f ps" $scene $pin_min $pin_max [expr {$pin_max - $pin_min}]]
+
+  set all {}
+  foreach branch {clock_flops clock_gates} {
+    set arrivals {}
+    foreach pin [dict get $registers $branch] {
+      lappend arrivals [clock_arrival $pin $scene]
+    }
+    lassign [spread $arrivals] low high mean
+    puts [format "clock %s: top flops on %s %.1f to %.1f ps, mean %.1f ps" $scene $branch $low $high $mean]
+    lappend all {*}$arrivals
+  }
+  lassign [spread $all] low high mean
+  puts [format "clock %s: top flops %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" $scene $low $high $mean [expr {$high - $low}]]
+
+  set latency [partition_latency [$master getName] $scene]
+  if {[llength $latency]} {
+    lassign $latency inside source
+    set target [expr {$pin_mean + $inside}]
+    set near 0
+    foreach arrival $all {
+      if {abs($arrival - $target) <= 40} {
+        incr near
+      }
+    }
+    puts [format "clock %s: partition registers at %.1f + %.1f = %.1f ps (%s), top flop mean %+.1f ps from it,\
+      top flops %+.1f to %+.1f ps, %.1f%% within 40 ps" $scene $pin_mean $inside $target $source \
+      [expr {$mean - $target}] [expr {$low - $target}] [expr {$high - $target}] [expr {100.0 * $near / [llength $all]}]]
+  } else {
+    puts "clock $scene: the $scene partition view carries no clock tree latency"
+  }
+}
