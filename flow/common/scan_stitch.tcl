@@ -47,8 +47,7 @@ if {$edge ni {north south east west}} {
 
 # STITCHING
 # SCAN_CHAINS lists domain:first chain:count. A domain is cut into stripes of
-# equal flop count, and each chain runs away from the scan pins down one half
-# of its stripe and back up the other. A synchronizer's first stage may go
+# equal flop count, one for each chain. A synchronizer's first stage may go
 # metastable, so it never ends a chain.
 set row_pitch [expr {round(2.0 * $dbu)}]
 set chain_report {}
@@ -79,14 +78,30 @@ foreach entry $::env(SCAN_CHAINS) {
     set start [expr {$index * $total / $count}]
     set stop [expr {($index + 1) * $total / $count - 1}]
     set stripe [lrange $placed $start $stop]
-    set half [expr {[llength $stripe] / 2}]
 
-    # down the first half, back up the second, in rows of 2 um
+    # Flops on one gated or ungated clock net follow each other, so that a
+    # hop joins flops on the same branch of the tree. Hops across branches
+    # see the skew between them, and each took a hold buffer.
+    set branches {}
+    foreach item $stripe {
+      set clock_net [[[lindex $item 0] findITerm CLK] getNet]
+      dict lappend branches [$clock_net getName] $item
+    }
+    set keyed_branches {}
+    dict for {name items} $branches {
+      set sum 0
+      foreach item $items {
+        incr sum [lindex $item 1]
+      }
+      lappend keyed_branches [list $name [expr {$sum / [llength $items]}]]
+    }
+
+    # Branches run in turn away from the scan pins and back, in rows of 2 um.
     set order {}
-    foreach part [list [lrange $stripe 0 [expr {$half - 1}]] [lrange $stripe $half end]] \
-            direction {1 -1} {
+    set direction 1
+    foreach branch [lsort -integer -index 1 $keyed_branches] {
       set keyed {}
-      foreach item $part {
+      foreach item [dict get $branches [lindex $branch 0]] {
         lassign $item inst lateral depth
         set row [expr {$depth / $row_pitch}]
         set sweep [expr {$row % 2 ? -$lateral : $lateral}]
@@ -95,6 +110,7 @@ foreach entry $::env(SCAN_CHAINS) {
       foreach item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
         lappend order [lindex $item 0]
       }
+      set direction [expr {-$direction}]
     }
 
     set last [expr {[llength $order] - 1}]

@@ -45,10 +45,11 @@ export SRAM_HALO_OTHER = 1.0
 export MACRO_ROWS_HALO_X = $(SRAM_HALO_PIN_SIDE)
 export MACRO_ROWS_HALO_Y = $(SRAM_HALO_OTHER)
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
-# The columns below the band get a soft blockage, so the band takes most
-# of the logic at a higher density.
+# The columns get a soft blockage up to 40 um below the band. With the whole
+# column blocked, the band held 96% of the logic, and every net of its middle
+# crossed between the halves.
 export COLUMN_DENSITY = soft
-export COLUMN_OPEN_HEIGHT = 0
+export COLUMN_OPEN_HEIGHT = 40
 export IO_CONSTRAINTS = $(BLOCK_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
@@ -78,7 +79,7 @@ export SCAN_EDGE = north
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/band_cells.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/connect_supplies.tcl
-export PLACE_DENSITY = 0.70
+export PLACE_DENSITY = 0.65
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1

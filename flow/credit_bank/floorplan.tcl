@@ -101,9 +101,9 @@ puts "floorplan: band [format %.2f $band_height] um tall, $tracks horizontal tra
 
 # LOGIC COLUMNS
 # A gate that joins SRAMs of both pairs and is placed low in a column gets nets
-# straight over the SRAMs, where M2 to M4 have no tracks. A partial blockage
-# over each column below the band pushes such logic up into the band and
-# leaves the columns to pair-local logic and buffers.
+# straight over the SRAMs, where M2 to M4 have no tracks. A blockage over the
+# lower part of each column keeps logic near the band, and COLUMN_OPEN_HEIGHT
+# leaves the top of the column open so that the band is not the only room.
 if {[info exists ::env(COLUMN_DENSITY)] && $::env(COLUMN_DENSITY) ne ""} {
   set column_top [expr {$band_bottom - $::env(COLUMN_OPEN_HEIGHT)}]
   set first_left [expr {$core_left + $sram_width + $pin_halo}]
