@@ -59,9 +59,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL = $(BLOCK_DIR)/setup.tcl
-# The band above the SRAMs is the only way between the logic columns, and the
-# global router leaves some overflow at its mouths for detailed routing.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The band above the SRAMs is the only way between the logic columns. After
+# 15 rounds one read-mux net still ran over S1 and S2, and it took 17 to
+# clear; overflow that remains is left to detailed routing.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Each incremental reroute after repair at global route took over 20 minutes
 # in the congested band; setup and hold are repaired after the tree instead.
 export SKIP_INCREMENTAL_REPAIR = 1
