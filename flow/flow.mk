@@ -54,12 +54,15 @@ cts-%: detail-place-%
 	$(call flow_make,$*,$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl \
 	  RUN_LOG_NAME_STEM=timing_4_cts TIMING_DATABASE=4_cts.odb run
 
+# The flow places fill after routing without connecting its supplies, which
+# the final report does, so the routed check reads the database before fill.
 route-%: cts-%
 	$(call flow_make,$*,$(FLOW_DONT_USE)) route
-	$(call flow_check,$*,route,5_route.odb)
+	$(call flow_check,$*,route,5_2_route.odb)
 
 final-%: route-%
 	$(call flow_make,$*,$(FLOW_DONT_USE)) finish
+	$(call flow_check,$*,final,6_final.odb)
 
 # PARTITION VIEWS
 # One session a corner, from an SDC without driving cells.
