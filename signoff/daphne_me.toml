@@ -67,12 +67,12 @@ load_ff = 4
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-# The partition's Liberty is left out until views of all three corners exist, so
-# an early run judges the top's own constraints without the partition's arcs.
+# The partition's views are written from its routed database, one corner a session.
 [[macro]]
 name = "credit_bank"
 lef = "build/credit_bank/results/credit_bank.lef"
 gds = "build/credit_bank/results/6_final.gds"
+lib = { slow = "build/credit_bank/results/credit_bank_slow.lib", typical = "build/credit_bank/results/credit_bank_typical.lib", fast = "build/credit_bank/results/credit_bank_fast.lib" }
 
 # SCAN
 [[inserted]]

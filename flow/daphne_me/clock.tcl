@@ -1,82 +1,23 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# CLOCK GATE CLONES
-# The registers behind one gate can lie along half the spine, and the tree that
-# reaches them all from one gate is several levels deeper than its neighbours'.
-# A gate whose registers span more than 80 um is copied, and each copy clocks
-# the registers of one stretch of at most 80 um.
-set gate_span [expr {80 * $dbu}]
-set clones 0
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
-    continue
-  }
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set sinks {}
-  foreach sink [$gated_net getITerms] {
-    if {[$sink isInputSignal]} {
-      lappend sinks [list [lindex [$sink getAvgXY] 1] $sink]
-    }
-  }
-  set groups {}
-  set group {}
-  foreach entry [lsort -integer -index 0 $sinks] {
-    lassign $entry x sink
-    if {[llength $group] && $x - $start > $gate_span} {
-      lappend groups $group
-      set group {}
-    }
-    if {![llength $group]} {
-      set start $x
-    }
-    lappend group $sink
-  }
-  lappend groups $group
-
-  # The gate keeps the stretch nearest to it.
-  lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
-  set kept 0
-  set nearest ""
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    foreach sink [lindex $groups $index] {
-      set distance [expr {abs([lindex [$sink getAvgXY] 1] - $gate_x)}]
-      if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
-        set kept $index
-      }
-    }
-  }
-  set copy 0
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    if {$index == $kept} {
-      continue
-    }
-    set group [lindex $groups $index]
-    incr copy
-    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$copy"]
-    foreach term [$gate getITerms] {
-      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-        [$clone findITerm [[$term getMTerm] getName]] connect [$term getNet]
-      }
-    }
-    set net [odb::dbNet_create $block "[$gated_net getName]_clone_$copy"]
-    $net setSigType CLOCK
-    [$clone findITerm GCLK] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach sink $group {
-      lassign [$sink getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
-      $sink connect $net
-    }
-    $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $clone setPlacementStatus PLACED
-    incr clones
+# CLOCK GATES
+# A gate's registers lie up to 350 um apart, and the distance between them and
+# the gate is covered either by the enable or by the tree below the gate.
+# Copies at the registers put it into the enable nets, where slew repair
+# strings BUFx2 every 15 um or so (500 ps for one net in a trial), so each gate
+# stays where placement put it, beside its enable logic, and the tree builder
+# reaches its registers from there. ICGx4 loads the tree no more than ICGx1 and
+# drives the first level of that tree faster.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
   }
 }
-puts "clock: $clones clock gate copies"
+puts "clock: $gates clock gates resized to [$gate_master getName]"
 
 # CLOCK PINS
 set port [$block findBTerm clk]
@@ -194,30 +135,74 @@ foreach name $trunk_nets {
 }
 
 # TOP REGISTER BRANCHES
-# The clock gates and the ungated flops each hang on a tap of the root. The
-# delay that lands them on the partition registers is added behind each tap
-# once the tree below it exists (DELAY AHEAD OF THE TOP REGISTERS).
+# The clock gates and the ungated flops each hang on a tap behind one common
+# tap of the root. The delay that lands them on the partition registers is
+# added once the trees below the taps exist (DELAY AHEAD OF THE TOP
+# REGISTERS), as much as possible behind the common tap, whose delay then
+# counts as common path between a gate and the register that drives its
+# enable.
 set tap_buffer BUFx4_ASAP7_75t_L
+set ::clock_common [clock_buffer clock_top $tap_buffer $root_x [expr {$root_y + 2 * [[$root getMaster] getHeight]}]]
+[$::clock_common findITerm A] connect [[$root findITerm Y] getNet]
 set ::clock_taps {}
 foreach {branch pins side} [list gates $gate_pins -1 flops $flop_pins 1] {
   set tap [clock_buffer clock_$branch $tap_buffer [expr {$root_x + $side * 4 * $dbu}] $root_y]
-  [$tap findITerm A] connect [[$root findITerm Y] getNet]
+  [$tap findITerm A] connect [[$::clock_common findITerm Y] getNet]
   foreach pin $pins {
     $pin connect [[$tap findITerm Y] getNet]
   }
   dict set ::clock_taps $branch $tap
 }
 
+# EARLY CLOCK GATES
+# A gate whose registers lie far from it has a deep tree below it. From the
+# gates' tap its registers came up to 150 ps after the partition registers in
+# a trial, past the insertion limit. Such a gate hangs straight on the root
+# instead, on a tap and tree of its own, and is delayed again by pads ahead of
+# it as far as its latest leaf allows. Its enable loses what the gate is
+# clocked earlier, and timing repair after the tree makes that up.
+set early_reach [expr {150 * $dbu}]
+set early_pins {}
+foreach pin $gate_pins {
+  set gate [$pin getInst]
+  lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
+  set reach 0
+  foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$sink isInputSignal]} {
+      lassign [$sink getAvgXY] found x y
+      set reach [expr {max($reach, abs($x - $gate_x) + abs($y - $gate_y))}]
+    }
+  }
+  if {$reach > $early_reach} {
+    lappend early_pins $pin
+  }
+}
+if {[llength $early_pins]} {
+  set tap [clock_buffer clock_early BUFx12f_ASAP7_75t_L $root_x [expr {$root_y - 2 * [[$root getMaster] getHeight]}]]
+  [$tap findITerm A] connect [[$root findITerm Y] getNet]
+  foreach pin $early_pins {
+    $pin connect [[$tap findITerm Y] getNet]
+  }
+  dict set ::clock_taps early $tap
+}
+puts "clock: [llength $early_pins] clock gates on the early tap"
+
 # LEGAL PLACES
-# The trunk and the taps are legalized and then held FIRM. The tree builder
-# would otherwise move a tap to the middle of its loads, and repair would move
-# one buffer of a level and not its twin. Their nets are dont_touch for the
-# same reason.
+# The trunk, the taps and the clock gates are legalized and then held FIRM.
+# The tree builder would otherwise move a tap or a gate to the middle of its
+# loads (one gate went 174 um from its enable driver in a trial), and repair
+# would move one buffer of a level and not its twin. The trunk nets are
+# dont_touch for the same reason.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
-foreach name [concat $trunk_nets clock_gates clock_flops] {
+foreach name [concat $trunk_nets clock_top [lmap tap [dict values $::clock_taps] {$tap getName}]] {
   [$block findInst $name] setPlacementStatus FIRM
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus FIRM
+  }
 }
 set_dont_touch [get_nets $trunk_nets]
 
@@ -225,7 +210,7 @@ set_dont_touch [get_nets $trunk_nets]
 # clock_tree_synthesis builds only the nets listed here, so the trunk stays as
 # placed. A net behind a clock gate gets a tree only if it is listed, and so
 # does every other clock.
-set tree_nets {clock_gates clock_flops}
+set tree_nets [lmap tap [dict values $::clock_taps] {$tap getName}]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -273,10 +258,11 @@ foreach pin $partition_pins {
 set ::clock_partition_latency [partition_latency [[[[lindex $partition_pins 0] getInst] getMaster] getName] slow]
 
 # DELAY AHEAD OF THE TOP REGISTERS
-# At the slow corner the mean late arrival at each branch's registers is set to
-# the mean arrival at the partition pins plus the partition latency, by buffers
-# inserted behind the branch's tap. This runs when clock_tree_synthesis returns,
-# because the trees below the taps do not exist before.
+# At the slow corner every top register of clk is brought to the mean arrival
+# at the partition pins plus the partition latency. Buffers behind each tap
+# move the late end of its branch onto that target, and pads ahead of each
+# earlier leaf driver of the tree lift its registers to it. This runs when clock_tree_synthesis returns, because the
+# trees below the taps do not exist before.
 proc clock_arrival {pin scene} {
   set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
   set arrival ""
@@ -305,37 +291,96 @@ proc mean {values} {
   return [expr {$sum / [llength $values]}]
 }
 
-proc branch_arrivals {} {
+proc quantile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {round($fraction * ([llength $sorted] - 1))}]]
+}
+
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+# The tree builder's dummy loads drive nothing.
+proc dummy_load {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Top registers of clk grouped by the driver of their clock net, with the
+# branch and the clock gate that each driver hangs from. A driver qualifies
+# for pads only if it drives registers alone.
+proc leaf_groups {} {
+  set block [ord::get_db_block]
   set taps {}
   dict for {branch tap} $::clock_taps {
     dict set taps [$tap getName] $branch
   }
-  set arrivals {}
+  set groups {}
+  set branches {}
   foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     set inst [sta::sta_to_db_inst [[sta::get_port_pin_error pin $pin] instance]]
     if {[[$inst getMaster] isBlock]} {
       continue
     }
-    set term [$inst findITerm [get_property $pin lib_pin_name]]
-    while {1} {
-      set source [[$term getNet] getFirstOutput]
-      if {$source eq "NULL"} {
-        error "clock: [get_full_name $pin] is not below a top register tap"
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    set leaf [[$net getFirstOutput] getInst]
+    set name [$leaf getName]
+    if {![dict exists $branches $name]} {
+      set driver $leaf
+      set gate ""
+      while {![dict exists $taps [$driver getName]]} {
+        if {$gate eq "" && [string match ICG* [[$driver getMaster] getName]]} {
+          set gate [$driver getName]
+        }
+        set source [[[clock_input $driver] getNet] getFirstOutput]
+        if {$source eq "NULL"} {
+          error "clock: [get_full_name $pin] is not below a top register tap"
+        }
+        set driver [$source getInst]
       }
-      set driver [$source getInst]
-      if {[dict exists $taps [$driver getName]]} {
-        break
+      set pure [expr {![dict exists $::clock_chain $name]}]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [dummy_load [$load getInst]]} {
+          continue
+        }
+        if {[[$load getMTerm] getName] ne "CLK" || [string match ICG* [[[$load getInst] getMaster] getName]]} {
+          set pure 0
+        }
       }
-      set term [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+      dict set branches $name [list [dict get $taps [$driver getName]] $pure $gate]
     }
-    dict lappend arrivals [dict get $taps [$driver getName]] [clock_arrival $pin slow]
+    dict lappend groups $name [clock_arrival $pin slow]
   }
-  return $arrivals
+  return [list $groups $branches]
+}
+
+proc late_ends {} {
+  lassign [leaf_groups] groups branches
+  set means {}
+  dict for {leaf arrivals} $groups {
+    dict lappend means [lindex [dict get $branches $leaf] 0] [mean $arrivals]
+  }
+  set ends {}
+  dict for {branch values} $means {
+    dict set ends $branch [quantile $values 0.9]
+  }
+  dict set ends common [tcl::mathfunc::max {*}[lmap branch {gates flops} {dict get $ends $branch}]]
+  return $ends
+}
+
+proc retime {} {
+  estimate_parasitics -placement
+  sta::worst_slack -max
 }
 
 proc add_top_register_delay {args} {
-  estimate_parasitics -placement
-  sta::worst_slack -max
+  set block [ord::get_db_block]
+  set row [[[$block findInst clock_root] getMaster] getHeight]
+  retime
   set pins {}
   foreach name $::clock_partition_pins {
     lappend pins [clock_arrival [get_pins $name] slow]
@@ -345,65 +390,159 @@ proc add_top_register_delay {args} {
   puts [format "clock: partition pins at %.1f ps, partition latency %.1f ps (%s), target %.1f ps" \
     [mean $pins] $latency $source $target]
 
-  # The first guess of a buffer's delay is the tap's own, whose input edge is
-  # slower. Later passes take the delay that the added buffers gave.
-  set row [[[[ord::get_db_block] findInst clock_root] getMaster] getHeight]
-  set arrivals [branch_arrivals]
+  # BRANCH DELAY
+  # The late end of a branch is the 90th percentile of its leaf means. The
+  # common tap first takes the delay that both branches need, and each branch
+  # tap then takes the rest of its own. The first guess of a buffer's delay is
+  # the tap's own, whose input edge is slower. Later passes take the delay that
+  # the added buffers gave.
+  set taps [dict create common $::clock_common]
+  dict for {branch tap} $::clock_taps {
+    dict set taps $branch $tap
+  }
+  set ::clock_chain {}
   set stages {}
   set added {}
-  set before_means {}
-  dict for {branch tap} $::clock_taps {
-    dict set stages $branch [expr {[clock_arrival [get_pins [$tap getName]/Y] slow] \
+  dict for {key tap} $taps {
+    dict set ::clock_chain [$tap getName] 1
+    dict set added $key {}
+    dict set stages $key [expr {[clock_arrival [get_pins [$tap getName]/Y] slow] \
       - [clock_arrival [get_pins [$tap getName]/A] slow]}]
-    dict set added $branch {}
   }
-  for {set pass 0} {$pass < 4} {incr pass} {
-    set changed 0
-    dict for {branch tap} $::clock_taps {
-      set before [mean [dict get $arrivals $branch]]
-      set count [expr {max(0, round(($target - $before) / [dict get $stages $branch]))}]
-      if {$count} {
-        puts [format "clock: %s at %.1f ps, %d buffers of %.1f ps added" $branch $before $count [dict get $stages $branch]]
-      }
-      lassign [$tap getLocation] x y
-      set net [[$tap findITerm Y] getNet]
-      for {set index 0} {$index < $count} {incr index} {
-        set name clock_${branch}_delay_[llength [dict get $added $branch]]
-        set delay [clock_buffer $name [[$tap getMaster] getName] $x [expr {$y + ([llength [dict get $added $branch]] + 1) * $row}]]
-        set loads {}
-        foreach load [$net getITerms] {
-          if {[$load isInputSignal]} {
-            lappend loads $load
+  set ends [late_ends]
+  foreach phase [list common [dict keys $::clock_taps]] {
+    for {set pass 0} {$pass < 4} {incr pass} {
+      set changed 0
+      set before_ends $ends
+      set counts {}
+      foreach key $phase {
+        set tap [dict get $taps $key]
+        set count [expr {max(0, round(($target - [dict get $ends $key]) / [dict get $stages $key]))}]
+        dict set counts $key $count
+        if {$count} {
+          puts [format "clock: %s late end at %.1f ps, %d buffers of %.1f ps added" $key \
+            [dict get $ends $key] $count [dict get $stages $key]]
+        }
+        lassign [$tap getLocation] x y
+        set net [[$tap findITerm Y] getNet]
+        for {set index 0} {$index < $count} {incr index} {
+          set name [$tap getName]_delay_[llength [dict get $added $key]]
+          set delay [clock_buffer $name [[$tap getMaster] getName] $x \
+            [expr {$y + ([llength [dict get $added $key]] + 1) * $row}]]
+          set loads {}
+          foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+              lappend loads $load
+            }
           }
+          foreach load $loads {
+            $load connect [[$delay findITerm Y] getNet]
+          }
+          [$delay findITerm A] connect $net
+          dict lappend added $key $name
+          dict set ::clock_chain $name 1
         }
-        foreach load $loads {
-          $load connect [[$delay findITerm Y] getNet]
-        }
-        [$delay findITerm A] connect $net
-        dict lappend added $branch $name
+        incr changed $count
       }
-      dict set before_means $branch [list $before $count]
-      incr changed $count
-    }
-    if {!$changed} {
-      break
-    }
-    estimate_parasitics -placement
-    sta::worst_slack -max
-    set arrivals [branch_arrivals]
-    dict for {branch result} $before_means {
-      lassign $result before count
-      if {$count} {
-        dict set stages $branch [expr {([mean [dict get $arrivals $branch]] - $before) / $count}]
+      if {!$changed} {
+        break
+      }
+      retime
+      set ends [late_ends]
+      dict for {key count} $counts {
+        if {$count} {
+          dict set stages $key [expr {([dict get $ends $key] - [dict get $before_ends $key]) / $count}]
+        }
       }
     }
   }
 
-  set nets {}
-  dict for {branch arrival_list} $arrivals {
+  # LEAF PADS
+  # A pad is a BUFx2 ahead of a driver's clock input. Pads that every leaf
+  # below one clock gate needs go ahead of the gate instead, which gives its
+  # enable path that time too. A pad's delay is guessed first and then taken
+  # from what the pads of the last pass gave.
+  set pad_master BUFx2_ASAP7_75t_L
+  set pad_delay 20.0
+  set pads {}
+  for {set pass 0} {$pass < 4} {incr pass} {
+    lassign [leaf_groups] groups branches
+    set counts {}
+    set below {}
+    dict for {leaf arrivals} $groups {
+      lassign [dict get $branches $leaf] branch pure gate
+      set count [expr {round(($target - [mean $arrivals]) / $pad_delay)}]
+      dict set counts $leaf [expr {$pure && $count > 0 ? $count : 0}]
+      if {$gate ne ""} {
+        dict lappend below $gate $leaf
+      }
+    }
+    set padded {}
+    dict for {leaf count} $counts {
+      if {$count} {
+        dict set padded $leaf [list [mean [dict get $groups $leaf]] $count]
+      }
+    }
+    set places {}
+    dict for {gate leaves} $below {
+      set least [tcl::mathfunc::min {*}[lmap leaf $leaves {dict get $counts $leaf}]]
+      if {$least} {
+        dict set places $gate $least
+        foreach leaf $leaves {
+          dict set counts $leaf [expr {[dict get $counts $leaf] - $least}]
+        }
+      }
+    }
+    dict for {leaf count} $counts {
+      if {$count} {
+        dict set places $leaf $count
+      }
+    }
+    set gates 0
+    dict for {name count} $places {
+      set inst [$block findInst $name]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        incr gates
+      }
+      set input [clock_input $inst]
+      lassign [$inst getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set pad [clock_buffer clock_pad_[llength $pads] $pad_master $x [expr {$y + ($index + 1) * $row}]]
+        [$pad findITerm A] connect [$input getNet]
+        $input connect [[$pad findITerm Y] getNet]
+        lappend pads [$pad getName]
+      }
+    }
+    puts [format "clock: pass %d, %d leaves padded, %d clock gates padded, %d pads of %.1f ps in all" \
+      $pass [dict size $padded] $gates [llength $pads] $pad_delay]
+    if {![dict size $padded]} {
+      break
+    }
+    retime
+    lassign [leaf_groups] groups branches
+    set shift 0.0
+    set count 0
+    dict for {leaf result} $padded {
+      lassign $result before number
+      set shift [expr {$shift + [mean [dict get $groups $leaf]] - $before}]
+      incr count $number
+    }
+    set pad_delay [expr {max(5.0, $shift / $count)}]
+  }
+
+  lassign [leaf_groups] groups branches
+  set by_branch {}
+  dict for {leaf arrivals} $groups {
+    dict lappend by_branch [lindex [dict get $branches $leaf] 0] {*}$arrivals
+  }
+  set nets $pads
+  dict for {branch arrival_list} $by_branch {
     puts [format "clock: %s now at %.1f ps (%.1f to %.1f)" $branch [mean $arrival_list] \
       [tcl::mathfunc::min {*}$arrival_list] [tcl::mathfunc::max {*}$arrival_list]]
-    lappend nets [[dict get $::clock_taps $branch] getName] {*}[dict get $added $branch]
+  }
+  dict for {key tap} $taps {
+    lappend nets [$tap getName]
+    lappend nets {*}[dict get $added $key]
   }
   set_dont_touch [get_nets $nets]
 
@@ -413,7 +552,7 @@ proc add_top_register_delay {args} {
   # instance.
   global_connect
   set drivers 0
-  foreach net [[ord::get_db_block] getNets] {
+  foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL"} {
       [[$net getFirstOutput] getInst] setDoNotTouch 1
       incr drivers

@@ -57,6 +57,15 @@ export FASTROUTE_TCL = $(BLOCK_DIR)/setup.tcl
 export IO_PLACER_H = M6
 export IO_PLACER_V = M7
 
+# GLOBAL ROUTE
+# Overflow left after the congestion rounds is reported and judged here; the
+# step does not stop on it. Setup and hold are repaired after the tree, and
+# the incremental reroutes that repair here needs stop on accepted overflow
+# (setup.tcl skips them).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/report_clock.tcl
+
 # PLACEMENT
 export SCAN_CHAINS = clk:32:7 hclk:39:1
 export SCAN_EDGE = south
@@ -73,7 +82,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(COMMON_DIR)/repair_after_tree.tcl
 export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)}
+# The root nets are left without the double-spacing rule: global routing
+# dropped it on 91 clock nets and restarted its congestion rounds each time.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list {$(CTS_BUF_LIST)}
 # Partition pin to register latency in ps at the slow corner, for a partition
 # view written before its clock tree.
 export PARTITION_CLOCK_LATENCY = 300
