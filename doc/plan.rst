@@ -1007,10 +1007,17 @@ one long side on M4.
 
 The SRAMs block M1 to M4, and M5 runs vertically, so every net between the
 two logic columns crosses in the band. The band gives 38.1 / 0.048 = 794 M4
-tracks, or about 595 after the global router's 0.25 layer adjustment. About
-276 nets cross between the columns (an estimate made before synthesis), plus
-the port nets that spread along the band. The floorplan script counts the
-crossing tracks on the placed design.
+tracks, or about 715 after the global router's 0.10 adjustment on M4, and
+about 740 M2 tracks after 0.30. About 276 nets cross between the columns (an
+estimate made before synthesis), plus the port nets that spread along the
+band. The floorplan script counts the crossing tracks.
+
+With the columns blocked up to the band, placement put 97% of the standard
+cell area in the band, and 1,215 to 1,477 nets crossed vertical cuts through
+its middle (run r6, placement b1). The blockage now stops 40 um below the
+band, so the upper part of each column takes the logic of its own pair.
+Gates that join both pairs are moved into the band after global placement,
+and write data and address nets get one buffer above each column.
 
 Partition signals and power use M1 to M5. The 171 signal pins sit on M5 on
 the port edge, with the clock pin at the centre of that edge. The power pins

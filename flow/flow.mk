@@ -88,11 +88,13 @@ picture-%:
 	  PICTURE_DATABASE=3_place.odb PICTURE_FILE=$(call flow_dir,$*)/reports/$*_placed.png run
 
 # Small copies for the run records and the README.
+PICTURE_STAGE ?= 3_place
+PICTURE_NAME ?= placed
 runs-picture-%:
 	QT_QPA_PLATFORM=offscreen $(call flow_make,$*,$(FLOW_DONT_USE)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_small \
-	  PICTURE_DATABASE=3_place.odb PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
-	  PICTURE_FILE=$(CURDIR)/runs/$(RUN)/$*_placed.png run
+	  PICTURE_DATABASE=$(PICTURE_STAGE).odb PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  PICTURE_FILE=$(CURDIR)/runs/$(RUN)/$*_$(PICTURE_NAME).png run
 
 # EARLY SIGN-OFF
 early-credit_bank:

@@ -110,6 +110,28 @@ placement timing uses). Area is standard cells and taps.
      - 3,906 (router's count)
      - not recorded
      - not recorded
+   * - r6
+     - credit_bank
+     - n/a
+     - GDS, sign-off (build/signoff, not recorded)
+     - -1,058 (SS), -590 (TT), -349 (FF)
+     - -216.7
+     - -49.4 ps (FF), -32.8 ps (SS)
+     - 0
+     - 1 (router's checker); deck DRC and LVS pass
+     - 19,803 placed
+     - 2,926 (utilization 52.6%)
+   * - r7
+     - daphne_me
+     - 12
+     - clock tree, then global route (on partition views of r6's clock tree)
+     - -0.85
+     - not recorded
+     - +5.1 ps
+     - 3,989 (M6 2,320)
+     - not run
+     - 58,289 placed
+     - 8,142 (placed)
 
 Records:
 
@@ -120,4 +142,6 @@ Records:
 * ``r3_credit_bank_band.rst``: keeping the partition's column nets off the SRAMs.
 * ``r4_daphne_me_place.rst``: the top within 59 ps of the period after the context changes.
 * ``r5_credit_bank_route.rst``: the partition's first detailed routing.
+* ``r6_credit_bank_route.rst``: routing through the band, and the partition's first GDS and sign-off run.
+* ``r7_daphne_me_tree.rst``: the top's clock tree and first global route.
 * ``bench_mutants.rst``: the first mutant runs of both sign-off configurations.

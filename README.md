@@ -13,13 +13,15 @@ counters sit behind an AHB-Lite port on its own 250 MHz clock.
 
 ![daphne_me after placement, run r4](runs/r4/daphne_me_placed.png)
 
+![credit_bank after routing, run r6](runs/r6/credit_bank_routed.png)
+
 The design is **not signed off**. The RTL, the testbench and both levels through
-detailed placement exist, and both meet the placed-timing target. The
-partition has been taken through its clock tree (setup +1.1 ps, hold +9.6 ps
-at the fast corner, on an earlier variant of its placement); its detailed
-routing has been tried once (run r5, 3,906 violations after five iterations,
-not finished), and the top's clock tree
-and routing, GDS and the full `signoff` runs do not exist yet.
+the clock tree exist. The partition reaches GDS (run r6): deck DRC and LVS
+pass, but setup misses by 1,058 ps at the slow corner on read-mux nets that
+the router took around the SRAMs, hold misses by up to 49 ps, and one router
+marker remains. The top has been taken through its clock tree and a first
+global route (run r7, 3,989 edges of overflow); its detailed routing, GDS and
+sign-off run do not exist yet.
 
 ## Targets and results
 
@@ -30,14 +32,15 @@ and routing, GDS and the full `signoff` runs do not exist yet.
 | throughput, scaled to 16 contexts | at least 1700 screens per 1000 cycles | 1751 (1313 at 12 contexts) | bench `test=workload` |
 | screen round trip | at most 9 cycles | 8 after a skip, 9 after a grant (by design, not measured by a committed check) | RTL |
 | cells per level | 40,000 (planned 20,000) | partition 18,676 (synthesis); top 44,964 at 12 contexts, missed | credit_bank r1, daphne_me r4 |
-| partition utilization | 52% | 51.6% | credit_bank r1 |
+| partition utilization | 52% | 52.6% (`signoff` placement figure) | credit_bank r6 |
 | die outline | 2:1, channels at most 12 um | 580.4 by 290.6 um, channels 10 um | daphne_me r2 |
 | SLVT share | at most 32% | partition 11.2% | credit_bank r1 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 at both levels | `make ci` |
 | coverage, lines and branches | 90% | partition 100%, top 99.5% and 99.4% | `make ci` |
-| partition clock tree: latency, skew, hold buffers | 300 ps, 40 ps, under 10% | flops 240 to 275 ps, SRAM clock pins 269 to 288 ps (48 ps, missed), 1,753 hold buffers | credit_bank r3, clock tree |
+| partition clock tree: latency, skew, hold buffers | 300 ps, 40 ps, under 10% | latency 293 ps, skew 170 ps (`signoff` figures, missed), 408 hold buffers after the tree | credit_bank r6 |
 | insertion delay and skew across both levels, IR drop | 595 ps, 100 ps, 3% | not run yet | |
-| setup and hold at both corners, DRC, LVS | none failing | not run yet | |
+| setup and hold at both corners, DRC, LVS | none failing | partition: setup -1,058 ps (SS), hold -49 ps (FF), DRC and LVS pass, 1 router marker; top not routed | credit_bank r6 |
+| partition IR drop, power | 0.5% | 0.11%, 27.3 mW (`signoff` on the workload) | credit_bank r6 |
 
 The run records are in [runs/](runs/runs.rst). Figures that rest on the
 fakeram SRAM views are estimates, since those views have a typical corner only.
@@ -47,14 +50,18 @@ fakeram SRAM views are estimates, since those views have a typical corner only.
 - The top synthesizes to 44,964 cells at 12 walk contexts, over the limit of
   40,000 per level. The largest unit is the rate table in `cfg_engine` (about
   8,250 cells).
-- The partition's global routing leaves about 3,600 edges of overflow at the
-  band above the SRAMs, which detailed routing must clear (run r3). The band
-  moves cost placed slack on the SRAM read path (-50.2 ps against +61.3 ps
-  without them), which the clock-tree stage repairs.
+- The partition routes with no global overflow since the column tops were
+  opened and the chains stitched by clock branch (run r6), but nothing is
+  repaired after routing. Nets between one-pair gates left low in each
+  column detour around the SRAMs and miss setup by up to 1,058 ps, and a few
+  scan hops miss hold by up to 49 ps. A variant that moves those gates into
+  the band closed timing at the tree but did not finish detailed routing,
+  and a post-route repair stage crashed the router (both in the r6 record).
 - On the quote link every walk costs one END beat, so the scaling of the measured
   throughput to 16 contexts is optimistic (design review, later finding).
-- The top's clock tree, routing, GDS and views, flat timing, power and IR drop,
-  and the full `signoff` run of the top have not been run. RTL freeze has not
+- The top's global route overflows on M6 over the partitions and in the spine
+  (run r7). Its detailed routing, GDS, flat timing, power and IR drop, and
+  the full `signoff` run of the top have not been run. RTL freeze has not
   been declared.
 
 ## Building and testing
@@ -71,7 +78,9 @@ jobs.
 routed database, runs `signoff` on both levels and then our own checks: scan
 shift through every chain, the four-state reset check, SLVT share, hold-buffer
 area, flat timing across both levels and the IR drop summed over the levels.
-It has not been run from a clean checkout yet.
+It has not been run from a clean checkout yet, so its run time is not known.
+The partition's part took about 75 minutes in run r6 (4 threads, 35 of
+them in detailed routing), and its `signoff` run about 10 minutes at 8 jobs.
 
 Other targets:
 
