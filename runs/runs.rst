@@ -113,7 +113,7 @@ placement timing uses). Area is standard cells and taps.
    * - r6
      - credit_bank
      - n/a
-     - GDS, sign-off (build/signoff, not recorded)
+     - GDS, sign-off (figures in runs/signoff.csv)
      - -1,058 (SS), -590 (TT), -349 (FF)
      - -216.7
      - -49.4 ps (FF), -32.8 ps (SS)

@@ -42,7 +42,11 @@ sign-off run do not exist yet.
 | setup and hold at both corners, DRC, LVS | none failing | partition: setup -1,058 ps (SS), hold -49 ps (FF), DRC and LVS pass, 1 router marker; top not routed | credit_bank r6 |
 | partition IR drop, power | 0.5% | 0.11%, 27.3 mW (`signoff` on the workload) | credit_bank r6 |
 
-The run records are in [runs/](runs/runs.rst). Figures that rest on the
+The run records are in [runs/](runs/runs.rst), and the partition's sign-off
+figures in `runs/signoff.csv` (run r6, `signoff run signoff/credit_bank.toml
+--record`). Every miss of that run stands in `signoff/pending` with its
+figure, so the partition's verdict is OPEN; the rows without a colon are our
+own checks that have not run on final data of both levels. Figures that rest on the
 fakeram SRAM views are estimates, since those views have a typical corner only.
 
 ## What is open
