@@ -5,12 +5,15 @@ estimate_parasitics -placement
 
 # SRAM CLOCK PINS ONTO THE REGISTER TREE
 # Each SRAM clock pin gets a buffer of its own, tapped from the ungated part
-# of the tree at the latest point that still reaches the SRAM no later than
-# the earliest flop that drives its inputs. Later, every input would need
-# hold buffers that then break setup.
+# of the tree at the latest point that still reaches the SRAM a margin ahead
+# of the earliest flop that drives its inputs. Later, every input would need
+# hold buffers that then break setup. The margin covers the growth of the
+# estimate at global route (S3 reached 382 ps there against 258 ps for the
+# flops it feeds, after a tap chosen with no margin).
 set block [ord::get_db_block]
 set db [ord::get_db]
-set buffer_delay 70.0
+set buffer_delay 30.0
+set sram_margin 40.0
 if {[info exists ::sram_clock_roots]} {
   # clock nets driven by a tree buffer with no clock gate above it
   set taps {}
@@ -54,33 +57,44 @@ if {[info exists ::sram_clock_roots]} {
         set earliest $arrival
       }
     }
-    set best ""
-    set best_arrival -1
-    foreach tap $taps {
-      lassign $tap net arrival
-      if {$arrival + $buffer_delay <= $earliest && $arrival > $best_arrival} {
-        set best $net
-        set best_arrival $arrival
-      }
-    }
-    if {$best eq ""} {
-      set best [$block findNet $root]
-    }
-    puts [format "clock: %s tapped at %s (%.0f ps), earliest driver at %.0f ps" \
-      $name [$best getName] $best_arrival $earliest]
-
     set pin [$sram findITerm clk]
     lassign [$pin getAvgXY] found x y
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] ${name}_clock_buffer]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] ${name}_clock_buffer]
     set sram_net [odb::dbNet_create $block ${name}_clock]
     $sram_net setSigType CLOCK
-    [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $sram_net
     $pin connect $sram_net
     set box [$sram getBBox]
     set outward [expr {2 * $x > [$box xMin] + [$box xMax] ? 3000 : -3000}]
     $buffer setLocation [expr {$x + $outward}] $y
     $buffer setPlacementStatus PLACED
+
+    # The wire from the tap to the buffer counts as much as the buffer, so
+    # each tap is tried from the latest down, and the estimate decides.
+    set chosen ""
+    set reach 0
+    foreach tap [lsort -real -decreasing -index 1 $taps] {
+      lassign $tap net arrival
+      if {$arrival + $buffer_delay > $earliest - $sram_margin} {
+        continue
+      }
+      [$buffer findITerm A] connect $net
+      estimate_parasitics -placement
+      set reach [get_property [get_pins $name/clk] arrival_max_rise]
+      if {$reach <= $earliest - $sram_margin} {
+        set chosen $net
+        break
+      }
+      [$buffer findITerm A] disconnect
+    }
+    if {$chosen eq ""} {
+      set chosen [lindex [lsort -real -index 1 $taps] 0 0]
+      [$buffer findITerm A] connect $chosen
+      estimate_parasitics -placement
+      set reach [get_property [get_pins $name/clk] arrival_max_rise]
+    }
+    puts [format "clock: %s tapped at %s, reached at %.0f ps, earliest driver at %.0f ps" \
+      $name [$chosen getName] $reach $earliest]
   }
   estimate_parasitics -placement
 }

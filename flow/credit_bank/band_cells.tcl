@@ -39,12 +39,48 @@ proc side {inst} {
   return [expr {$x < $::band_middle ? 0 : 1}]
 }
 
+# Sides of the other pins of a net. Timing-driven placement has already
+# buffered some nets, and such a buffer placed in the band hid a crossing
+# between an ECC gate in one column and a read-mux gate in the other, so a
+# buffer or inverter is looked through to the pins beyond it.
+proc far_sides {inst net} {
+  set sides {}
+  foreach other [$net getITerms] {
+    set other_inst [$other getInst]
+    if {$other_inst eq $inst} {
+      continue
+    }
+    set master [[$other_inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} {
+      lappend sides [side $other_inst]
+      continue
+    }
+    foreach pin [$other_inst getITerms] {
+      set beyond [$pin getNet]
+      if {$beyond eq "NULL" || $beyond eq $net || [$beyond getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach far [$beyond getITerms] {
+        if {[$far getInst] ne $other_inst} {
+          lappend sides [side [$far getInst]]
+        }
+      }
+    }
+  }
+  return $sides
+}
+
+# Moved gates are spread over the band's first rows.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
 # GATES THAT JOIN BOTH COLUMNS
 # A gate on the pins of one pair is kept above that pair's column, so that its
-# SRAM nets run straight up the column. Raising those too into the band cut
-# the overflow by a fifth but stretched the SRAM read path by 80 ps.
+# SRAM nets run straight up the column. Where such a gate also takes a net
+# from the other column (the last stage of the read mux), it is raised into
+# the band, since its net otherwise runs up one column and down the other.
 set moved 0
 set aligned 0
+set raised 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"} {
@@ -71,6 +107,23 @@ foreach inst [$block getInsts] {
       $inst setLocation $clamped $y
       incr aligned
     }
+    set own [lindex [dict keys $pairs] 0]
+    set joined 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other_side [far_sides $inst $net] {
+        if {$other_side ne "band" && $other_side != $own} {
+          set joined 1
+        }
+      }
+    }
+    if {$joined} {
+      $inst setLocation $clamped [expr {$::band_bottom + ($moved % 8) * $row_height}]
+      incr raised
+    }
     continue
   }
   set own [side $inst]
@@ -83,8 +136,7 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    foreach other [$net getITerms] {
-      set other_side [side [$other getInst]]
+    foreach other_side [far_sides $inst $net] {
       if {$other_side ne "band" && $other_side != $own} {
         set crosses 1
         break
@@ -96,19 +148,21 @@ foreach inst [$block getInsts] {
   }
   if {$crosses} {
     lassign [$inst getLocation] x y
-    $inst setLocation $x $::band_bottom
+    $inst setLocation $x [expr {$::band_bottom + ($moved % 8) * $row_height}]
     incr moved
   }
 }
 puts "band: $moved gates that join both SRAM pairs moved into the band,\
-  $aligned gates on one pair's pins moved over its column"
+  $aligned gates on one pair's pins moved over its column, $raised of them raised into the band"
 
 # SRAM INPUTS SHARED BY BOTH PAIRS
 # Write data and address reach all four SRAMs, and their Steiner trees run
 # straight across the SRAMs at the pin height. Each such net gets a buffer
-# in the band above each column, which then drives its own pair.
+# in the band above each column, which then drives its own pair. Repair at
+# global route removed these buffers and drove all four SRAMs from one
+# (96 fF, 1,087 ps of slew), so they are kept from repair.
 set db [ord::get_db]
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
@@ -140,6 +194,7 @@ foreach net [$block getNets] {
     }
     $buffer setLocation $x $::band_bottom
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
   }
   incr split
 }

@@ -63,9 +63,10 @@ export FASTROUTE_TCL = $(BLOCK_DIR)/setup.tcl
 # 15 rounds one read-mux net still ran over S1 and S2, and it took 17 to
 # clear; overflow that remains is left to detailed routing.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Each incremental reroute after repair at global route took over 20 minutes
-# in the congested band; setup and hold are repaired after the tree instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Setup and hold are repaired again on global-route parasitics, which see the
+# nets that detour through the band (-967 ps before that repair, run r6).
+# With no overflow left, each incremental reroute takes about 15 s.
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 # Antenna repair after global routing reroutes too, which leaves no routes
 # when overflow remains. The platform has no diode cell, and the check found

@@ -1,18 +1,11 @@
-# CONGESTION LEFT TO DETAILED ROUTING
-# With SKIP_INCREMENTAL_REPAIR and no power recovery, the stock step's only
-# incremental reroute surrounds a step that changes nothing. Its end stops on
-# the overflow in the band that the first global route accepted, and leaves
-# no routes for parasitic estimation, so the incremental calls are skipped.
-if {[info commands global_route_stock] eq ""} {
-  rename global_route global_route_stock
-  proc global_route {args} {
-    if {"-start_incremental" in $args || "-end_incremental" in $args} {
-      if {$::env(SKIP_INCREMENTAL_REPAIR) != 1 || $::env(RECOVER_POWER) != 0} {
-        error "global_route.tcl: incremental reroute with repair or power recovery on"
-      }
-      puts "global route: skipped global_route $args"
-      return
-    }
-    return [uplevel 1 [list global_route_stock {*}$args]]
+# HOLD CELLS AT GLOBAL ROUTE
+# The stock step sets the dont-use list again ahead of its repair, which
+# leaves only BUFx2 (about 12 ps at the fast corner) for hold. The HB delay
+# cells are freed after it, as after the tree.
+if {[info commands ::set_dont_use_stock] eq ""} {
+  rename ::set_dont_use ::set_dont_use_stock
+  proc ::set_dont_use {args} {
+    ::set_dont_use_stock {*}$args
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   }
 }
