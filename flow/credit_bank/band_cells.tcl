@@ -70,7 +70,9 @@ proc far_sides {inst net} {
   return $sides
 }
 
-# Moved gates are spread over the band's first rows.
+# Moved gates are spread over the band's first 24 rows. With 8 rows they
+# stood at 91 to 101% density above the column tops, where detailed routing
+# then stalled.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # GATES THAT JOIN BOTH COLUMNS
@@ -121,7 +123,7 @@ foreach inst [$block getInsts] {
       }
     }
     if {$joined} {
-      $inst setLocation $clamped [expr {$::band_bottom + ($moved % 8) * $row_height}]
+      $inst setLocation $clamped [expr {$::band_bottom + (($moved + $raised) % 24) * $row_height}]
       incr raised
     }
     continue
@@ -148,7 +150,7 @@ foreach inst [$block getInsts] {
   }
   if {$crosses} {
     lassign [$inst getLocation] x y
-    $inst setLocation $x [expr {$::band_bottom + ($moved % 8) * $row_height}]
+    $inst setLocation $x [expr {$::band_bottom + (($moved + $raised) % 24) * $row_height}]
     incr moved
   }
 }
@@ -160,7 +162,7 @@ puts "band: $moved gates that join both SRAM pairs moved into the band,\
 # straight across the SRAMs at the pin height. Each such net gets a buffer
 # in the band above each column, which then drives its own pair. Repair at
 # global route removed these buffers and drove all four SRAMs from one
-# (96 fF, 1,087 ps of slew), so they are kept from repair.
+# (96 fF, 1,087 ps of slew), so the flow skips buffer removal.
 set db [ord::get_db]
 set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set split 0
@@ -194,7 +196,6 @@ foreach net [$block getNets] {
     }
     $buffer setLocation $x $::band_bottom
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
   }
   incr split
 }

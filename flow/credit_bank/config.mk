@@ -67,6 +67,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_ste
 # nets that detour through the band (-967 ps before that repair, run r6).
 # With no overflow left, each incremental reroute takes about 15 s.
 export SKIP_INCREMENTAL_REPAIR = 0
+# Buffer removal took out the band's split buffers on the SRAM inputs
+# (band_cells.tcl), and dont_touch on them stopped repair with RSZ-3006.
+export SKIP_BUFFER_REMOVAL = 1
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 # Antenna repair after global routing reroutes too, which leaves no routes
 # when overflow remains. The platform has no diode cell, and the check found
