@@ -129,10 +129,9 @@ puts "clock: root at ([expr {double($root_x) / $dbu}], [expr {double($root_y) / 
   branches of $lengths um"
 
 # TRUNK ROUTING
-create_ndr -name clock_trunk -width *1 -spacing {M1:M3 *1 M4:M7 *2 M8:Pad *1}
-foreach name $trunk_nets {
-  assign_ndr -ndr clock_trunk -net $name
-}
+# The trunk nets carry no double-spacing rule. Global routing in the crowded
+# spine dropped it on clock_root and clock_branch_1_0 and restarted its
+# congestion rounds each time, about 20 minutes a restart.
 
 # TOP REGISTER BRANCHES
 # The clock gates and the ungated flops each hang on a tap behind one common

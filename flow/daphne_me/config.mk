@@ -64,6 +64,9 @@ export IO_PLACER_V = M7
 # (setup.tcl skips them).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
+# Antenna repair reroutes too, and with overflow accepted it left no routes
+# for the parasitic estimate (EST-0005). The platform has no diode cell.
+export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/report_clock.tcl
 
 # PLACEMENT

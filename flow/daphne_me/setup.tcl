@@ -1,7 +1,8 @@
 # PARASITIC ESTIMATES
 source $::env(PLATFORM_DIR)/setRC.tcl
-# The platform's clock wire estimate (51 ohm/um) suits M1, but the tree runs on M4 to M7.
-set_wire_rc -clock -layer M6
+# The platform's clock wire estimate (51 ohm/um) suits M1. Global routing put the
+# tree's wires mostly on M4 and M5 (run r9), so M5 stands for them.
+set_wire_rc -clock -layer M5
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
@@ -10,7 +11,12 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
 # Tracks exist from the floorplan on; synthesis reads this file without them.
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
   set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
+  # Over the partitions M6 and M7 have no pins to reach, and M6 carries every
+  # horizontal wire there, so they keep no reserve beyond the power straps.
+  set_global_routing_layer_adjustment M2 0.20
+  set_global_routing_layer_adjustment M3 0.15
+  set_global_routing_layer_adjustment M4-M5 0.10
+  set_global_routing_layer_adjustment M6-M7 0.0
 }
 
 # INCREMENTAL REROUTES
