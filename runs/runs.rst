@@ -132,6 +132,17 @@ placement timing uses). Area is standard cells and taps.
      - not run
      - 58,289 placed
      - 8,142 (placed)
+   * - r9
+     - daphne_me
+     - 12
+     - global route (on partition views of r6's routed database)
+     - -336.0
+     - -219.0
+     - -198.5 ps (FF)
+     - 88 (M4 50, M6 24, M5 14)
+     - not run
+     - not recorded
+     - not recorded
 
 Records:
 
@@ -144,4 +155,6 @@ Records:
 * ``r5_credit_bank_route.rst``: the partition's first detailed routing.
 * ``r6_credit_bank_route.rst``: routing through the band, and the partition's first GDS and sign-off run.
 * ``r7_daphne_me_tree.rst``: the top's clock tree and first global route.
+* ``r8_credit_bank_repair.rst``: repair on global-route parasitics and the read mux's last stage in the band.
+* ``r9_daphne_me_global_route.rst``: the top's global route without overflow.
 * ``bench_mutants.rst``: the first mutant runs of both sign-off configurations.

@@ -54,19 +54,25 @@ fakeram SRAM views are estimates, since those views have a typical corner only.
 - The top synthesizes to 44,964 cells at 12 walk contexts, over the limit of
   40,000 per level. The largest unit is the rate table in `cfg_engine` (about
   8,250 cells).
-- The partition routes with no global overflow since the column tops were
-  opened and the chains stitched by clock branch (run r6), but nothing is
-  repaired after routing. Nets between one-pair gates left low in each
-  column detour around the SRAMs and miss setup by up to 1,058 ps, and a few
-  scan hops miss hold by up to 49 ps. A variant that moves those gates into
-  the band closed timing at the tree but did not finish detailed routing,
-  and a post-route repair stage crashed the router (both in the r6 record).
+- The partition now repairs setup and hold on global-route parasitics, with
+  the read mux's last stage raised into the band and the SRAM clocks tapped
+  ahead of their drivers (run r8). Global route ends with no overflow and
+  the step's own estimate reads -75.8 ps at the slow corner (from -967 ps),
+  with one scan input at -51.9 ps hold that repair left. Detailed routing
+  of that database stalls for many iterations in one corner of column 2,
+  above the pin side of S2 (x = 80 to 100 um, y = 80 to 90 um).
+- The partition's clock tree spreads its flops over 155 ps at the slow
+  corner (1% to 99%, run r8), against 40 ps planned. Gated branches are the
+  late and early ones.
 - On the quote link every walk costs one END beat, so the scaling of the measured
   throughput to 16 contexts is optimistic (design review, later finding).
-- The top's global route overflows on M6 over the partitions and in the spine
-  (run r7). Its detailed routing, GDS, flat timing, power and IR drop, and
-  the full `signoff` run of the top have not been run. RTL freeze has not
-  been declared.
+- The top's global route ends with 88 edges of overflow in 16.5 minutes
+  (run r9, from 3,989 in run r7), but setup misses by 336 ps and hold by
+  199 ps on its parasitics: the top register trees land about 200 ps later
+  than the tree step estimated, for a cause not yet found. Its detailed
+  routing (tried for two iterations, 26,281 violations), GDS, flat timing,
+  power and IR drop, and the full `signoff` run of the top have not been
+  run. RTL freeze has not been declared.
 
 ## Building and testing
 
@@ -75,8 +81,8 @@ needs first): the function checks of `signoff` with coverage and mutants on both
 levels, the reference model's self-test, the partition through global placement,
 the early sign-off of both levels, the floorplan check on the placed partition,
 the four-state reset check, the partition's scan shift, and our own checks on
-bad inputs. A run on a clean clone took 24 minutes on 15 cores, beside other
-jobs.
+bad inputs. A run on a clean clone with an empty HOME took 25 minutes on 15
+cores, beside other jobs.
 
 `make signoff` builds both levels to GDS, writes the partition views from its
 routed database, runs `signoff` on both levels and then our own checks: scan
