@@ -1287,8 +1287,9 @@ they exist.
      - not recorded yet
      -
 
-The cell limit is 40,000 per level. The top at 16 contexts was nearly three
-times its estimate and over that limit. ``WALK_CONTEXTS`` is therefore set
+Sign-off plans 40,000 cells per level and bars a synthesized netlist of more
+than 1.5 times that, 60,000 cells. We first read 40,000 as the limit. The top
+at 16 contexts was nearly three times its estimate and over 40,000. ``WALK_CONTEXTS`` is therefore set
 to 12, the lowest accepted value and so the nearest to 20,000 cells. The top
 is still over its 20,000-cell estimate at 12 contexts. The partitions alone
 come to 8 × 20,993 = 167,944 placed cells, so the core will be larger than
@@ -1351,5 +1352,52 @@ found is now part of this plan:
 RTL freeze
 ----------
 
-RTL freeze has not been declared yet. At freeze the partition outline is
-fixed and the outline targets join the limits.
+The RTL is frozen at commit 810babc, the last change under ``rtl/``. Every
+later change needs a reason from a report, a review or a failing test.
+
+The runs on this RTL called for no further change, because their misses lie
+in wiring and clock distribution rather than in logic depth:
+
+- The partition placed at -50.2 ps with the band moves (run r3) and ended
+  its global-route repair at -70.2 ps (run r11). Its routed misses run into
+  ``wd_in`` of S2 and S3 through repair buffers on 46 fF nets, for example
+  ``rebuffer4470/Y`` 287.1 ps into ``u_sram_3.u_macro/wd_in[29]`` (run r11).
+- The top placed at +30.0 ps and reached +0.1 ps after its clock tree on
+  placement estimates (run r10). Its global-route misses (-443.1 ps) come
+  from register-tree nets that detour out of the full spine, for example
+  ``clknet_0_clock_flops`` at 12.1 fF estimated and 68.0 fF routed.
+
+Outline at freeze
+~~~~~~~~~~~~~~~~~
+
+The outline is derived from the placed partition of run r11, measured by
+the floorplan check: 2,867 um2 of standard cells and taps and 5,618 um2 of
+SRAMs in a core of 16,369 um2, or 51.8%.
+
+- The core for 52% is 8,485 / 0.52 = 16,317 um2. Its height stays at
+  123.12 um, which the SRAMs, their halo and the band set, so its width is
+  132.53 um, or 2,454 sites of 0.054 um (132.516 um, 52.0%).
+- With the 1.08 um ring the partition outline is 134.676 um by 125.28 um,
+  16,872 um2.
+- Four partitions, 5 um margins and three channels of 12 um, the most
+  allowed, give a die width of 584.704 um. At 2:1 the die is 292.352 um
+  tall, which leaves a spine of 31.79 um. The channels are taken at their
+  limit because the spine's horizontal layers were full in run r10. The die
+  is 170,939 um2.
+
+.. list-table:: Areas at freeze
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - die_area_um2
+   * - ``credit_bank``
+     - 134.676 um by 125.28 um
+     - 16,872
+   * - ``daphne_me``
+     - 584.704 um by 292.352 um
+     - 170,939
+
+The layout runs up to r11 and r12 use the outline derived from run r1
+(135.108 um by 125.28 um, die 580.432 um by 290.56 um), and the flow
+settings have not yet taken the outline above.

@@ -32,7 +32,7 @@ do not exist yet.
 | core clock, top, placed | within 59 ps of 1176 ps | -41.3 ps slack (book request outputs) | daphne_me r4 |
 | throughput, scaled to 16 contexts | at least 1700 screens per 1000 cycles | 1751 (1313 at 12 contexts) | bench `test=workload` |
 | screen round trip | at most 9 cycles | 8 after a skip, 9 after a grant (by design, not measured by a committed check) | RTL |
-| cells per level | 40,000 (planned 20,000) | partition 18,676 (synthesis); top 44,964 at 12 contexts, missed | credit_bank r1, daphne_me r4 |
+| synthesized cells per level | at most 1.5 times the planned 40,000 | partition 18,672, top 44,964 at 12 contexts | credit_bank r11, daphne_me r10 |
 | partition utilization | 52% | 52.6% (`signoff` placement figure) | credit_bank r6 |
 | die outline | 2:1, channels at most 12 um | 580.4 by 290.6 um, channels 10 um | daphne_me r2 |
 | SLVT share | at most 32% | partition 11.2% | credit_bank r1 |
@@ -53,9 +53,10 @@ fakeram SRAM views are estimates, since those views have a typical corner only.
 
 ## What is open
 
-- The top synthesizes to 44,964 cells at 12 walk contexts, over the limit of
-  40,000 per level. The largest unit is the rate table in `cfg_engine` (about
-  8,250 cells).
+- The top synthesizes to 44,964 cells at 12 walk contexts, within the
+  sign-off bar of 60,000 (1.5 times the planned 40,000) but more than twice
+  the estimate of 20,000. The largest unit is the rate table in `cfg_engine`
+  (about 8,250 cells).
 - The partition repairs setup and hold on global-route parasitics (run r8).
   A route ECO that repairs once more on extracted parasitics
   (`make route-eco-credit_bank`, run r11) is not yet part of the flow. Detailed routing does not converge at the top of column 2 beside
@@ -78,7 +79,11 @@ fakeram SRAM views are estimates, since those views have a typical corner only.
   whole spine (or widening it) and routing the clock first are the next
   steps. Detailed routing of the top (27,615 violations after two
   iterations), its GDS, flat timing, power and IR drop, and the top's
-  `signoff` run have not been run. RTL freeze has not been declared.
+  `signoff` run have not been run.
+- RTL freeze is declared at commit 810babc (the plan, section RTL freeze).
+  The outline derived from it (partition 134.676 by 125.28 um, die 584.704
+  by 292.352 um with 12 um channels and a 31.8 um spine) is not yet in the
+  flow settings, which keep the outline of run r1.
 
 ## Building and testing
 
