@@ -63,12 +63,19 @@ route-%: cts-%
 # ROUTE ECO
 # Setup and hold repaired once more on extracted parasitics of the routed
 # database, with only the nets of changed cells routed again. The router's
-# result is kept as 5_2_route_drt.odb. Not yet part of route-%: on the
-# partition of run r11 its repair stops with RSZ-0074.
+# result is kept as 5_2_route_drt.odb. Not yet part of route-%, since no
+# run of it has reached its end.
 route-eco-%:
 	cp $(call flow_results,$*)/5_2_route.odb $(call flow_results,$*)/5_2_route_drt.odb
 	$(call flow_make,$*,$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl \
 	  RUN_LOG_NAME_STEM=5_2_route_eco ECO_INPUT=5_2_route_drt.odb run
+
+# NET NAMES
+# Renames, in the routed database, the nets that share a name with an
+# instance; the tree step does it for every later run.
+unique-names-%:
+	$(call flow_make,$*,$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/common/unique_names.tcl \
+	  RUN_LOG_NAME_STEM=5_route_names NAMES_DATABASE=5_route.odb run
 
 final-%: route-%
 	$(call flow_make,$*,$(FLOW_DONT_USE)) finish

@@ -110,3 +110,5 @@ global_connect
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+source [file join [file dirname [info script]] unique_names.tcl]

@@ -69,6 +69,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/report_clock.tcl
 
+# DETAILED ROUTE AND FINISH
+# Detailed routing stops after iteration 3, so that the top reaches GDS in
+# about two hours at 8 threads. The spine then still holds 11,341 markers
+# (run r12).
+export DETAILED_ROUTE_END_ITERATION = 3
+export ADDITIONAL_GDS = $(PARTITION)/6_final.gds
+
 # PLACEMENT
 export SCAN_CHAINS = clk:32:7 hclk:39:1
 export SCAN_EDGE = south
