@@ -165,6 +165,28 @@ placement timing uses). Area is standard cells and taps.
      - 107 (router's count); 21 shorts, 5 deck DRC markers, 10 LVS shorts
      - not recorded
      - 3,052 (utilization 53%)
+   * - r12
+     - daphne_me
+     - 12
+     - GDS from r10a's global route, sign-off (figures in runs/signoff.csv), flat run
+     - -444.1 (SS), -100.0 (TT)
+     - -347.2
+     - -215.2 ps (FF)
+     - 0
+     - 11,341 (router's count, 4 iterations); 512 LVS shorts
+     - 55,982 standard cells
+     - 8,785
+   * - r13
+     - daphne_me
+     - 12
+     - global route, logic spread (PLACE_DENSITY 0.45), rejected
+     - -648.4
+     - -340.1
+     - -294.0 ps (FF)
+     - 49
+     - not run
+     - 59,603 placed
+     - 8,289 (placed)
 
 Records:
 
@@ -181,4 +203,6 @@ Records:
 * ``r9_daphne_me_global_route.rst``: the top's global route without overflow.
 * ``r10_daphne_me_route.rst``: why the top's register trees come late at global route.
 * ``r11_credit_bank_route.rst``: the partition routed with the band spread and a route ECO.
+* ``r12_daphne_me_gds.rst``: the top's first GDS, sign-off and flat run, and the one-hot bus state that reset cannot leave.
+* ``r13_daphne_me_spread.rst``: spreading the top logic over the spine, rejected.
 * ``bench_mutants.rst``: the first mutant runs of both sign-off configurations.

@@ -30,7 +30,8 @@ export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/setup.tcl
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_ARGS = -noabc
+# State machines keep the RTL's encoding, as at the top.
+export SYNTH_ARGS = -noabc -nofsm
 export ADDER_MAP_FILE =
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1176

@@ -28,7 +28,10 @@ export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/setup.tcl
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_ARGS = -noabc
+# State machines keep the RTL's encoding. Recoded one-hot, the bus state of
+# cfg_ahb had an all-zero code that its state-dependent reset could not
+# leave, and the gate-level bench read 0 from every register (run r12).
+export SYNTH_ARGS = -noabc -nofsm
 export ADDER_MAP_FILE =
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1176
