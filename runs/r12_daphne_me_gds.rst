@@ -46,7 +46,8 @@ Sign-off
 --------
 
 ``signoff run signoff/daphne_me.toml -j 10 --record`` on the renamed
-database: SIGNOFF FAIL.
+database took 77 minutes, 70 of them in the deck DRC of 354 windows:
+SIGNOFF FAIL, 16 checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +61,12 @@ database: SIGNOFF FAIL.
    * - clocks
      - port skew 216 ps at SS (``u_order_intake.capture_valid``), clock
        slew 348 ps at TT on 1,358 of 11,258 pins
-   * - routing, lvs
-     - the router's markers above; 512 shorts traced from the GDS
+   * - routing, lvs, drc
+     - the router's markers above; 512 shorts traced from the GDS; 1,631
+       deck markers on 13 rules (M4.AUX.3 503, M4.S.2 502, M4.S.1 422), in
+       the same part of the spine
+   * - levels
+     - the partition's own run (r11) says FAIL
    * - electrical
      - 736 pins over the slew limit and 1 over capacitance at SS
    * - gatesim
@@ -84,7 +89,7 @@ database: SIGNOFF FAIL.
        tree and sign-off reads those of its routed database
    * - passed
      - rtl, equiv, size, placement, design, bench, coverage, mutants,
-       parasitics, corners, exceptions, constrained, sdc, grid
+       parasitics, corners, exceptions, constrained, sdc, grid, lock, goals
 
 Gate-level failure
 ~~~~~~~~~~~~~~~~~~
@@ -103,10 +108,12 @@ with code 00000 and with no other code, and a bounded proof on the netlist
 flops and passed only because its random starts did not draw 00000. The RTL
 leaves every start value, because its reset assigns IDLE.
 
-Synthesis now keeps the RTL's state encoding (``-nofsm``). The
-trial netlist then has 44,690 cells and three binary state flops, and the
-same proof holds from every start. The r12 layout still carries the one-hot
-flops, so its gatesim miss stands until the top is run again.
+Synthesis now keeps the RTL's state encoding (``-nofsm``). The trial netlist
+then has 44,690 cells and three binary state flops, and the same proof holds
+from every start. ``signoff run --only gatesim`` on a copy of the top's
+configuration that names the trial netlist as its synthesized netlist passed
+24 of 24 (the final netlist in it is still r12's). The r12 layout carries
+the one-hot flops, so its gatesim miss stands until the top is run again.
 
 Flat run
 --------

@@ -11,18 +11,19 @@ pair in one cycle, and grants or skips. Grants leave as fill records to the
 publisher and as consumed quantities back to the book engine. Limits, rates and
 counters sit behind an AHB-Lite port on its own 250 MHz clock.
 
-![daphne_me after placement, run r4](runs/r4/daphne_me_placed.png)
+![daphne_me after routing, run r12](runs/r12/daphne_me_routed.png)
 
-![credit_bank after routing, run r11](runs/r11/credit_bank_routed.png)
-
-The design is **not signed off**. The RTL, the testbench and both levels through
-global routing exist. The partition reaches GDS (run r11, `signoff` verdict
-FAIL): setup misses by 305 ps at the slow corner on write-data paths into
-S2, hold by 21 ps at the fast corner, and detailed routing, stopped after 15
-iterations, leaves shorts and spacing markers in one patch at the top of
-column 2, which DRC and LVS see too. The top has been taken through its clock
-tree and global route (run r10); its detailed routing, GDS and sign-off run
-do not exist yet.
+The design is **not signed off**. Both levels reach GDS, and `signoff` fails
+on each. The partition (run r11) misses setup by 305 ps at the slow corner
+on write-data paths into S2 and hold by 21 ps at the fast corner, and its
+detailed routing leaves shorts in one patch at the top of column 2. The top
+(run r12) misses setup by 444 ps and hold by 215 ps, because its register
+trees come late where their upper nets leave the full spine, and its
+detailed routing, stopped after four iterations, leaves 11,341 markers in
+the spine. The flat run across both levels puts the insertion delay at
+859 ps and the skew at 390 ps. The gate-level bench of r12's netlist found
+a bus state that reset cannot leave, made by synthesis, which the flow now
+avoids; the top has not been built again since.
 
 ## Targets and results
 
@@ -35,21 +36,24 @@ do not exist yet.
 | synthesized cells per level | at most 1.5 times the planned 40,000 | partition 18,672, top 44,964 at 12 contexts | credit_bank r11, daphne_me r10 |
 | partition utilization | 52% | 52.6% (`signoff` placement figure) | credit_bank r6 |
 | die outline | 2:1, channels at most 12 um | 580.4 by 290.6 um, channels 10 um | daphne_me r2 |
-| SLVT share | at most 32% | partition 11.2% | credit_bank r1 |
+| SLVT share | at most 32% | partition 16.8%, top 7.9%, overall 14.6% (final databases) | credit_bank r11, daphne_me r12 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 at both levels | `make ci` |
 | coverage, lines and branches | 90% | partition 100%, top 99.5% and 99.4% | `make ci` |
 | partition clock tree: latency, skew, hold buffers | 300 ps, 40 ps, under 10% | latency 293 ps, skew 170 ps (`signoff` figures, missed), 408 hold buffers after the tree | credit_bank r6 |
-| insertion delay and skew across both levels, IR drop | 595 ps, 100 ps, 3% | not run yet | |
-| setup and hold at both corners, DRC, LVS | none failing | partition: setup -305 ps (SS), -23.5 ps (TT), hold -20.6 ps (FF); 21 routing shorts and router markers in one patch, 5 DRC markers, 10 LVS shorts; top not routed | credit_bank r11 |
+| insertion delay and skew across both levels | 595 ps, 100 ps | 858.8 ps and 389.8 ps (slow), 601.1 ps and 294.4 ps (fast), missed | flat run, daphne_me r12 with credit_bank r11 |
+| hold buffers | under 10% of cell area per level | partition 2.28%, top 5.31% (final databases) | credit_bank r11, daphne_me r12 |
+| IR drop over both levels | 3% | not run: the top's IR analysis needs the workload, which fails on r12's netlist | |
+| setup and hold at both corners, DRC, LVS | none failing | partition: setup -305 ps (SS), -23.5 ps (TT), hold -20.6 ps (FF); 21 routing shorts and router markers in one patch, 5 DRC markers, 10 LVS shorts | credit_bank r11 |
+| | | top: setup -444.1 ps (SS), -100.0 ps (TT), hold -215.2 ps (FF); 11,341 router markers, 512 LVS shorts | daphne_me r12 |
 | partition IR drop, power | 0.5% | 0.11%, 27.3 mW (`signoff` on the workload) | credit_bank r6 |
 
-The run records are in [runs/](runs/runs.rst), and the partition's sign-off
-figures in `runs/signoff.csv` (run r11, `signoff run signoff/credit_bank.toml
---record`). Every miss of that run stands in `signoff/pending` with its
-figure, but routing, DRC, LVS and clock checks fail outright, so the
-partition's verdict is FAIL; the rows without a colon are our
-own checks that have not run on final data of both levels. Figures that rest on the
-fakeram SRAM views are estimates, since those views have a typical corner only.
+The run records are in [runs/](runs/runs.rst), and the sign-off figures of
+both levels in `runs/signoff.csv` (`signoff run signoff/LEVEL.toml --record`,
+runs r11 and r12). Every miss of those runs stands in `signoff/pending` with
+its figure, but routing, DRC, LVS, clock and gate-level checks fail outright,
+so both verdicts are FAIL. The rows without a colon are our own checks.
+Figures that rest on the fakeram SRAM views are estimates, since those views
+have a typical corner only.
 
 ## What is open
 
@@ -70,16 +74,20 @@ fakeram SRAM views are estimates, since those views have a typical corner only.
   next change.
 - On the quote link every walk costs one END beat, so the scaling of the measured
   throughput to 16 contexts is optimistic (design review, later finding).
-- The top's global route ends with no overflow, but setup misses by 443 ps
-  and hold by 258 ps on its parasitics (run r10). The register trees come
-  late because their upper nets detour out of the spine, whose horizontal
-  layers are routed to capacity between x = 100 and 450 um while its east
-  end is nearly empty. Routed alone, the same tree puts 95.7% of the top flops
-  within 40 ps of the partition registers. Spreading the top logic over the
-  whole spine (or widening it) and routing the clock first are the next
-  steps. Detailed routing of the top (27,615 violations after two
-  iterations), its GDS, flat timing, power and IR drop, and the top's
-  `signoff` run have not been run.
+- The top's register trees come late, because their upper nets detour out
+  of the spine, whose horizontal layers are routed to capacity between
+  x = 100 and 450 um (run r10). Routed alone, the same tree puts 95.7% of
+  the top flops within 40 ps of the partition registers. Spreading the top
+  logic (run r13) made the wire 26% longer and every figure worse. Routing
+  the clock before the signals is the next step. The top's detailed routing
+  stops after four iterations with 11,341 markers (run r12).
+- Synthesis recoded the bus state of `cfg_ahb` one-hot with an all-zero code
+  that reset cannot leave, so every gate-level test of r12's netlist failed
+  from its first seed, and power and IR drop could not run on the workload.
+  Synthesis now keeps the RTL encoding (`-nofsm`), and the trial netlist
+  holds three binary state flops, but the top has not been built again.
+- The flat run counts drivers without loads (tree dummy loads, ties,
+  unread inputs) as unannotated, which fails it on its own.
 - RTL freeze is declared at commit 810babc (the plan, section RTL freeze).
   The outline derived from it (partition 134.676 by 125.28 um, die 584.704
   by 292.352 um with 12 um channels and a 31.8 um spine) is not yet in the
@@ -99,9 +107,13 @@ cores shared with two flow runs (25 minutes in an earlier trial with more cores 
 routed database, runs `signoff` on both levels and then our own checks: scan
 shift through every chain, the four-state reset check, SLVT share, hold-buffer
 area, flat timing across both levels and the IR drop summed over the levels.
-It has not been run from a clean checkout yet, so its run time is not known.
-The partition's part took about 75 minutes in run r6 (4 threads, 35 of
-them in detailed routing), and its `signoff` run about 10 minutes at 8 jobs.
+It has not been run from a clean checkout yet, so its run time is known
+only by parts, about 8 hours in all. The partition took about 2 hours
+40 minutes to GDS at 8 threads (run r11, 1 hour 46 minutes of it in
+detailed routing) and its `signoff` run about 12 minutes at 12 jobs. The
+top took about 3 hours 40 minutes to GDS at 6 to 8 threads (runs r10 and
+r12, 1 hour 49 minutes of it in detailed routing) and its `signoff` run
+77 minutes at 10 jobs, 70 of them in the deck DRC.
 
 Other targets:
 
