@@ -187,6 +187,17 @@ placement timing uses). Area is standard cells and taps.
      - not run
      - 59,603 placed
      - 8,289 (placed)
+   * - r14
+     - credit_bank
+     - n/a
+     - route ECO on r11's routed database, 4 router iterations
+     - -125.2
+     - -3.8
+     - +4.3 ps
+     - n/a
+     - 1,833 (router's count)
+     - not recorded
+     - not recorded
 
 Records:
 
@@ -205,4 +216,5 @@ Records:
 * ``r11_credit_bank_route.rst``: the partition routed with the band spread and a route ECO.
 * ``r12_daphne_me_gds.rst``: the top's first GDS, sign-off and flat run, and the one-hot bus state that reset cannot leave.
 * ``r13_daphne_me_spread.rst``: spreading the top logic over the spine, rejected.
+* ``r14_credit_bank_route_eco.rst``: the route ECO run through on the routed partition.
 * ``bench_mutants.rst``: the first mutant runs of both sign-off configurations.

@@ -61,17 +61,15 @@ have a typical corner only.
   sign-off bar of 60,000 (1.5 times the planned 40,000) but more than twice
   the estimate of 20,000. The largest unit is the rate table in `cfg_engine`
   (about 8,250 cells).
-- The partition repairs setup and hold on global-route parasitics (run r8).
-  A route ECO that repairs once more on extracted parasitics
-  (`make route-eco-credit_bank`, run r11) is not yet part of the flow. Detailed routing does not converge at the top of column 2 beside
-  S2's pin side, where the band's moved gates pack one logic cone into a
-  2 by 2.2 um patch. The flow stops the router after 15 iterations (107
-  markers in run r11). On that routed database, before the route ECO,
-  OpenRCX parasitics give setup -305 ps (TNS -35.5 ns) and hold -20.9 ps.
-  The route ECO stops in its setup repair (RSZ-0074, a net whose global
-  route does not reach every pin), so r11 was finished, streamed and signed
-  off without it. Keeping the moved gates apart is the
-  next change.
+- The partition repairs setup and hold on global-route parasitics (run r8),
+  and detailed routing does not converge at the top of column 2 beside S2's
+  pin side, where the band's moved gates pack one logic cone into a 2 by
+  2.2 um patch (107 markers after 15 iterations, run r11). The route ECO
+  (`make route-eco-credit_bank`) now runs through on that database (run
+  r14): setup -305 to -125 ps and hold -20.9 to +4.3 ps on extracted
+  parasitics, but its own routing leaves 1,833 markers after four
+  iterations, so it is not yet part of the flow and r11 stays the partition
+  of record. Keeping the moved gates apart is the next change.
 - On the quote link every walk costs one END beat, so the scaling of the measured
   throughput to 16 contexts is optimistic (design review, later finding).
 - The top's register trees come late, because their upper nets detour out
