@@ -66,6 +66,16 @@ detailed router then ran 4 iterations (``ROUTE_ECO_END_ITERATION`` = 3), on
      -
      - 1,833 (8,961, 3,133, 2,708 after iterations 0 to 2)
 
+A second run from the same input with ``ROUTE_ECO_END_ITERATION`` = 20, on
+8 threads, repeated those counts exactly and stopped in iteration 4 at
+1,651 markers (90%)::
+
+   [ERROR DRT-1231] Pin u_write_buffer.g_entry\[5\].stored_lines\[75\]$_DFF_P_/D
+   does not have access point
+
+Whether repair moved that flop, or the router's pin access of a
+partly routed design misses it, has not been found out.
+
 The router skips nets that still have wires in its first three iterations,
 so the 1,326 new nets carry most of these markers and the old patch at the
 top of column 2 is reached only from iteration 3 on. The ECO's timing is

@@ -68,8 +68,9 @@ have a typical corner only.
   (`make route-eco-credit_bank`) now runs through on that database (run
   r14): setup -305 to -125 ps and hold -20.9 to +4.3 ps on extracted
   parasitics, but its own routing leaves 1,833 markers after four
-  iterations, so it is not yet part of the flow and r11 stays the partition
-  of record. Keeping the moved gates apart is the next change.
+  iterations, and with more iterations it stops in the fifth on a pin
+  without an access point (DRT-1231). It is not yet part of the flow, and
+  r11 stays the partition of record. Keeping the moved gates apart is the next change.
 - On the quote link every walk costs one END beat, so the scaling of the measured
   throughput to 16 contexts is optimistic (design review, later finding).
 - The top's register trees come late, because their upper nets detour out
