@@ -73,8 +73,10 @@ A second run from the same input with ``ROUTE_ECO_END_ITERATION`` = 20, on
    [ERROR DRT-1231] Pin u_write_buffer.g_entry\[5\].stored_lines\[75\]$_DFF_P_/D
    does not have access point
 
-Whether repair moved that flop, or the router's pin access of a
-partly routed design misses it, has not been found out.
+The flop kept its place, its cell and the wire of its D net
+(``result_lines[75]``) through repair, in r11's database and in the ECO's
+result alike. Why the router found no access point for an unchanged pin
+in the iteration where it first rips up old wires has not been found out.
 
 The router skips nets that still have wires in its first three iterations,
 so the 1,326 new nets carry most of these markers and the old patch at the
