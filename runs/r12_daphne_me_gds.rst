@@ -142,10 +142,14 @@ both corners:
 
 Hold across the partition ports fails in every instance at the fast corner,
 worst -170.3 ps in ``u_bank_6``. The partition flops' clock runs from 469
-to 773 ps at the slow corner, the top's from 563 to 859 ps. The flat run
-also fails on 2,592 unannotated drivers. They are tree dummy loads
-(``clkload*``), tie cells and unread inputs, drivers without loads that the
-check counts as missing parasitics.
+to 773 ps at the slow corner, the top's from 563 to 859 ps. The first flat
+run also failed on 2,592 unannotated drivers. Every one of them drives a net
+without a load (tree dummy loads, tie cells left unconnected, unread
+inputs), so the check now counts such drivers apart, and the second run
+finds no unannotated driver with a load. Its timing figures are the same. Run once
+with the partition's SPEF left out (``flat_timing.py --partition-spef ''
+--without-parasitics``), the check fails on 168,264 unannotated drivers
+with loads.
 
 What is open
 ------------

@@ -88,9 +88,46 @@ if {$spef_read} {
   set file [open $reports/parasitics.rpt]
   set text [read $file]
   close $file
+  # Drivers whose net has no load (tree dummy loads, unread inputs) need no
+  # parasitics, so they are counted apart.
   if {[regexp {Found (\d+) unannotated drivers} $text -> unannotated]
       && [regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-    figure unannotated_drivers $unannotated
+    set unloaded 0
+    set loaded {}
+    set listing 0
+    foreach line [split $text "\n"] {
+      set name [string trim $line]
+      if {[string match "Found *" $name]} {
+        set listing [regexp {^Found \d+ unannotated drivers} $name]
+        continue
+      }
+      if {!$listing || $name eq ""} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+      } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+      } else {
+        error "flat_timing: unannotated driver $name not found"
+      }
+      set loads 0
+      if {$net ne ""} {
+        incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+      }
+      if {$loads} {
+        lappend loaded $name
+      } else {
+        incr unloaded
+      }
+    }
+    if {[llength $loaded] + $unloaded != $unannotated} {
+      error "flat_timing: read [expr {[llength $loaded] + $unloaded}] of $unannotated unannotated drivers"
+    }
+    figure unannotated_drivers [llength $loaded] [lrange $loaded 0 9]
+    figure unannotated_drivers_without_loads $unloaded
     figure partially_unannotated_drivers $partial
   }
 }

@@ -85,8 +85,6 @@ have a typical corner only.
   from its first seed, and power and IR drop could not run on the workload.
   Synthesis now keeps the RTL encoding (`-nofsm`), and the trial netlist
   holds three binary state flops, but the top has not been built again.
-- The flat run counts drivers without loads (tree dummy loads, ties,
-  unread inputs) as unannotated, which fails it on its own.
 - RTL freeze is declared at commit 810babc (the plan, section RTL freeze).
   The outline derived from it (partition 134.676 by 125.28 um, die 584.704
   by 292.352 um with 12 um channels and a 31.8 um spine) is not yet in the
