@@ -75,9 +75,15 @@ foreach net [$block getNets] {
 
 # REPAIR
 # Without -allow_congestion the incremental route also rips up the wires of
-# untouched nets in overflowing gcells.
+# untouched nets in overflowing gcells. The top's setup.tcl turns the
+# incremental route of its global-route step into a no-op, and the ECO calls
+# the router under the name it keeps.
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental -allow_congestion
+set global_route_command global_route
+if {[info commands global_route_stock] ne ""} {
+  set global_route_command global_route_stock
+}
+$global_route_command -start_incremental -allow_congestion
 
 # On a routed database the resizer rebuffers along global routes, and the
 # router holds none after read_db (RSZ-0074). have_routes loads the guides
@@ -152,7 +158,7 @@ dict for {name inst} $changed_cells {
     }
   }
 }
-global_route -end_incremental -allow_congestion
+$global_route_command -end_incremental -allow_congestion
 
 set restored 0
 dict for {name copy} $held {
