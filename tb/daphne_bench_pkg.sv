@@ -3454,6 +3454,46 @@ package daphne_bench_pkg;
         check_entry_lines(entry[b]);
     endtask
 
+    // Corrections in bank b until its corrected counter carries into bit 10. Two pairs with the
+    // same lines take turns, so each screen runs while the other pair's error is written and only
+    // OP_ENTRY is staged again. Rate 0 leaves the lines unchanged.
+    task automatic bank_corrected_carry(input int b, input int currency_zero);
+      int pairs[$];
+      order_c screens[2];
+      logic [63:0] planted;
+      logic [31:0] value;
+      longint first_line;
+      longint second_line;
+      longint count;
+      int flips;
+      bank_entries(b, -1, 2, pairs);
+      first_line = random_between(0, LINE_FULL);
+      second_line = random_between(0, LINE_FULL);
+      foreach (pairs[k])
+        load_entry(pairs[k], first_line, second_line, first_line, second_line);
+      planted = flip(encode_half(first_line, second_line), $urandom_range(63, 0));
+
+      counter_read(b, 2, 0, value);
+      if (!count_known[b][2])
+        fail($sformatf("bench: corrected count of bank %0d unknown before the carry case", b));
+      count = bank_count[b][2];
+      flips = count[10] ? 0 : 1024 - int'(count % 1024);
+      for (int n = 0; n < flips; n++) begin
+        int k;
+        k = n % 2;
+        if (screens[k] != null)
+          while (!screens[k].completed)
+            @(ports.clk_edge);
+        raw_write(pairs[k], 0, planted);
+        screens[k] = entry_order(pairs[k], currency_zero, random_between(1, 3000), 1);
+        submit(screens[k]);
+      end
+      wait_quiet(4000);
+      counter_read(b, 2, 0, value);
+      if (!value[10])
+        fail($sformatf("bank %0d corrected counter reads %0d after the carry case", b, value));
+    endtask
+
     // Writes, reads and adjusts on every line, with the other three lines all different.
     task automatic bank_line_operations(input int b);
       int picked[$];
@@ -3543,17 +3583,32 @@ package daphne_bench_pkg;
       hot = same.pop_front();
       forwarding_stream(hot, same, 30, currency);
       forwarding_stream(hot, apart, 18, currency);
+      same.push_front(hot);
+      buffer_limit_stream(same, 16, currency);
     endtask
 
-    task automatic quiet_core_reset();
-      #(clk_period * ($urandom_range(99, 0) / 100.0));
-      ports.rst_n = 0;
-      -> ports.reset_change;
-      #(clk_period * CORE_RESET_CYCLES);
-      ports.rst_n = 1;
-      -> ports.reset_change;
-      core_state_lost();
-      wait_core_up();
+    // Every context on its own pair of one SRAM, all granted. The SRAM is read in nearly every
+    // cycle, so the write buffer gets more pairs than it has entries and intake waits for room.
+    // The walks are opened first and released together to keep the bank busy from the start.
+    task automatic buffer_limit_stream(input int pairs[$], input int quotes, input int currency);
+      order_c streams[$];
+      longint value;
+      for (int k = 0; k < pairs.size() && k < CONTEXTS; k++) begin
+        order_c o;
+        o = entry_order(pairs[k], currency, random_between(500, 20_000), quotes);
+        o.hold = 1;
+        streams.push_back(o);
+        submit(o);
+      end
+      foreach (streams[k])
+        wait_opened(streams[k]);
+      foreach (streams[k])
+        streams[k].hold = 0;
+      wait_quiet(20000);
+
+      // A lost write-back leaves all four lines of its pair high, so one line each is enough.
+      foreach (streams[k])
+        line_read(pairs[k], k % 4, value);
     endtask
 
     task automatic test_banks();
@@ -3583,6 +3638,7 @@ package daphne_bench_pkg;
       set_rate(8, 32'hFFFF_FFFF);
       set_rate(9, 32'h0);
       bank_single_errors(8, 9);
+      bank_corrected_carry(0, 9);
 
       // LINE OPERATIONS
       for (int b = 0; b < BANKS; b++)
@@ -3594,28 +3650,60 @@ package daphne_bench_pkg;
         bank_forwarding(b, 10);
       check_counters();
 
-      // BANK RATE AFTER A CORE RESET
-      // The counter reads reach every bank before its stream, so each bank has sent its reset
-      // credits by the time it is measured.
-      quiet_core_reset();
-      check_counters();
-      set_rate(0, 32'hFFFF_FFFF);
-      for (int b = 0; b < BANKS; b++) begin
-        longint base;
-        base = bank_screens[b];
-        for (int n = 0; n < 32; n++) begin
-          order_c o;
-          int maker;
-          int taker;
-          entry_pair(bank_zero[b][n % 4], maker, taker);
-          o = new_order(taker, n % 2, 0, 64'hFFFF_FFFF);
-          for (int q = 0; q < 12; q++)
-            add_quote(o, maker, random_between(1, 64'hFFFF_FFFF));
-          submit(o);
+      // BANK CREDITS AND RATE AFTER CORE RESETS
+      // A bank that returns other than six credits after its reset leaves the top's credit
+      // counter wrong by an amount that depends on the cycles of its first requests, and only
+      // the rate shows it. Three resets start those requests 0, 3 and 6 cycles after the core is
+      // up, and the later two measure with shorter streams.
+      for (int round = 0; round < 3; round++) begin
+        int orders;
+        orders = (round == 0) ? 32 : 12;
+        reset_with_prelude(3 * round);
+        check_counters();
+        set_rate(0, 32'hFFFF_FFFF);
+        for (int b = 0; b < BANKS; b++) begin
+          longint base;
+          base = bank_screens[b];
+          for (int n = 0; n < orders; n++) begin
+            order_c o;
+            int maker;
+            int taker;
+            entry_pair(bank_zero[b][n % 4], maker, taker);
+            o = new_order(taker, n % 2, 0, 64'hFFFF_FFFF);
+            for (int q = 0; q < 12; q++)
+              add_quote(o, maker, random_between(1, 64'hFFFF_FFFF));
+            submit(o);
+          end
+          if (round == 0)
+            bank_stream(b, base, 64, 256, 384);
+          else
+            bank_stream(b, base, 24, 88, 144);
         end
-        bank_stream(b, base, 64, 256, 384);
+        check_counters();
       end
-      check_counters();
+    endtask
+
+    // Orders wait through a core reset and are offered a set number of cycles after the core is
+    // up. Every context walks a pair with lines of 0 at rate 0, some pairs in each bank, so the
+    // delay alone sets the cycles in which each bank takes its first requests.
+    task automatic reset_with_prelude(input int delay);
+      order_pause = 1;
+      for (int c = 0; c < CONTEXTS; c++)
+        submit(entry_order(bank_zero[c % BANKS][c / BANKS % 4], 0, random_between(1, 3000), 8));
+      #(clk_period * ($urandom_range(99, 0) / 100.0));
+      ports.rst_n = 0;
+      -> ports.reset_change;
+      #(clk_period * CORE_RESET_CYCLES);
+      ports.rst_n = 1;
+      -> ports.reset_change;
+      core_state_lost();
+      while (ports.ord_ready !== 1'b1)
+        @(ports.clk_edge);
+      repeat (delay)
+        @(ports.clk_edge);
+      order_pause = 0;
+      wait_quiet(4000);
+      wait_core_up();
     endtask
 
     // REFERENCE VECTORS
