@@ -6,8 +6,8 @@ commit b715d01: synthesis keeps the RTL's state encoding (``-nofsm``, see
 run r12), the partition views are those of run r11's routed database, and
 the global-route step now routes the clock nets before the signals
 (``flow/common/clock_first.tcl``). Every step ran on 8 threads, pinned.
-The run is judged here at global route; its detailed routing had not ended
-when this record was written, and nothing after global route is recorded.
+The run is judged at global route first, then after detailed routing,
+GDS and sign-off.
 
 Cause
 -----
@@ -106,7 +106,12 @@ into the clock gates' enables; and the clock slew on 1,629 pins.
 Detailed routing
 ----------------
 
-r15's detailed routing, from the router's log so far:
+The router's first run of r15 (8 threads, ``DETAILED_ROUTE_END_ITERATION``
+= 3) ended with 4,201 markers, but the session closed during its antenna
+check and its database was lost. It was run again from ``5_1_grt.odb`` on
+12 threads, pinned, with the cap at iteration 12. Iterations 0 to 3 gave
+the same counts as at 8 threads. An earlier version of this record put the
+4,201 after iteration 2; it is the count after iteration 3.
 
 .. list-table::
    :header-rows: 1
@@ -114,18 +119,158 @@ r15's detailed routing, from the router's log so far:
    * - iteration
      - r12
      - r15
+     - r15 time (min)
    * - 0
      - 60,290
      - 60,228
+     - 22
    * - 1
      - 27,615
      - 14,283
+     - 20
    * - 2
      - 25,710
+     - 11,077
+     - 10
+   * - 3
+     - 11,341 (end)
      - 4,201
+     - 11
+   * - 4 to 8
+     -
+     - 2,533, 1,750, 1,339, 1,080, 902
+     - 6 to 7 each
+   * - 9 to 12
+     -
+     - 707, 339, 238, 171
+     - 7 to 13 each
 
-Its later iterations, fill, GDS and sign-off were not reached in this
-session.
+The step took 2 hours 22 minutes (peak 12.3 GB). Fill, the final report and
+the GDS merge then took 12 minutes on 4 threads.
+
+.. image:: r15/daphne_me_routed.png
+
+The wires over the inner partitions are spine nets on M6 and M7, the
+layers that pass over the partitions, as in r12.
+
+Sign-off
+--------
+
+``signoff run signoff/daphne_me.toml -j 12 --record`` on r15's GDS, with
+the partition of run r11, took 51 minutes::
+
+   SIGNOFF FAIL daphne_me (not signed off): 17 passed; failed: gatesim,
+   rtl, macros, power, ir; open: routing, drc, lvs, slack, clocks,
+   electrical, levels
+
+gatesim, macros, power and ir fail only because their pending rows no
+longer match a miss: the gate-level bench passes on the synthesized and the
+final netlist, the partition views match those of its routed database, and
+power (231.4 mW at TT on the workload) and IR drop (VDD 1.24%, VSS 2.43%)
+ran for the first time at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r12
+     - r15
+   * - setup, SS (WNS, endpoints)
+     - -444.1 ps, 2,605
+     - -313.1 ps, 1,051 of 23,362 (TNS -102.9 ns)
+   * - setup, TT
+     - -100.0 ps
+     - met
+   * - hold, FF (WNS, endpoints)
+     - -215.2 ps, 1,746
+     - -63.7 ps, 620
+   * - pins over the slew limit, SS
+     - 736
+     - 710 (worst 814 ps)
+   * - clock slew, TT
+     - 348 ps, 1,358 pins over 60 ps
+     - 274.6 ps, 1,640 of 11,254 pins
+   * - port skew, SS
+     - 216 ps, 9 of 507 registers
+     - 86.8 ps, 7 of 508 registers (limit 58.8 ps)
+   * - router markers
+     - 11,341
+     - 171
+   * - deck DRC markers
+     - 1,631
+     - 33 (M4.AUX.3 11, M4.S.1 10, M4.S.2 6, M5.S.2 4, V4.S.1-2-3 2)
+   * - LVS shorts
+     - 512
+     - 28
+
+The worst setup path runs from ``u_cfg_engine.cfg_req_valid`` to
+``u_screen_xbar.g_bank[4].rate_n[14]``: 1,350 ps of data path, of which
+the buffer chains of long spine nets take about 750 ps (151 ps into one
+buffer with 1.6 fF of load, 263 ps of slew at the end point). The worst
+hold paths run from ``scan_in`` ports to scan inputs of the contexts.
+
+The ``rtl`` check fails for the first time: 2,167 of 11,222 registers'
+next states, 5 outputs (``bk_req_data``) and the reset pins of banks 1 to 7
+differ from the RTL. It finds no partner for 67 RTL registers (first
+``u_screen_xbar.response_tag[4]``) and 60 unnamed netlist registers
+(first ``_74603_``). ``equiv`` (final against synthesized netlist) passes,
+and so does the gate-level bench on both netlists. Synthesis merged the
+eight ``bank_reset_n`` registers into one, as it did in r12, whose ``rtl``
+check passed. The cause has not been
+found; synthesis that keeps the register names (the ``signoff`` manual
+suggests ``splitnets`` and ``rename -wire`` ahead of flop mapping) would
+make the matching clearer.
+
+Flat run and own checks
+-----------------------
+
+``make flat-timing`` (both final netlists, each instance's SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r12
+     - r15
+   * - insertion delay, slow / fast
+     - 858.8 / 601.1 ps
+     - 782.8 / 527.1 ps
+   * - skew over both levels, slow / fast
+     - 389.8 / 294.4 ps
+     - 291.2 / 199.3 ps
+   * - setup, func slow
+     - -444.1 ps
+     - -313.1 ps
+   * - hold, func fast
+     - -215.2 ps
+     - -76.4 ps
+   * - hold across partition ports, fast (func / shift)
+     - fails in 8 instances, worst -170.3 ps
+     - fails in 3 / 7 instances, worst -5.0 / -23.8 ps
+
+The top's flops arrive at 651 to 783 ps (slow) and the partitions' at 492
+to 719 ps. ``make ir-sum`` passes (VSS 2.43% + 0.16% = 2.59%, limit 3%),
+``make slvt-share`` passes (top 7.3%, overall 14.3%) and ``make
+hold-buffer-area`` passes (top 6.42%).
+
+Route ECO
+---------
+
+``make route-eco-daphne_me`` on the routed database (8 threads) read the
+extracted setup and hold as -313.1 and -50.3 ps and stopped in setup repair
+after 400 iterations::
+
+   [WARNING GRT-0304] Fail to restore routing segments from guides for net
+   _02675_. The following pins are not covered: ...
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed.
+   (153, 277) usage=65534 limit=3300
+
+The usage of 65,534 is an edge count that went below zero in the
+incremental global route, after routes were loaded from guides that do not
+cover every pin. Before this run the ECO could not have routed at the top at all, since
+the top's ``setup.tcl`` makes the incremental route a no-op;
+``route_eco.tcl`` now calls the router under the name that file keeps.
+The GRT-0228 stop is not solved, so r15 has no route ECO.
 
 Files: ``flow/common/clock_first.tcl``, ``flow/daphne_me/config.mk``
 (``PRE_GLOBAL_ROUTE_TCL``, ``PRE_DETAIL_ROUTE_TCL``,
