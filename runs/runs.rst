@@ -206,9 +206,20 @@ placement timing uses). Area is standard cells and taps.
      - -34.8
      - -25.4 ps (FF)
      - 2
-     - 4,201 after the router's iteration 2 (r12: 25,710); not finished
+     - 4,201 after the router's iteration 3 (r12: 11,341)
      - not recorded
      - not recorded
+   * - r15
+     - daphne_me
+     - 12
+     - GDS after 12 router iterations, sign-off (figures in runs/signoff.csv), flat run
+     - -313.1 (SS), met (TT)
+     - -102.9
+     - -63.7 ps (FF)
+     - 2
+     - 171 (router's count); 33 deck markers, 28 LVS shorts
+     - 58,148 standard cells
+     - 8,963
 
 Records:
 
@@ -228,5 +239,5 @@ Records:
 * ``r12_daphne_me_gds.rst``: the top's first GDS, sign-off and flat run, and the one-hot bus state that reset cannot leave.
 * ``r13_daphne_me_spread.rst``: spreading the top logic over the spine, rejected.
 * ``r14_credit_bank_route_eco.rst``: the route ECO run through on the routed partition.
-* ``r15_daphne_me_clock_first.rst``: the top rebuilt with the clock routed before the signals, judged at global route.
+* ``r15_daphne_me_clock_first.rst``: the top rebuilt with the clock routed before the signals, judged at global route and after GDS, sign-off and the flat run.
 * ``bench_mutants.rst``: the first mutant runs of both sign-off configurations.

@@ -11,25 +11,22 @@ pair in one cycle, and grants or skips. Grants leave as fill records to the
 publisher and as consumed quantities back to the book engine. Limits, rates and
 counters sit behind an AHB-Lite port on its own 250 MHz clock.
 
-![daphne_me after routing, run r12](runs/r12/daphne_me_routed.png)
+![daphne_me after routing, run r15](runs/r15/daphne_me_routed.png)
 
 The design is **not signed off**. Both levels reach GDS, and `signoff` fails
 on each. The partition (run r11) misses setup by 305 ps at the slow corner
 on write-data paths into S2 and hold by 21 ps at the fast corner, and its
 detailed routing leaves shorts in one patch at the top of column 2. The top
-(run r12) misses setup by 444 ps and hold by 215 ps, because its register
-trees come late where their upper nets leave the full spine, and its
-detailed routing, stopped after four iterations, leaves 11,341 markers in
-the spine. The flat run across both levels puts the insertion delay at
-859 ps and the skew at 390 ps. The gate-level bench of r12's netlist found
-a bus state that reset cannot leave, made by synthesis, which the flow now
-avoids. The top's flow now routes the clock before the signals: run r15,
-built again from synthesis, reaches global route with its top flops at
-629.6 to 739.6 ps (skew 110 ps), 96.9% of them within 40 ps of the
-partition registers, setup at -184.4 ps and hold at -25.4 ps. Its detailed
-routing had not ended when this was written (4,201 violations after the
-router's iteration 2, against r12's 25,710); its GDS and sign-off were not
-reached.
+(run r15) routes its clock before the signals. It misses setup by 313 ps
+at the slow corner, on long spine nets from the configuration engine into
+the crossbar, and hold by 64 ps at the fast corner, mostly on scan inputs.
+Its detailed routing leaves 171 markers after 12 iterations (r12: 11,341),
+seen as 33 DRC markers and 28 LVS shorts. The gate-level bench, power
+(231.4 mW) and IR drop now run at the top. The flat run across both levels
+puts the insertion delay at 783 ps and the skew at 291 ps, against 595 and
+100 ps, since the partition's own tree path is 379 ps. The `rtl` check of
+r15's netlist fails on 2,167 registers while `equiv` and the gate-level
+bench pass; its cause is not yet found.
 
 ## Targets and results
 
@@ -39,23 +36,23 @@ reached.
 | core clock, top, placed | within 59 ps of 1176 ps | -41.3 ps slack (book request outputs) | daphne_me r4 |
 | throughput, scaled to 16 contexts | at least 1700 screens per 1000 cycles | 1751 (1313 at 12 contexts) | bench `test=workload` |
 | screen round trip | at most 9 cycles | 8 after a skip, 9 after a grant (by design, not measured by a committed check) | RTL |
-| synthesized cells per level | at most 1.5 times the planned 40,000 | partition 18,672, top 44,690 at 12 contexts | credit_bank r11, daphne_me r15 |
+| synthesized cells per level | at most 1.5 times the planned 40,000 | partition 18,672, top 44,682 at 12 contexts | credit_bank r11, daphne_me r15 (`signoff` figure) |
 | partition utilization | 52% | 52.6% (`signoff` placement figure) | credit_bank r6 |
 | die outline | 2:1, channels at most 12 um | 580.4 by 290.6 um, channels 10 um | daphne_me r2 |
-| SLVT share | at most 32% | partition 16.8%, top 7.9%, overall 14.6% (final databases) | credit_bank r11, daphne_me r12 |
+| SLVT share | at most 32% | partition 16.8%, top 7.3%, overall 14.3% (final databases) | credit_bank r11, daphne_me r15 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 at both levels | `make ci` |
 | coverage, lines and branches | 90% | partition 100%, top 99.5% and 99.4% | `make ci` |
 | partition clock tree: latency, skew, hold buffers | 300 ps, 40 ps, under 10% | latency 293 ps, skew 170 ps (`signoff` figures, missed), 408 hold buffers after the tree | credit_bank r6 |
-| insertion delay and skew across both levels | 595 ps, 100 ps | 858.8 ps and 389.8 ps (slow), 601.1 ps and 294.4 ps (fast), missed | flat run, daphne_me r12 with credit_bank r11 |
-| hold buffers | under 10% of cell area per level | partition 2.28%, top 5.31% (final databases) | credit_bank r11, daphne_me r12 |
-| IR drop over both levels | 3% | not run: the top's IR analysis needs the workload, which fails on r12's netlist | |
+| insertion delay and skew across both levels | 595 ps, 100 ps | 782.8 ps and 291.2 ps (slow), 527.1 ps and 199.3 ps (fast), missed | flat run, daphne_me r15 with credit_bank r11 |
+| hold buffers | under 10% of cell area per level | partition 2.28%, top 6.42% (final databases) | credit_bank r11, daphne_me r15 |
+| IR drop over both levels | 3% | VSS 2.43% (top) + 0.16% (partition) = 2.59%, VDD 1.41% | daphne_me r15, credit_bank r11 |
 | setup and hold at both corners, DRC, LVS | none failing | partition: setup -305 ps (SS), -23.5 ps (TT), hold -20.6 ps (FF); 21 routing shorts and router markers in one patch, 5 DRC markers, 10 LVS shorts | credit_bank r11 |
-| | | top: setup -444.1 ps (SS), -100.0 ps (TT), hold -215.2 ps (FF); 11,341 router markers, 512 LVS shorts | daphne_me r12 |
+| | | top: setup -313.1 ps (SS), met at TT, hold -63.7 ps (FF); 171 router markers, 33 DRC markers, 28 LVS shorts | daphne_me r15 |
 | partition IR drop, power | 0.5% | 0.11%, 27.3 mW (`signoff` on the workload) | credit_bank r6 |
 
 The run records are in [runs/](runs/runs.rst), and the sign-off figures of
 both levels in `runs/signoff.csv` (`signoff run signoff/LEVEL.toml --record`,
-runs r11 and r12). Every miss of those runs stands in `signoff/pending` with
+runs r11 and r15). Every miss of those runs stands in `signoff/pending` with
 its figure, but routing, DRC, LVS, clock and gate-level checks fail outright,
 so both verdicts are FAIL. The rows without a colon are our own checks.
 Figures that rest on the fakeram SRAM views are estimates, since those views
@@ -63,7 +60,7 @@ have a typical corner only.
 
 ## What is open
 
-- The top synthesizes to 44,690 cells at 12 walk contexts (run r15), within the
+- The top synthesizes to 44,682 cells at 12 walk contexts (run r15), within the
   sign-off bar of 60,000 (1.5 times the planned 40,000) but more than twice
   the estimate of 20,000. The largest unit is the rate table in `cfg_engine`
   (about 8,250 cells).
@@ -84,19 +81,21 @@ have a typical corner only.
   x = 100 and 450 um (run r10). Spreading the top logic (run r13) made the
   wire 26% longer and every figure worse. The flow now routes the clock
   nets alone, globally and in detail, and keeps their wires fixed while the
-  signals are routed (`flow/common/clock_first.tcl`, run r15). At global
-  route the partition pins then lie within 7.3 ps and the top flops within
-  110 ps, but the registers are reached 644.5 ps after the port at the slow
-  corner, over the 595 ps limit, since the partition's own tree path is
-  379 ps; 46 of 124 clock gate enables miss setup, worst -139.5 ps. The
-  top's detailed routing stopped after four iterations with 11,341 markers
-  in run r12; r15's has not ended.
+  signals are routed (`flow/common/clock_first.tcl`, run r15). The
+  partition pins then lie within 7.3 ps at global route, but the registers
+  are reached 783 ps after the port at the slow corner in the flat run,
+  over the 595 ps limit, since the partition's own tree path is 379 ps.
+  Shortening that path, or speeding up the top's trunk, is the next change.
+- The route ECO stops at the top with GRT-0228 (an edge usage below zero in
+  the incremental global route, run r15), so r15's setup and hold are those
+  of the flow's repair before routing.
 - Synthesis recoded the bus state of `cfg_ahb` one-hot with an all-zero code
-  that reset cannot leave, so every gate-level test of r12's netlist failed
-  from its first seed, and power and IR drop could not run on the workload.
-  Synthesis now keeps the RTL encoding (`-nofsm`): 44,690 cells with three
-  binary state flops. Run r15 is built from that netlist, but has not
-  reached sign-off, so the gate-level, power and IR checks stand on r12.
+  that reset cannot leave (run r12). Synthesis now keeps the RTL encoding
+  (`-nofsm`), and the gate-level bench passes on r15's synthesized and final
+  netlists. The `rtl` check of r15 fails on 2,167 register next states, with
+  67 RTL registers and 60 unnamed netlist registers left without a partner,
+  while `equiv` passes; synthesis that keeps register names is the next
+  step to find the cause.
 - RTL freeze is declared at commit 810babc (the plan, section RTL freeze).
   The outline derived from it (partition 134.676 by 125.28 um, die 584.704
   by 292.352 um with 12 um channels and a 31.8 um spine) is not yet in the
@@ -122,8 +121,9 @@ only by parts, about 8 hours in all. The partition took about 2 hours
 40 minutes to GDS at 8 threads (run r11, 1 hour 46 minutes of it in
 detailed routing) and its `signoff` run about 12 minutes at 12 jobs. The
 top took about 3 hours 40 minutes to GDS at 6 to 8 threads (runs r10 and
-r12, 1 hour 49 minutes of it in detailed routing) and its `signoff` run
-77 minutes at 10 jobs, 70 of them in the deck DRC.
+r12); with the clock routed first and 12 router iterations, its detailed
+routing alone took 2 hours 22 minutes at 12 threads (run r15). Its
+`signoff` run took 51 minutes at 12 jobs (run r15).
 
 Other targets:
 
@@ -133,7 +133,8 @@ Other targets:
   global-route database, with the clock nets restored from their own route.
 - `make route-eco-LEVEL`: setup and hold repair on the routed database with
   extracted parasitics, routing only the changed nets again (run r14 on the
-  partition of run r11; not part of `route-LEVEL`).
+  partition of run r11; not part of `route-LEVEL`; stops at the top with
+  GRT-0228, run r15).
 - `make model`: the Murphi models of the walk protocol and the bank pipeline
   (needs the Debian package `rumur`, which the target installs); outside CI.
 - `make runs-picture-LEVEL RUN=rN PICTURE_RESOLUTION=0.16`: the layout pictures
