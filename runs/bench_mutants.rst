@@ -50,21 +50,142 @@ shows only when the bus is faster than the core's capture of the request.
      - 18 / 20
      - 16.7
 
+Second round
+------------
+
+The CI trial at b715d01, whose RTL and bench are those of the fix above, left
+three survivors at each level: 28 of 30 and 19 of 20 at both. We took each one
+against the interface note and the design plan, looking for a legal stimulus or
+a specified output that tells the mutant apart from the design. Every candidate
+was hand-applied to a scratch copy of the RTL and run through the whole bench,
+and a few probe builds (counters added to a scratch copy, never to ``rtl/``)
+showed what the bench reached.
+
+The probes showed that no run had ever made a bank wait for write-buffer room,
+and that no write buffer had ever been full. The intake rule, where two of the
+partition's survivors sit, was never exercised.
+
+Three changes were made to ``test=banks``:
+
+* Corrected-counter carry. Two pairs of bank 0 with the same lines take turns.
+  Each gets a single-bit error by raw write and is then screened at rate 0,
+  until the corrected counter of the bank has passed 1,024, and the counter read
+  must match the count. One pair is screened while the other is written, and
+  only ``OP_ENTRY`` is staged again, so the case takes 44.5 us of simulated
+  time. Bank 0 is the instance in which the partition's mutants are drawn. With
+  bit 10 of the counter stuck at 0 the run fails::
+
+     BENCH FAIL banks: bank 0 counter 2 reads 0, expected 1024 (cycle 178153, time 209508000)
+
+* Write buffer at its limit. Each ``bank_forwarding`` case now ends with every
+  context walking its own pair of the hot SRAM, 16 granted quotes each. The walks
+  are opened first and released together. Intake then waits for buffer room 144
+  to 187 cycles per bank, the buffer holds up to seven entries, and one line of
+  each pair is read back. This takes about 0.95 us per bank.
+* Credits after a core reset. The last section now resets the core three times.
+  Orders wait on the order link through each reset and are released 0, 3 and 6
+  cycles after ``ord_ready`` rises, so every bank takes its first requests at
+  cycles that the delay alone sets. After each reset every bank is measured with
+  all contexts on it, as before (the later two rounds with shorter streams).
+
+The third change answers a regression. The bank 1 credit-counter mutant
+(``~intake`` inverted in ``credits_owed``) had been caught only by chance, and
+the first two changes moved the timing of the reset so that it survived (daphne_me
+control 18 of 20 in a run of this bench without the third change). That mutant
+pulses a credit in every cycle until six requests have been taken, so the top's
+three-bit counter ends wrong by the number of those cycles, modulo 8. A probe
+gave the counter after each prelude delay of 0 to 7 cycles as 5, 5, 6, 7, 1, 1,
+3 and 3. The rate check sees 4 credits or fewer (0.2 screens per cycle at 1
+credit, 0.6 at 3) but not 5 or 7: the credit loop is five cycles, and the
+barriers of the stream are too short to fill seven queue entries. With the
+delays 0, 3 and 6 the mutant applied to each bank in turn was caught in seven
+of the eight banks, and in bank 1 (0.598 screens per cycle). In bank 5 the
+counter came to 5, 6 and 5, which the ports cannot tell from 6.
+
+The banks run grows from 243 us to 306 us of simulated time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - all, b715d01
+     - control, b715d01
+     - all, this run
+     - control, this run
+     - bench CPU (s), b715d01
+     - bench CPU (s), this run
+   * - credit_bank
+     - 28 / 30
+     - 19 / 20
+     - 28 / 30
+     - 20 / 20
+     - 26.1
+     - 28.6
+   * - daphne_me
+     - 28 / 30
+     - 19 / 20
+     - 28 / 30
+     - 19 / 20
+     - 33.3
+     - 26.1
+
+CPU times are the sum over the twelve runs as ``signoff`` reports them, and
+they move by several seconds with the load on the machine (the b715d01 figures
+come from a run at 8 jobs, this run's from 1 job). Run back to back on one
+core, the bench before and after these changes took 21.1 s and 23.5 s.
+
+This run caught the corrected-counter mutant in the partition and the bank 1
+credit-counter mutant at the top again, both in ``test=banks``.
+
 Remaining survivors
 -------------------
 
-* Fill skid register load term: changes ``fill_data`` only while ``fill_valid`` is
-  low, where the interface defines no value.
-* ``use_recent`` in bank 3's read select: the write-buffer entry already holds the
-  previous B2 result at the same edge, so a probe build found no cycle where the
-  two sources differed.
-* ``request_quantity`` load condition in ``cfg_ahb``: wrong only in the cycle before
-  the request rises, while an AHB master holds its write data.
-* Intake-rule terms (two in the partition, one in bank 2 at the top): they add or
-  remove a stall cycle, and the write buffer never overflows either way.
-* Bit 10 of the corrected-error counter: needs 1,024 corrections in one bank.
-* The bank 1 credit counter mutant was caught in this run through the rate check,
-  which depends on the timing after each reset, so another draw could miss it.
+* Fill skid register load term (``rtl/skid_register.sv`` line 29, instance
+  ``u_fill_port.u_fill_skid``). Stuck at 1, the output register also loads in
+  cycles in which no record enters it, and those are exactly the cycles after
+  which ``fill_valid`` is low. ``fill_data`` therefore changes only while
+  ``fill_valid`` is low, and the next record overwrites it before
+  ``fill_valid`` rises. The interface note defines ``fill_data`` only with
+  ``fill_valid`` high, so no check of the bench can tell this mutant apart
+  unless the interface first gives a value for the idle cycles.
+* ``use_recent`` in bank 3's read select (``rtl/bank_read_path.sv`` line 58).
+  The mutant selects the write-buffer lines together with the recent B2 result
+  when both match, and the two are then always equal. The buffer hit was found
+  in B0 for the same address, that entry cannot drain while the request holds
+  its address, and the B2 result that became the recent result was loaded into
+  the same entry at the same edge (a merge writes the lines whether or not it
+  stores them). The mutant is equivalent. A probe compared the two sources in
+  every cycle in which both were selected, up to 38 times per bank in one run,
+  over all twelve runs, and found no difference.
+* ``request_quantity`` load condition in ``cfg_ahb`` (``rtl/cfg_ahb.sv`` line
+  254). Inverted, it loads the quantity in every cycle except the one that
+  launches the request. The quantity is then wrong from the launch edge to the
+  next ``hclk`` edge, and the request to the ``clk`` side rises at that edge at
+  the earliest. By then the mutant has loaded the right value, because AHB-Lite
+  holds the write data through the wait states and the staging registers cannot
+  change under a pending command. The ``clk`` side takes the bundle only on
+  ``command_start``, two ``clk`` edges after the request at the soonest. We
+  tried a master that drives random ``ahb_hwdata`` outside write data phases and
+  in the wait states of reads, in a scratch copy of the bench. Every run passed.
+  A copy of the design's register showed the mutant's quantity different in
+  2,245 to 69,448 bus cycles in each of the five runs tried, for writes always
+  with the request low, and never when the ``clk`` side took it. For reads it
+  did differ when taken, but no read uses the quantity. The bench's master was
+  left as it is.
+* Intake-rule terms (``need_0`` and ``need_1``, ``rtl/credit_bank.sv`` lines 365
+  and 366, partition). One counts an entry that the request in B1 does not need,
+  the other drops the entry reserved for the request in B0. Hand-applied, both
+  pass the new limit case with at most seven entries in the buffer. A request
+  that B0 did not count is counted one cycle later in B1, so intake stops before
+  a ninth write, and the empty B0 that follows lets the buffer drain. Both only
+  move a wait for room by a cycle. The bench sees the top-level ports alone, and
+  the interface note leaves their timing under load free. Its cycle timing at
+  the partition port (credit two cycles and response five cycles after a
+  request that finds the queue empty) does not hold near the buffer limit even
+  in the design: a probe saw such a request held for buffer room 2 to 9 times
+  per bank in the limit case.
+* The bank credit-counter mutant, where the counter happens to end at 5 or 6
+  after every reset of a run, as in bank 5 above.
 
 Not run yet: coverage (from RTL freeze) and gate-level simulation (no final
 netlist).

@@ -215,8 +215,10 @@ differ from the RTL. It finds no partner for 67 RTL registers (first
 ``u_screen_xbar.response_tag[4]``) and 60 unnamed netlist registers
 (first ``_74603_``). ``equiv`` (final against synthesized netlist) passes,
 and so does the gate-level bench on both netlists. Synthesis merged the
-eight ``bank_reset_n`` registers into one, as it did in r12, whose ``rtl``
-check passed. The cause has not been
+eight ``bank_reset_n`` registers into one, as it did in r12. The same
+``signoff`` version passes r12's final netlist, synthesized with the
+one-hot recoding, in a run of ``--only rtl`` (pending row aside), so the
+miss comes with the ``-nofsm`` synthesis. The cause has not been
 found; synthesis that keeps the register names (the ``signoff`` manual
 suggests ``splitnets`` and ``rename -wire`` ahead of flop mapping) would
 make the matching clearer.

@@ -240,4 +240,4 @@ Records:
 * ``r13_daphne_me_spread.rst``: spreading the top logic over the spine, rejected.
 * ``r14_credit_bank_route_eco.rst``: the route ECO run through on the routed partition.
 * ``r15_daphne_me_clock_first.rst``: the top rebuilt with the clock routed before the signals, judged at global route and after GDS, sign-off and the flat run.
-* ``bench_mutants.rst``: the first mutant runs of both sign-off configurations.
+* ``bench_mutants.rst``: the mutant runs of both sign-off configurations, the bench cases added for survivors, and the reasons for those left.

@@ -74,6 +74,10 @@ have a typical corner only.
   iterations, and with more iterations it stops in the fifth on a pin
   without an access point (DRT-1231). It is not yet part of the flow, and
   r11 stays the partition of record. Keeping the moved gates apart is the next change.
+- The interface note gives a request that finds the partition's queue empty
+  its credit 2 cycles and its response 5 cycles later. In the bench's
+  write-buffer limit case the partition holds such a request for buffer room
+  2 to 9 times per bank, so the note leaves out that case.
 - On the quote link every walk costs one END beat, so the scaling of the measured
   throughput to 16 contexts is optimistic (design review, later finding).
 - The top's register trees came late, because their upper nets detoured
@@ -94,8 +98,10 @@ have a typical corner only.
   (`-nofsm`), and the gate-level bench passes on r15's synthesized and final
   netlists. The `rtl` check of r15 fails on 2,167 register next states, with
   67 RTL registers and 60 unnamed netlist registers left without a partner,
-  while `equiv` passes; synthesis that keeps register names is the next
-  step to find the cause.
+  while `equiv` passes. The same `signoff` version passes r12's final
+  netlist (synthesized with the one-hot recoding) in a run with `--only
+  rtl`, so the miss comes with the `-nofsm` synthesis; synthesis that keeps
+  register names is the next step to find the cause.
 - RTL freeze is declared at commit 810babc (the plan, section RTL freeze).
   The outline derived from it (partition 134.676 by 125.28 um, die 584.704
   by 292.352 um with 12 um channels and a 31.8 um spine) is not yet in the
