@@ -93,8 +93,15 @@ $global_route_command -start_incremental -allow_congestion
 grt::have_routes
 
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing_helper -setup
-repair_timing_helper -hold
+# ROUTE_ECO_REPAIR = hold leaves setup alone: at the top, setup repair stopped
+# in the incremental global route with GRT-0228 (run r15).
+set repair_kinds {setup hold}
+if {[info exists ::env(ROUTE_ECO_REPAIR)]} {
+  set repair_kinds $::env(ROUTE_ECO_REPAIR)
+}
+foreach kind $repair_kinds {
+  repair_timing_helper -$kind
+}
 puts "eco: slack after repair, changed nets estimated"
 report_worst_slack -max
 report_worst_slack -min

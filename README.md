@@ -114,9 +114,8 @@ needs first): the function checks of `signoff` with coverage and mutants on both
 levels, the reference model's self-test, the partition through global placement,
 the early sign-off of both levels, the floorplan check on the placed partition,
 the four-state reset check, the partition's scan shift, and our own checks on
-bad inputs. A run on a clean clone with an empty HOME took 41 minutes on 6 cores
-shared with a detailed routing run (commit b715d01; 38 minutes at edb72d7,
-25 minutes in an earlier trial with more cores free).
+bad inputs. A run on a clean clone with an empty HOME took 35 minutes on 8
+cores (commit c4871cf; 41 minutes on 6 shared cores at b715d01).
 
 `make signoff` builds both levels to GDS, writes the partition views from its
 routed database, runs `signoff` on both levels and then our own checks: scan
