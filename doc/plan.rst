@@ -1037,6 +1037,9 @@ north row (MX), west to east. Both rows face a horizontal spine of top logic.
   They are at y = 5 um for the south row and y = 160.28 um for the north
   row. The spine runs from y = 130.28 um to y = 160.28 um.
 
+These figures are the first plan, used by the runs up to r15; the outline
+derived at RTL freeze replaces them (section Outline at freeze).
+
 The spine and the channels give about 24,600 um2 for top cells (570 × 30 in
 the spine, 6 × 10 × 125 in the channels). The 4,500 um2 of top cells
 estimated before synthesis no longer holds, because the top is over its
@@ -1379,11 +1382,20 @@ SRAMs in a core of 16,369 um2, or 51.8%.
   132.53 um, or 2,454 sites of 0.054 um (132.516 um, 52.0%).
 - With the 1.08 um ring the partition outline is 134.676 um by 125.28 um,
   16,872 um2.
-- Four partitions, 5 um margins and three channels of 12 um, the most
-  allowed, give a die width of 584.704 um. At 2:1 the die is 292.352 um
-  tall, which leaves a spine of 31.79 um. The channels are taken at their
-  limit because the spine's horizontal layers were full in run r10. The die
-  is 170,939 um2.
+- The channels are taken as wide as the limit of 12 um allows, because
+  the spine's horizontal layers were full in run r10. The partitions' left
+  edges stand on the 0.432 um grid (section Die), so the step from one
+  partition to the next is a whole number of 0.432 um: 339 steps are
+  146.448 um, a channel of 11.772 um (340 steps would give 12.204 um). The
+  first partition stands at 5.184 um, the first grid point past the 5 um
+  margin, and the east margin is the same.
+- The die is 2 × 5.184 + 4 × 134.676 + 3 × 11.772 = 584.388 um wide and,
+  at 2:1, 292.194 um tall, which leaves a spine of 31.634 um between rows
+  at 5 um from the south and north edges. The die is 170,754 um2.
+
+An earlier version of this section took three channels of exactly 12 um
+(die 584.704 um by 292.352 um); with the left edges on the 0.432 um grid
+one of those channels would have been 12.204 um wide.
 
 .. list-table:: Areas at freeze
    :header-rows: 1
@@ -1395,9 +1407,10 @@ SRAMs in a core of 16,369 um2, or 51.8%.
      - 134.676 um by 125.28 um
      - 16,872
    * - ``daphne_me``
-     - 584.704 um by 292.352 um
-     - 170,939
+     - 584.388 um by 292.194 um
+     - 170,754
 
-The layout runs up to r11 and r12 use the outline derived from run r1
-(135.108 um by 125.28 um, die 580.432 um by 290.56 um), and the flow
-settings have not yet taken the outline above.
+The layout runs up to r15 use the outline derived from run r1 (135.108 um
+by 125.28 um, die 580.432 um by 290.56 um, 10 um channels). The flow
+settings take the outline above from run r16 on; the section Die keeps the
+first plan.

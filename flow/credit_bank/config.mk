@@ -37,10 +37,11 @@ export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 
 # FLOORPLAN
-# 135 um by 125 um puts standard cells, taps and the four SRAMs at 52% of the
-# core once the scan netlist is placed.
-export DIE_AREA = 0 0 135.108 125.28
-export CORE_AREA = 1.08 1.08 134.028 124.2
+# The outline derived at RTL freeze (the plan, section Outline at freeze):
+# the placed partition of run r11 held 8,485 um2 of cells, taps and SRAMs,
+# and a core of 2,454 sites by 123.12 um puts them at 52.0%.
+export DIE_AREA = 0 0 134.676 125.28
+export CORE_AREA = 1.08 1.08 133.596 124.2
 export SRAM_HALO_PIN_SIDE = 2.0
 export SRAM_HALO_OTHER = 1.0
 export MACRO_ROWS_HALO_X = $(SRAM_HALO_PIN_SIDE)
@@ -104,6 +105,8 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # restarted, which took over 40 minutes.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -apply_ndr none -buf_list {$(CTS_BUF_LIST)}
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 25 ps on estimates: with 10 ps, routing left -20.6 ps
+# at the fast corner on write-buffer entries (run r11).
+export HOLD_SLACK_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
 

@@ -37,12 +37,15 @@ export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 
 # FLOORPLAN
-# Four partitions of 135.108 um and three 10 um channels across, two rows of
-# 125.28 um and a 30 um spine up, 5 um margins all round.
-export DIE_AREA = 0 0 580.432 290.56
-export CORE_AREA = 1.08 1.08 579.352 289.44
+# The die derived at RTL freeze (the plan, section Outline at freeze): four
+# partitions of 134.676 um across with channels of 11.772 um, the widest
+# within 12 um that keeps the partitions' left edges on the 0.432 um grid,
+# and margins of 5.184 um; at 2:1 two rows of 125.28 um leave a 31.634 um
+# spine.
+export DIE_AREA = 0 0 584.388 292.194
+export CORE_AREA = 1.08 1.08 583.308 291.114
 export PARTITION_MARGIN = 5.0
-export PARTITION_CHANNEL = 10.0
+export PARTITION_CHANNEL = 11.772
 export PARTITION_HALO = 1.0
 export MACRO_ROWS_HALO_X = $(PARTITION_HALO)
 export MACRO_ROWS_HALO_Y = $(PARTITION_HALO)
@@ -108,4 +111,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -bu
 # Partition pin to register latency in ps at the slow corner, for a partition
 # view written before its clock tree.
 export PARTITION_CLOCK_LATENCY = 300
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 30 ps on estimates: repaired to 10 ps after the tree,
+# the routed top missed hold by up to 63.7 ps at the fast corner (run r15).
+export HOLD_SLACK_MARGIN = 30

@@ -103,9 +103,10 @@ have a typical corner only.
   rtl`, so the miss comes with the `-nofsm` synthesis; synthesis that keeps
   register names is the next step to find the cause.
 - RTL freeze is declared at commit 810babc (the plan, section RTL freeze).
-  The outline derived from it (partition 134.676 by 125.28 um, die 584.704
-  by 292.352 um with 12 um channels and a 31.8 um spine) is not yet in the
-  flow settings, which keep the outline of run r1.
+  The outline derived from it (partition 134.676 by 125.28 um, die 584.388
+  by 292.194 um with 11.772 um channels and a 31.6 um spine) is in the flow
+  settings from run r16 on; the runs of record up to r15 have the outline
+  of run r1.
 
 ## Building and testing
 
