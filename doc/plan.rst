@@ -1358,6 +1358,17 @@ RTL freeze
 The RTL is frozen at commit 810babc, the last change under ``rtl/``. Every
 later change needs a reason from a report, a review or a failing test.
 
+Changes after the freeze:
+
+- ``cfg_ahb``: the bus state carries ``fsm_encoding = "none"``, an
+  attribute with no change of function. Synthesis had kept every state
+  machine in the RTL's encoding (``-nofsm``) since the recoded ``cfg_ahb``
+  state failed the gate-level bench (run r12), and the ``rtl`` check of
+  run r15 then left 2,167 register next states unproved, on the
+  synthesized netlist as on the final one. With the attribute and
+  recoding on, ``signoff run --only rtl,gatesim`` on the synthesized
+  netlist passes both checks (6 of 6 and 24 of 24 items).
+
 The runs on this RTL called for no further change, because their misses lie
 in wiring and clock distribution rather than in logic depth:
 

@@ -39,6 +39,11 @@ module cfg_ahb
     ERROR_SECOND
   } state_t;
 
+  // Synthesis keeps this encoding (fsm_encoding none). Recoded one-hot, the state held an
+  // all-zero code through reset and the gate-level bench read 0 from every register (run r12).
+  // With FSM recoding left off everywhere instead, the rtl check of sign-off could not match the
+  // netlist to the RTL (run r15).
+  (* fsm_encoding = "none" *)
   state_t state;
 
   // ADDRESS PHASE DECODE

@@ -28,10 +28,12 @@ export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/setup.tcl
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
-# State machines keep the RTL's encoding. Recoded one-hot, the bus state of
-# cfg_ahb had an all-zero code that its state-dependent reset could not
-# leave, and the gate-level bench read 0 from every register (run r12).
-export SYNTH_ARGS = -noabc -nofsm
+# State machines are recoded, except the bus state of cfg_ahb, which keeps
+# the RTL's encoding by its fsm_encoding attribute: recoded one-hot it held
+# an all-zero code through reset, and the gate-level bench read 0 from every
+# register (run r12). With recoding off everywhere (-nofsm, run r15) the rtl
+# check of sign-off left 2,167 register next states unproved.
+export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1176
@@ -96,6 +98,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 export PLACE_DENSITY = 0.60
+# Slew and load are repaired with 20% to spare. Repaired to the limit on
+# placement estimates, 3 pins were over the 320 ps slew limit after detailed
+# placement and hundreds after global routing, the worst at 777 ps on
+# place13473/A, which sign-off then read at 814 ps (run r15).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # CLOCK TREE
 # CTS_ARGS repeats the stock buffer and clustering settings as flags, and

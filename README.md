@@ -94,14 +94,14 @@ have a typical corner only.
   the incremental global route, run r15), so r15's setup and hold are those
   of the flow's repair before routing.
 - Synthesis recoded the bus state of `cfg_ahb` one-hot with an all-zero code
-  that reset cannot leave (run r12). Synthesis now keeps the RTL encoding
-  (`-nofsm`), and the gate-level bench passes on r15's synthesized and final
-  netlists. The `rtl` check of r15 fails on 2,167 register next states, with
-  67 RTL registers and 60 unnamed netlist registers left without a partner,
-  while `equiv` passes. The same `signoff` version passes r12's final
-  netlist (synthesized with the one-hot recoding) in a run with `--only
-  rtl`, so the miss comes with the `-nofsm` synthesis; synthesis that keeps
-  register names is the next step to find the cause.
+  that reset cannot leave (run r12). Run r15 kept every state machine in
+  the RTL's encoding (`-nofsm`); the gate-level bench passed, but the `rtl`
+  check left 2,167 register next states unproved, on the synthesized
+  netlist as on the final one. Synthesis now recodes state machines again,
+  and the `cfg_ahb` bus state alone keeps its encoding by an
+  `fsm_encoding` attribute (an RTL change after the freeze, listed in the
+  plan). On the synthesized netlist of that setting, `signoff run --only
+  rtl,gatesim` passes both checks; the first layout with it is run r16.
 - RTL freeze is declared at commit 810babc (the plan, section RTL freeze).
   The outline derived from it (partition 134.676 by 125.28 um, die 584.388
   by 292.194 um with 11.772 um channels and a 31.6 um spine) is in the flow
