@@ -105,8 +105,11 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # restarted, which took over 40 minutes.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -apply_ndr none -buf_list {$(CTS_BUF_LIST)}
-# Hold is repaired to 25 ps on estimates: with 10 ps, routing left -20.6 ps
-# at the fast corner on write-buffer entries (run r11).
-export HOLD_SLACK_MARGIN = 25
+# Hold is repaired to 10 ps on estimates. Routing then left -20.6 ps at the
+# fast corner on write-buffer entries (run r11), but a 25 ps margin put 579
+# hold buffers into the same top of column 2 after the tree (2,352 endpoints
+# under 25 ps), and global routing ended with 1,612 congested gcells there,
+# against 386 on the placement alone (run r16a).
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
