@@ -119,6 +119,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -bu
 # Partition pin to register latency in ps at the slow corner, for a partition
 # view written before its clock tree.
 export PARTITION_CLOCK_LATENCY = 300
-# Hold is repaired to 30 ps on estimates: repaired to 10 ps after the tree,
-# the routed top missed hold by up to 63.7 ps at the fast corner (run r15).
-export HOLD_SLACK_MARGIN = 30
+# Hold is repaired to 10 ps on estimates. The routed top then missed hold
+# by up to 63.7 ps at the fast corner (run r15), but 10 ps already took
+# 7,897 hold buffers for 3,381 endpoints, and in the partition a 25 ps margin
+# raised the endpoints to repair from 137 to 2,352 and filled its densest
+# patch (run r16a); the routed misses are left to the route ECO.
+export HOLD_SLACK_MARGIN = 10
