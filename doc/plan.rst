@@ -1388,25 +1388,36 @@ The outline is derived from the placed partition of run r11, measured by
 the floorplan check: 2,867 um2 of standard cells and taps and 5,618 um2 of
 SRAMs in a core of 16,369 um2, or 51.8%.
 
-- The core for 52% is 8,485 / 0.52 = 16,317 um2. Its height stays at
-  123.12 um, which the SRAMs, their halo and the band set, so its width is
-  132.53 um, or 2,454 sites of 0.054 um (132.516 um, 52.0%).
-- With the 1.08 um ring the partition outline is 134.676 um by 125.28 um,
-  16,872 um2.
+- The core for 52.0% would be 8,485 / 0.52 = 16,317 um2. Its height stays
+  at 123.12 um, which the SRAMs, their halo and the band set, so its width
+  would be 132.53 um, or 2,454 sites of 0.054 um (132.516 um). With the
+  1.08 um ring that outline is 134.676 um by 125.28 um.
+- That outline was placed and routed globally in runs r16a and r16b. Its
+  placement left the global router 1,000 to 2,000 congested gcells in
+  every round up to the 40th, most over S1 and S2 where M2 and M4 have no
+  capacity, while the placement of run r11 cleared in 17 rounds. A global
+  route of the placement alone, before the tree, already left 386
+  congested gcells against none for run r11's placement. Global placement
+  put 456 gates that join both SRAM pairs into the band (run r11: 250).
+- The partition therefore keeps the outline of run r11, 2,462 sites wide:
+  135.108 um by 125.28 um, 16,926 um2, at 51.8%, within the 52 ± 1.5% of
+  the floorplan check.
 - The channels are taken as wide as the limit of 12 um allows, because
   the spine's horizontal layers were full in run r10. The partitions' left
   edges stand on the 0.432 um grid (section Die), so the step from one
-  partition to the next is a whole number of 0.432 um: 339 steps are
-  146.448 um, a channel of 11.772 um (340 steps would give 12.204 um). The
+  partition to the next is a whole number of 0.432 um: 340 steps are
+  146.88 um, a channel of 11.772 um (341 steps would give 12.204 um). The
   first partition stands at 5.184 um, the first grid point past the 5 um
   margin, and the east margin is the same.
-- The die is 2 × 5.184 + 4 × 134.676 + 3 × 11.772 = 584.388 um wide and,
-  at 2:1, 292.194 um tall, which leaves a spine of 31.634 um between rows
-  at 5 um from the south and north edges. The die is 170,754 um2.
+- The die is 2 × 5.184 + 4 × 135.108 + 3 × 11.772 = 586.116 um wide and,
+  at 2:1, 293.058 um tall, which leaves a spine of 32.498 um between rows
+  at 5 um from the south and north edges. The die is 171,766 um2.
 
-An earlier version of this section took three channels of exactly 12 um
-(die 584.704 um by 292.352 um); with the left edges on the 0.432 um grid
-one of those channels would have been 12.204 um wide.
+Earlier versions of this section took the 52.0% outline with three
+channels of exactly 12 um (die 584.704 um by 292.352 um), which on the
+0.432 um grid would have left one channel at 12.204 um, and then that
+outline with 11.772 um channels (die 584.388 um by 292.194 um), which
+runs r16a and r16b could not route globally.
 
 .. list-table:: Areas at freeze
    :header-rows: 1
@@ -1415,13 +1426,12 @@ one of those channels would have been 12.204 um wide.
      - Outline
      - die_area_um2
    * - ``credit_bank``
-     - 134.676 um by 125.28 um
-     - 16,872
+     - 135.108 um by 125.28 um
+     - 16,926
    * - ``daphne_me``
-     - 584.388 um by 292.194 um
-     - 170,754
+     - 586.116 um by 293.058 um
+     - 171,766
 
-The layout runs up to r15 use the outline derived from run r1 (135.108 um
-by 125.28 um, die 580.432 um by 290.56 um, 10 um channels). The flow
-settings take the outline above from run r16 on; the section Die keeps the
-first plan.
+The layout runs up to r15 use the die of the first plan (580.432 um by
+290.56 um, 10 um channels). The flow settings take the die above from run
+r16 on; the section Die keeps the first plan.

@@ -37,11 +37,12 @@ export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 
 # FLOORPLAN
-# The outline derived at RTL freeze (the plan, section Outline at freeze):
-# the placed partition of run r11 held 8,485 um2 of cells, taps and SRAMs,
-# and a core of 2,454 sites by 123.12 um puts them at 52.0%.
-export DIE_AREA = 0 0 134.676 125.28
-export CORE_AREA = 1.08 1.08 133.596 124.2
+# 135 um by 125 um puts standard cells, taps and the four SRAMs at 51.8% of
+# the core once the scan netlist is placed (run r11). The outline of 52.0%,
+# 8 sites narrower, placed so that global routing did not clear in 40
+# rounds (runs r16a and r16b; the plan, section Outline at freeze).
+export DIE_AREA = 0 0 135.108 125.28
+export CORE_AREA = 1.08 1.08 134.028 124.2
 export SRAM_HALO_PIN_SIDE = 2.0
 export SRAM_HALO_OTHER = 1.0
 export MACRO_ROWS_HALO_X = $(SRAM_HALO_PIN_SIDE)

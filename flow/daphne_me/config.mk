@@ -40,12 +40,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 
 # FLOORPLAN
 # The die derived at RTL freeze (the plan, section Outline at freeze): four
-# partitions of 134.676 um across with channels of 11.772 um, the widest
+# partitions of 135.108 um across with channels of 11.772 um, the widest
 # within 12 um that keeps the partitions' left edges on the 0.432 um grid,
-# and margins of 5.184 um; at 2:1 two rows of 125.28 um leave a 31.634 um
+# and margins of 5.184 um; at 2:1 two rows of 125.28 um leave a 32.498 um
 # spine.
-export DIE_AREA = 0 0 584.388 292.194
-export CORE_AREA = 1.08 1.08 583.308 291.114
+export DIE_AREA = 0 0 586.116 293.058
+export CORE_AREA = 1.08 1.08 585.036 291.978
 export PARTITION_MARGIN = 5.0
 export PARTITION_CHANNEL = 11.772
 export PARTITION_HALO = 1.0

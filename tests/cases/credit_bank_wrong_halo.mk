@@ -37,8 +37,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 # FLOORPLAN
 # 135 um by 125 um puts standard cells, taps and the four SRAMs at 52% of the
 # core once the scan netlist is placed.
-export DIE_AREA = 0 0 134.676 125.28
-export CORE_AREA = 1.08 1.08 133.596 124.2
+export DIE_AREA = 0 0 135.108 125.28
+export CORE_AREA = 1.08 1.08 134.028 124.2
 export SRAM_HALO_PIN_SIDE = 1.0
 export SRAM_HALO_OTHER = 1.0
 export MACRO_ROWS_HALO_X = $(SRAM_HALO_PIN_SIDE)

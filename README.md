@@ -103,10 +103,12 @@ have a typical corner only.
   plan). On the synthesized netlist of that setting, `signoff run --only
   rtl,gatesim` passes both checks; the first layout with it is run r16.
 - RTL freeze is declared at commit 810babc (the plan, section RTL freeze).
-  The outline derived from it (partition 134.676 by 125.28 um, die 584.388
-  by 292.194 um with 11.772 um channels and a 31.6 um spine) is in the flow
-  settings from run r16 on; the runs of record up to r15 have the outline
-  of run r1.
+  The partition outline of 52.0% derived from it (134.676 by 125.28 um)
+  did not route globally (runs r16a, r16b), so the partition keeps the
+  outline of run r11 (135.108 by 125.28 um, 51.8%). The die that follows,
+  586.116 by 293.058 um with 11.772 um channels and a 32.5 um spine, is in
+  the flow settings from run r16 on; the runs up to r15 have the die of
+  the first plan (580.432 by 290.56 um, 10 um channels).
 
 ## Building and testing
 
