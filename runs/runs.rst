@@ -220,6 +220,28 @@ placement timing uses). Area is standard cells and taps.
      - 171 (router's count); 33 deck markers, 28 LVS shorts
      - 58,148 standard cells
      - 8,963
+   * - r16a
+     - credit_bank
+     - n/a
+     - global route of the 52.0% outline (134.676 um), hold repaired to 25 ps; stopped in the incremental reroute
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1,612 after 40 rounds (r11: none after 17)
+     - not run
+     - 579 hold buffers after the tree
+     - not recorded
+   * - r16b
+     - credit_bank
+     - n/a
+     - same outline, hold repaired to 10 ps; stopped in round 34 of the global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 992 to 1,961 congested gcells in rounds 5 to 30
+     - not run
+     - 440 hold buffers after the tree
+     - not recorded
 
 Records:
 
@@ -240,4 +262,5 @@ Records:
 * ``r13_daphne_me_spread.rst``: spreading the top logic over the spine, rejected.
 * ``r14_credit_bank_route_eco.rst``: the route ECO run through on the routed partition.
 * ``r15_daphne_me_clock_first.rst``: the top rebuilt with the clock routed before the signals, judged at global route and after GDS, sign-off and the flat run.
+* ``r16_outline_and_synthesis.rst``: the 52.0% partition outline that did not route globally, FSM recoding with the ``cfg_ahb`` state kept, and the top on the die that follows from r11's outline.
 * ``bench_mutants.rst``: the mutant runs of both sign-off configurations, the bench cases added for survivors, and the reasons for those left.

@@ -26,7 +26,11 @@ seen as 33 DRC markers and 28 LVS shorts. The gate-level bench, power
 puts the insertion delay at 783 ps and the skew at 291 ps, against 595 and
 100 ps, since the partition's own tree path is 379 ps. The `rtl` check of
 r15's netlist fails on 2,167 registers while `equiv` and the gate-level
-bench pass; its cause is not yet found.
+bench pass. Synthesis with state machines recoded, and the `cfg_ahb` bus
+state kept in its encoding by an attribute, passes `rtl` and the
+gate-level bench on the synthesized netlist; run r16 builds the top from
+it on the die that follows from the partition's outline, and had not
+reached GDS at the time of writing (runs/r16_outline_and_synthesis.rst).
 
 ## Targets and results
 
@@ -38,7 +42,7 @@ bench pass; its cause is not yet found.
 | screen round trip | at most 9 cycles | 8 after a skip, 9 after a grant (by design, not measured by a committed check) | RTL |
 | synthesized cells per level | at most 1.5 times the planned 40,000 | partition 18,672, top 44,682 at 12 contexts | credit_bank r11, daphne_me r15 (`signoff` figure) |
 | partition utilization | 52% | 52.6% (`signoff` placement figure) | credit_bank r6 |
-| die outline | 2:1, channels at most 12 um | 580.4 by 290.6 um, channels 10 um | daphne_me r2 |
+| die outline | 2:1, channels at most 12 um | 586.1 by 293.1 um, channels 11.772 um, spine 32.5 um (`make floorplan-check` passes) | daphne_me r16 (580.4 by 290.6 um, 10 um channels up to r15) |
 | SLVT share | at most 32% | partition 16.8%, top 7.3%, overall 14.3% (final databases) | credit_bank r11, daphne_me r15 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 at both levels | `make ci` |
 | coverage, lines and branches | 90% | partition 100%, top 99.5% and 99.4% | `make ci` |
