@@ -140,6 +140,43 @@ channels of 11.772 um and a 32.5 um spine.
      - flops 635.4 ps (590.1 to 660.6), gates 637.2 ps (611.5 to 670.4),
        target 634.5 ps (partition pins at 255.4 ps plus the view's 379.0 ps)
 
+Global route (15 rounds, 25 min at 11 threads) left a total overflow of
+5 (M2 1, M4 1, M6 3; r15: 2). ``make clock-report-daphne_me`` on the
+global-route database, with the clock nets restored from their own route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r15
+     - r16
+   * - partition clock pins, slow
+     - 260.6 to 267.8 ps, skew 7.3 ps
+     - 242.1 to 269.7 ps, skew 27.6 ps
+   * - top flops, slow
+     - 629.6 to 739.6 ps, mean 663.9 ps, skew 110.0 ps
+     - 609.6 to 711.5 ps, mean 661.2 ps, skew 101.9 ps
+   * - top flops within 40 ps of the partition registers, slow
+     - 96.9% (partition registers at 644.5 ps)
+     - 95.7% (partition registers at 257.5 + 379.0 = 636.5 ps)
+   * - same, fast
+     - 90.7%
+     - 96.9% (428.9 ps)
+   * - clock slew
+     - 308.3 ps worst, 1,629 pins over 60 ps
+     - 256.1 ps worst, 1,278 pins over 60 ps
+   * - setup, slow (WNS / TNS)
+     - -184.4 ps / -34.8 ns; 46 of 124 clock gate enables failing
+     - -179.0 ps / -23.6 ns; 27 of 124 clock gate enables failing, worst
+       -179.0 ps
+   * - hold, slow / fast (WNS)
+     - -22.6 / -25.4 ps
+     - -31.2 / -29.2 ps (TNS -0.07 / -0.46 ns)
+
+Detailed routing (12 iterations, 11 threads) started at 01:57 UTC on
+December 25 and had not ended when this record was written; the router's
+counts, GDS, sign-off and the flat run of r16 are still to come.
+
 Three things changed together between r15 and r16 (the die, the
 synthesis, the slew margin), so the table does not credit any one of
 them. The clock target still rests on the partition's 379.0 ps tree path,
