@@ -78,6 +78,11 @@ have a typical corner only.
   iterations, and with more iterations it stops in the fifth on a pin
   without an access point (DRT-1231). It is not yet part of the flow, and
   r11 stays the partition of record. Keeping the moved gates apart is the next change.
+- The partition's routing rests on one placement. The outline of 52.0%,
+  8 sites narrower than r11's, moved 456 gates that join both SRAM pairs
+  into the band (r11: 250), and global routing left 1,000 to 2,000
+  congested gcells in each of 40 rounds (runs r16a, r16b), so the
+  partition keeps r11's outline at 51.8%.
 - The interface note gives a request that finds the partition's queue empty
   its credit 2 cycles and its response 5 cycles later. In the bench's
   write-buffer limit case the partition holds such a request for buffer room
@@ -122,14 +127,21 @@ levels, the reference model's self-test, the partition through global placement,
 the early sign-off of both levels, the floorplan check on the placed partition,
 the four-state reset check, the partition's scan shift, and our own checks on
 bad inputs. A run on a clean clone with an empty HOME took 35 minutes on 8
-cores (commit c4871cf; 41 minutes on 6 shared cores at b715d01).
+cores (commit c4871cf) and 47 minutes on 3 cores (commit 67fec3e).
 
 `make signoff` builds both levels to GDS, writes the partition views from its
 routed database, runs `signoff` on both levels and then our own checks: scan
 shift through every chain, the four-state reset check, SLVT share, hold-buffer
 area, flat timing across both levels and the IR drop summed over the levels.
-It has not been run from a clean checkout yet, so its run time is known
-only by parts, about 8 hours in all. The partition took about 2 hours
+It has not yet run to its end from a clean checkout, so its run time is
+known only by parts, about 8 hours in all, longer than a working session.
+A run from a clean clone at commit 67fec3e on 4 threads reproduced
+partition r11 through global routing (the same 376 hold buffers after the
+tree and the same 387,945 of global-route demand with no overflow; its
+stages ran on one core for an hour while a CI trial ran beside it) and was
+in detailed routing at the time of writing. Two earlier clean runs, with
+the partition outline of 52.0%, were stopped in global routing (runs
+r16a and r16b). The partition took about 2 hours
 40 minutes to GDS at 8 threads (run r11, 1 hour 46 minutes of it in
 detailed routing) and its `signoff` run about 12 minutes at 12 jobs. The
 top took about 3 hours 40 minutes to GDS at 6 to 8 threads (runs r10 and
