@@ -30,7 +30,7 @@ export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/setup.tcl
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
-# State machines keep the RTL's encoding, as at the top.
+# No state machine here is recoded (Yosys finds none in the partition's RTL).
 export SYNTH_ARGS = -noabc -nofsm
 export ADDER_MAP_FILE =
 export ABC_AREA = 0
