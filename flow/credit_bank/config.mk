@@ -74,6 +74,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # (band_cells.tcl), and dont_touch on them stopped repair with RSZ-3006.
 export SKIP_BUFFER_REMOVAL = 1
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
+# The step's repair adds buffers without joining them to the supplies, and
+# the routed check then failed on 1,964 supply pins (make signoff from a
+# clean clone at 67fec3e); the final report connected them only later.
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 # Antenna repair after global routing reroutes too, which leaves no routes
 # when overflow remains. The platform has no diode cell, and the check found
 # no violation there.
