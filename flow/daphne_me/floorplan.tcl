@@ -31,7 +31,13 @@ set spine [expr {$die_top - $die_bottom - 2 * ($margin + $height)}]
 puts "floorplan: partitions $width by $height um, spine [format %.2f $spine] um"
 
 # HALOS
-set halo [expr {round($::env(PARTITION_HALO) * [$block getDbUnitsPerMicron])}]
+# Rows stop MACRO_ROWS_HALO_X and _Y short of a partition, and the row cutter
+# reads these instance halos. The grid's M5 straps stop at PARTITION_HALO
+# (pdn.tcl), so a row edge closer to it than a via leaves its rail unjoined.
+# The stock macro step sources this file in its own scope, where halo_x and
+# halo_y are its variables.
+set row_halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * [$block getDbUnitsPerMicron])}]
+set row_halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron])}]
 for {set number 0} {$number < 8} {incr number} {
-  [$block findInst u_bank_$number] setHalo $halo $halo $halo $halo 0
+  [$block findInst u_bank_$number] setHalo $row_halo_x $row_halo_y $row_halo_x $row_halo_y 0
 }
