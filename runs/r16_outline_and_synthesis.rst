@@ -173,11 +173,164 @@ global-route database, with the clock nets restored from their own route:
      - -22.6 / -25.4 ps
      - -31.2 / -29.2 ps (TNS -0.07 / -0.46 ns)
 
-Detailed routing (12 iterations, 11 threads) started at 01:57 UTC on
-December 25 and had not ended when this record was written; the router's
-counts, GDS, sign-off and the flat run of r16 are still to come.
-
 Three things changed together between r15 and r16 (the die, the
-synthesis, the slew margin), so the table does not credit any one of
+synthesis, the slew margin), so the tables do not credit any one of
 them. The clock target still rests on the partition's 379.0 ps tree path,
 so the insertion delay limit of 595 ps stays out of reach on this tree.
+
+r16 to GDS, sign-off and the flat run
+-------------------------------------
+
+The detailed routing started on December 24 died with the working
+session. It was run again from the global-route database with the
+stock detailed-route, fill and finish steps (``do-5_2_route`` onwards,
+then ``finish``) at 11 threads: 2 hours 18 minutes for 12 iterations,
+then 9 minutes for the final report and 26 seconds for the GDS merge.
+The routed check (``check_stage.tcl`` on ``5_2_route.odb``) passed, and
+so did the final one.
+
+``signoff run signoff/daphne_me.toml -j 9 --record`` read the partition's
+run from ``build/signoff/credit_bank``. That run was made again on r11's
+layout with the current RTL (``signoff run signoff/credit_bank.toml -j 6``,
+20 minutes): OPEN, with r11's figures unchanged (setup -305 ps at SS,
+hold -20.6 ps at FF, 21 shorts) and every miss under its pending row;
+``rtl`` 7 of 7. The top's run took 62 minutes at 9 jobs; the deck's
+run inside ``drc`` took 52 of them, beside the other checks::
+
+   FAIL  rtl          6 of 7 items passed, 1357 s
+   FAIL  ir           0 of 2 items passed, 1041 s
+   FAIL  clocks       14 of 17 items passed, 1060 s
+   SIGNOFF FAIL daphne_me (not signed off): 20 passed; failed: rtl, ir,
+   clocks; open: routing, drc, lvs, slack, electrical, levels
+
+The ``rtl`` item that failed is ``pending/*``: "nothing fails under the
+pending row ``daphne_me:rtl:*``: remove the row". So the ``rtl`` check passes
+on r16's final netlist, which r15's did not (2,167 next states
+unproved), and the row is removed. The same holds for the row of port
+skew, which passes at r16. The gate-level bench passed (24 of 24), and
+the mutants (2 of 2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off unless named)
+     - r15
+     - r16
+   * - router markers after iterations 0, 3 and 12
+     - 60,228, 4,201, 171
+     - 55,881, 3,738, 254 (in the spine, x = 190 to 305 um, y = 132 to 155
+       um: 72 shorts, 60 spacing, 53 end-of-line keep-out, 48 recheck)
+   * - setup at SS, TT
+     - -313.1 ps (1,051 endpoints), met
+     - -258.9 ps (962 endpoints, 59.1 ns summed), +67.3 ps; worst from
+       ``u_screen_xbar.response_tag[0][17]`` into the request gate's
+       clock gate enable of context 8
+   * - hold at FF, SS
+     - -63.7 ps (620 endpoints), -62.5 ps
+     - -48.4 ps (490 endpoints, worst from the rate table into context
+       11), -31.4 ps (7 endpoints, on ``scan_in[36]``)
+   * - clock: latency at SS, skew of the top's registers, slew at TT
+     - port skew 86.8 ps over 58.8 ps, slew 274.6 ps (1,640 pins)
+     - 647.0 ps, 136.2 ps, port skew within its limit, slew 306.1 ps
+       (1,242 of 11,256 pins over 60 ps)
+   * - slew and capacitance misses at SS
+     - 710 and 1
+     - 758 and 6
+   * - deck markers, LVS shorts
+     - 33, 28
+     - 72, 40
+   * - power, IR drop (VDD, VSS)
+     - 231.4 mW; 1.24%, 2.43%
+     - 231.0 mW; 4.24%, 2.69% (limit 2.5%)
+   * - wire length, cell area
+     - 899,742 um, 8,963 um2
+     - 863,549 um, 8,797 um2
+   * - hold buffers (our check)
+     - 7,897, 6.42% of cell area
+     - 7,204, 5.97%
+   * - SLVT share (our check), top and overall
+     - 7.3%, 14.3%
+     - 6.9%, 14.3%
+
+The VDD drop lies on one rail. Read along x = 195 to 215 um, every VDD
+rail of the spine stays above 0.6981 V except the top one at y = 161.73
+um, at 0.6703 V. On the floorplan database that rail has 8 via stacks
+from M2 to M5, where every other spine rail has 109: the top's M5 straps
+stop at the partitions' 1 um halo (y = 161.778 um), 0.048 um above the
+rail, too close for a via (r15's top rail lay 0.25 um below the halo
+edge). The flow now takes the partition halos that cut the rows from
+``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y`` and ends the rows 1.3 um
+short of the partitions in y; a floorplan of r16's netlist with that
+setting has 109 via stacks on every spine rail (commit 273e86a). No
+layout has been routed with it yet. The VSS drop of 2.69% is worst
+inside ``u_bank_4`` (r15: 2.43% inside ``u_bank_0``); its cause was not
+traced.
+
+Our own checks on r16 with partition r11: scan shift through all 40
+chains of the top (32,568 scan flops, chains of 291 to 1,567) passed in
+284 s; the four-state reset check passed; SLVT share and hold-buffer
+area passed (above); the IR sum fails on VDD (4.24% + 0.18% = 4.42%,
+limit 3%; VSS 2.85%).
+
+The flat run (``make flat-timing``, both final netlists with each
+instance's SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r15 with r11
+     - r16 with r11
+   * - setup, func slow
+     - -313.1 ps
+     - -305.0 ps
+   * - hold, func slow / shift slow / func fast / shift fast
+     - -102.9 / -135.9 / -76.4 / -95.2 ps
+     - -73.9 / -78.8 / -48.4 / -54.1 ps
+   * - insertion delay, slow / fast
+     - 782.8 / 527.1 ps
+     - 768.2 / 528.8 ps (limit 595 ps)
+   * - skew over both levels, slow / fast
+     - 291.2 / 199.3 ps
+     - 278.7 / 204.1 ps (limit 100 ps)
+   * - clock arrivals at slow: top registers, partition registers
+     - 651 to 783 ps, 492 to 719 ps
+     - 632 to 768 ps, 490 to 717 ps
+   * - partition instances failing hold across their ports, func / shift
+       fast
+     - 3 / 7 of 8
+     - 1 / 5 of 8 (worst -22.9 ps in ``u_bank_0``)
+
+The top's registers still arrive up to 51 ps after the partition's
+latest, and the partition's registers themselves spread over 204 ps, so
+neither the insertion delay nor the skew can meet its limit with the
+partition's present tree.
+
+The layout picture is ``runs/r16/daphne_me_routed.png``.
+
+``make signoff`` from a clean clone at 67fec3e
+----------------------------------------------
+
+A clone at 67fec3e (4 threads, empty HOME) ran the partition to its
+routed database over two working sessions: global routing 52 minutes
+(part of it on one core beside a CI trial), detailed routing 1 hour 53
+minutes. Its ``5_2_route.odb`` has the same MD5 sum as r11's (ee5364ed),
+so the partition rebuilds exactly from the committed files at another
+thread count. The step then failed in the routed check::
+
+   CHECK FAIL (route): supply pin load_slew3930/VDD is not on a POWER net
+   ...
+   CHECK FAIL (route): 1954 more supply pins unconnected
+
+The global-route step's repair adds buffers without joining them to the
+supplies; the final report's ``global_connect`` joined them only later,
+so r11's GDS and sign-off were not affected, and the routed check had not
+been run on a routed partition before. The same database with
+``global_connect`` passes the check. The partition now runs
+``connect_supplies.tcl`` after global routing (commit 4bf7b22). The
+clone was brought to that commit and run again from the partition's
+global route: 33 minutes, then detailed routing, still running when
+this record was written. The top's step in that run, started once the
+partition's step had failed, read views written from placement and was
+stopped.
+

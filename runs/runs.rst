@@ -220,6 +220,17 @@ placement timing uses). Area is standard cells and taps.
      - 171 (router's count); 33 deck markers, 28 LVS shorts
      - 58,148 standard cells
      - 8,963
+   * - r16
+     - daphne_me
+     - 12
+     - GDS after 12 router iterations on the die of r11's outline, synthesis recoding state machines, sign-off (figures in runs/signoff.csv), flat run
+     - -258.9 (SS), +67.3 (TT)
+     - -59.1
+     - -48.4 ps (FF)
+     - 5
+     - 254 (router's count); 72 deck markers, 40 LVS shorts
+     - 56,608 standard cells
+     - 8,797
    * - r16a
      - credit_bank
      - n/a
@@ -262,5 +273,5 @@ Records:
 * ``r13_daphne_me_spread.rst``: spreading the top logic over the spine, rejected.
 * ``r14_credit_bank_route_eco.rst``: the route ECO run through on the routed partition.
 * ``r15_daphne_me_clock_first.rst``: the top rebuilt with the clock routed before the signals, judged at global route and after GDS, sign-off and the flat run.
-* ``r16_outline_and_synthesis.rst``: the 52.0% partition outline that did not route globally, FSM recoding with the ``cfg_ahb`` state kept, and the top on the die that follows from r11's outline.
+* ``r16_outline_and_synthesis.rst``: the 52.0% partition outline that did not route globally, FSM recoding with the ``cfg_ahb`` state kept, and the top on the die that follows from r11's outline, routed to GDS with sign-off and the flat run.
 * ``bench_mutants.rst``: the mutant runs of both sign-off configurations, the bench cases added for survivors, and the reasons for those left.
