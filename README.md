@@ -11,26 +11,23 @@ pair in one cycle, and grants or skips. Grants leave as fill records to the
 publisher and as consumed quantities back to the book engine. Limits, rates and
 counters sit behind an AHB-Lite port on its own 250 MHz clock.
 
-![daphne_me after routing, run r15](runs/r15/daphne_me_routed.png)
+![daphne_me after routing, run r16](runs/r16/daphne_me_routed.png)
 
 The design is **not signed off**. Both levels reach GDS, and `signoff` fails
 on each. The partition (run r11) misses setup by 305 ps at the slow corner
 on write-data paths into S2 and hold by 21 ps at the fast corner, and its
 detailed routing leaves shorts in one patch at the top of column 2. The top
-(run r15) routes its clock before the signals. It misses setup by 313 ps
-at the slow corner, on long spine nets from the configuration engine into
-the crossbar, and hold by 64 ps at the fast corner, mostly on scan inputs.
-Its detailed routing leaves 171 markers after 12 iterations (r12: 11,341),
-seen as 33 DRC markers and 28 LVS shorts. The gate-level bench, power
-(231.4 mW) and IR drop now run at the top. The flat run across both levels
-puts the insertion delay at 783 ps and the skew at 291 ps, against 595 and
-100 ps, since the partition's own tree path is 379 ps. The `rtl` check of
-r15's netlist fails on 2,167 registers while `equiv` and the gate-level
-bench pass. Synthesis with state machines recoded, and the `cfg_ahb` bus
-state kept in its encoding by an attribute, passes `rtl` and the
-gate-level bench on the synthesized netlist; run r16 builds the top from
-it on the die that follows from the partition's outline, and had not
-reached GDS at the time of writing (runs/r16_outline_and_synthesis.rst).
+(run r16, on the die that follows from r11's outline) misses setup by 259 ps
+at the slow corner, mostly into clock gate enables of the contexts, and
+hold by 48 ps at the fast corner. Its detailed routing leaves 254 markers in
+the spine after 12 iterations, seen as 72 DRC markers and 40 LVS shorts,
+and its IR drop reads 4.24% on VDD, all of it on one spine rail that the
+grid's vias did not reach; the flow now ends the rows clear of the
+partitions (run r16, commit 273e86a), and no routed layout has that change
+yet. The `rtl` check and the gate-level bench pass on r16's final netlist.
+The flat run across both levels puts the insertion delay at 768 ps and the
+skew at 279 ps, against 595 and 100 ps, since the partition's own tree path
+is 379 ps and its registers spread over about 200 ps.
 
 ## Targets and results
 
@@ -40,25 +37,28 @@ reached GDS at the time of writing (runs/r16_outline_and_synthesis.rst).
 | core clock, top, placed | within 59 ps of 1176 ps | -41.3 ps slack (book request outputs) | daphne_me r4 |
 | throughput, scaled to 16 contexts | at least 1700 screens per 1000 cycles | 1751 (1313 at 12 contexts) | bench `test=workload` |
 | screen round trip | at most 9 cycles | 8 after a skip, 9 after a grant (by design, not measured by a committed check) | RTL |
-| synthesized cells per level | at most 1.5 times the planned 40,000 | partition 18,672, top 44,682 at 12 contexts | credit_bank r11, daphne_me r15 (`signoff` figure) |
+| synthesized cells per level | at most 1.5 times the planned 40,000 | partition 18,672, top 44,623 at 12 contexts | credit_bank r11, daphne_me r16 (`signoff` figure) |
 | partition utilization | 52% | 52.6% (`signoff` placement figure) | credit_bank r6 |
 | die outline | 2:1, channels at most 12 um | 586.1 by 293.1 um, channels 11.772 um, spine 32.5 um (`make floorplan-check` passes) | daphne_me r16 (580.4 by 290.6 um, 10 um channels up to r15) |
-| SLVT share | at most 32% | partition 16.8%, top 7.3%, overall 14.3% (final databases) | credit_bank r11, daphne_me r15 |
+| SLVT share | at most 32% | partition 16.8%, top 6.9%, overall 14.3% (final databases) | credit_bank r11, daphne_me r16 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 at both levels | `make ci` |
 | coverage, lines and branches | 90% | partition 100%, top 99.5% and 99.4% | `make ci` |
 | partition clock tree: latency, skew, hold buffers | 300 ps, 40 ps, under 10% | latency 293 ps, skew 170 ps (`signoff` figures, missed), 408 hold buffers after the tree | credit_bank r6 |
-| insertion delay and skew across both levels | 595 ps, 100 ps | 782.8 ps and 291.2 ps (slow), 527.1 ps and 199.3 ps (fast), missed | flat run, daphne_me r15 with credit_bank r11 |
-| hold buffers | under 10% of cell area per level | partition 2.28%, top 6.42% (final databases) | credit_bank r11, daphne_me r15 |
-| IR drop over both levels | 3% | VSS 2.43% (top) + 0.16% (partition) = 2.59%, VDD 1.41% | daphne_me r15, credit_bank r11 |
+| insertion delay and skew across both levels | 595 ps, 100 ps | 768.2 ps and 278.7 ps (slow), 528.8 ps and 204.1 ps (fast), missed | flat run, daphne_me r16 with credit_bank r11 |
+| hold buffers | under 10% of cell area per level | partition 2.28%, top 5.97% (final databases) | credit_bank r11, daphne_me r16 |
+| IR drop over both levels | 3% | VDD 4.24% (top) + 0.18% (partition) = 4.42%, missed on one spine rail without vias; VSS 2.85% (r15: VSS 2.59%, VDD 1.41%) | daphne_me r16, credit_bank r11 |
 | setup and hold at both corners, DRC, LVS | none failing | partition: setup -305 ps (SS), -23.5 ps (TT), hold -20.6 ps (FF); 21 routing shorts and router markers in one patch, 5 DRC markers, 10 LVS shorts | credit_bank r11 |
-| | | top: setup -313.1 ps (SS), met at TT, hold -63.7 ps (FF); 171 router markers, 33 DRC markers, 28 LVS shorts | daphne_me r15 |
+| | | top: setup -258.9 ps (SS), met at TT, hold -48.4 ps (FF); 254 router markers, 72 DRC markers, 40 LVS shorts | daphne_me r16 |
 | partition IR drop, power | 0.5% | 0.11%, 27.3 mW (`signoff` on the workload) | credit_bank r6 |
 
 The run records are in [runs/](runs/runs.rst), and the sign-off figures of
 both levels in `runs/signoff.csv` (`signoff run signoff/LEVEL.toml --record`,
-runs r11 and r15). Every miss of those runs stands in `signoff/pending` with
-its figure, but routing, DRC, LVS, clock and gate-level checks fail outright,
-so both verdicts are FAIL. The rows without a colon are our own checks.
+runs r11 and r16). Every miss of those runs stands in `signoff/pending` with
+its figure. The partition's run, made again on r11's layout with the
+current RTL, says OPEN. The top's run (r16) said FAIL on its IR drop,
+which was not yet listed, and on the pending rows of `rtl` and port skew,
+which no longer failed and are removed; no run has read the pending file
+since. The rows without a colon are our own checks.
 Figures that rest on the fakeram SRAM views are estimates, since those views
 have a typical corner only.
 
@@ -96,21 +96,31 @@ have a typical corner only.
   nets alone, globally and in detail, and keeps their wires fixed while the
   signals are routed (`flow/common/clock_first.tcl`, run r15). The
   partition pins then lie within 7.3 ps at global route, but the registers
-  are reached 783 ps after the port at the slow corner in the flat run,
-  over the 595 ps limit, since the partition's own tree path is 379 ps.
-  Shortening that path, or speeding up the top's trunk, is the next change.
+  are reached 783 ps (r15) and 768 ps (r16) after the port at the slow
+  corner in the flat run, over the 595 ps limit, since the partition's own
+  tree path is 379 ps, and the partition's registers spread over about
+  200 ps. Shortening that path and balancing the partition's gated
+  branches, or speeding up the top's trunk, is the next change.
 - The route ECO stops at the top with GRT-0228 (an edge usage below zero in
-  the incremental global route, run r15), so r15's setup and hold are those
-  of the flow's repair before routing.
+  the incremental global route, run r15), so the top's setup and hold (r15,
+  r16) are those of the flow's repair before routing.
+- The top's IR drop read 4.24% on VDD in run r16 against 2.5%: the spine's
+  top rail lay 0.048 um under the end of the M5 straps, which stop at the
+  partitions' halo, and took 8 via stacks where every other rail takes 109.
+  The flow now ends the rows 1.3 um short of the partitions in y; a
+  floorplan with it gives every spine rail 109 via stacks, and run r17
+  with it had not reached sign-off at the time of writing. The top's VSS
+  drop of 2.69% inside `u_bank_4` (r15: 2.43%) is over its 2.5% share and
+  was not traced.
 - Synthesis recoded the bus state of `cfg_ahb` one-hot with an all-zero code
   that reset cannot leave (run r12). Run r15 kept every state machine in
   the RTL's encoding (`-nofsm`); the gate-level bench passed, but the `rtl`
-  check left 2,167 register next states unproved, on the synthesized
-  netlist as on the final one. Synthesis now recodes state machines again,
-  and the `cfg_ahb` bus state alone keeps its encoding by an
-  `fsm_encoding` attribute (an RTL change after the freeze, listed in the
-  plan). On the synthesized netlist of that setting, `signoff run --only
-  rtl,gatesim` passes both checks; the first layout with it is run r16.
+  check left 2,167 register next states unproved. Synthesis now recodes
+  state machines again, and the `cfg_ahb` bus state alone keeps its
+  encoding by an `fsm_encoding` attribute (an RTL change after the freeze,
+  listed in the plan). The `rtl` check and the gate-level bench pass on
+  the final netlist of run r16. Why `rtl` could not pair the `-nofsm`
+  netlist was not found.
 - RTL freeze is declared at commit 810babc (the plan, section RTL freeze).
   The partition outline of 52.0% derived from it (134.676 by 125.28 um)
   did not route globally (runs r16a, r16b), so the partition keeps the
@@ -134,20 +144,24 @@ routed database, runs `signoff` on both levels and then our own checks: scan
 shift through every chain, the four-state reset check, SLVT share, hold-buffer
 area, flat timing across both levels and the IR drop summed over the levels.
 It has not yet run to its end from a clean checkout, so its run time is
-known only by parts, about 8 hours in all, longer than a working session.
-A run from a clean clone at commit 67fec3e on 4 threads reproduced
-partition r11 through global routing (the same 376 hold buffers after the
-tree and the same 387,945 of global-route demand with no overflow; its
-stages ran on one core for an hour while a CI trial ran beside it) and was
-in detailed routing at the time of writing. Two earlier clean runs, with
-the partition outline of 52.0%, were stopped in global routing (runs
-r16a and r16b). The partition took about 2 hours
-40 minutes to GDS at 8 threads (run r11, 1 hour 46 minutes of it in
-detailed routing) and its `signoff` run about 12 minutes at 12 jobs. The
-top took about 3 hours 40 minutes to GDS at 6 to 8 threads (runs r10 and
-r12); with the clock routed first and 12 router iterations, its detailed
-routing alone took 2 hours 22 minutes at 12 threads (run r15). Its
-`signoff` run took 51 minutes at 12 jobs (run r15).
+known only by parts, about 8 hours in all at 4 to 11 threads, longer than a
+working session. A run from a clean clone at commit 67fec3e on 4 threads
+rebuilt partition r11 exactly: its routed database has the same MD5 sum as
+r11's (global routing 52 minutes, partly on one core beside a CI trial;
+detailed routing 1 hour 53 minutes). It then stopped at the routed check,
+on 1,964 supply pins of buffers that the global-route step's repair had
+left unconnected (the final report connected them, so r11's GDS was not
+affected). The partition now joins them after global routing (commit
+4bf7b22); the clone, brought to that commit, ran the partition's global
+route again in 33 minutes and was in its detailed routing at the time of
+writing. Two earlier clean runs, with the partition outline of 52.0%,
+were stopped in global routing (runs r16a and r16b). The partition took
+about 2 hours 40 minutes to GDS at 8 threads (run r11) and its `signoff`
+run 20 minutes at 6 jobs. The top, from synthesis to the global route,
+took 1 hour 38 minutes at 11 threads, its detailed routing 2 hours 18
+minutes, the final report and GDS 10 minutes (run r16); its `signoff` run
+took 62 minutes at 9 jobs, the flat run about 15 minutes and the top's
+scan shift 5 minutes.
 
 Other targets:
 
