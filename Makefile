@@ -31,11 +31,13 @@ PLACED_PARTITION := build/credit_bank/results/3_3_place_gp.odb
 # SIGN-OFF
 # Every level from the RTL to GDS, the partition first because the top reads
 # its views of the routed layout, then the sign-off command and our own checks.
+# The top's step names the routed stage too, so that it fails when the
+# partition's step has failed, instead of writing views from placement.
 signoff:
 	@scripts/run_steps.sh \
 	  "credit_bank to GDS" "$(MAKE) final-credit_bank" \
 	  "credit_bank views" "$(MAKE) abstract-credit_bank ABSTRACT_STAGE=6_final" \
-	  "daphne_me to GDS" "$(MAKE) final-daphne_me" \
+	  "daphne_me to GDS" "$(MAKE) final-daphne_me ABSTRACT_STAGE=6_final" \
 	  "sign-off credit_bank" "signoff run signoff/credit_bank.toml -j $(SIGNOFF_JOBS)" \
 	  "sign-off daphne_me" "signoff run signoff/daphne_me.toml -j $(SIGNOFF_JOBS)" \
 	  "credit_bank scan shift" "$(MAKE) scan-shift-credit_bank" \
