@@ -18,13 +18,12 @@ on each. The partition (run r11) misses setup by 305 ps at the slow corner
 on write-data paths into S2 and hold by 21 ps at the fast corner, and its
 detailed routing leaves shorts in one patch at the top of column 2. The top
 (run r16, on the die that follows from r11's outline) misses setup by 259 ps
-at the slow corner, mostly into clock gate enables of the contexts, and
+at the slow corner, worst into a clock gate enable of a context, and
 hold by 48 ps at the fast corner. Its detailed routing leaves 254 markers in
 the spine after 12 iterations, seen as 72 DRC markers and 40 LVS shorts,
 and its IR drop reads 4.24% on VDD, all of it on one spine rail that the
 grid's vias did not reach; the flow now ends the rows clear of the
-partitions (run r16, commit 273e86a), and no routed layout has that change
-yet. The `rtl` check and the gate-level bench pass on r16's final netlist.
+partitions (commit 273e86a), and no routed layout has that change yet. The `rtl` check and the gate-level bench pass on r16's final netlist.
 The flat run across both levels puts the insertion delay at 768 ps and the
 skew at 279 ps, against 595 and 100 ps, since the partition's own tree path
 is 379 ps and its registers spread over about 200 ps.
