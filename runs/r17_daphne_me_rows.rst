@@ -1,0 +1,49 @@
+Rows clear of the partitions' halo (r17)
+========================================
+
+One change after run r16, from its IR report: the rows of the top end
+1.3 um short of the partitions in y (``MACRO_ROWS_HALO_Y``; the partition
+instance halos, which the row cutter reads, now come from
+``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y``), commit 273e86a. The
+cause is in the record of r16: the spine's top VDD rail lay 0.048 um
+under the end of the M5 straps and took 8 via stacks where every other
+rail takes 109, and signoff read 4.24% of drop on it.
+
+Run r17 is the top at commit cc747f0 against partition r11's views, with
+``make final-daphne_me`` at 8 threads in a worktree whose
+``build/credit_bank`` is r11's folder. Its synthesized netlist is r16's,
+byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r16
+     - r17
+   * - row sites after cutting (``ODB-0303``)
+     - 2,045,478
+     - 2,004,838 (2.0% fewer)
+   * - VDD via stacks from M2 to M5 on the spine's rails (floorplan
+       database)
+     - 109 on every rail but the top one at y = 161.73 um, which had 8
+     - 109 on every rail from y = 131.76 to 161.46 um
+   * - setup after detailed placement (ideal clock)
+     - +62.3 ps
+     - +12.7 ps, worst from context 8's ``screen_bank`` into the
+       crossbar's rate register of bank 0
+   * - setup after the tree and its repair
+     - -71.5 ps, TNS -132 ps
+     - -34.2 ps, TNS -61.3 ps, worst from the ``bk_req_ready`` port into
+       the book port's skid clock gate enable
+   * - hold after the tree, slow / fast; hold buffers
+     - +10.1 / +9.0 ps; 7,204
+     - +9.7 / +9.3 ps; 6,900
+   * - tree step
+     - about 24 minutes at 11 threads
+     - 12 minutes at 8 threads
+
+The placement differs from r16's, so the setup figures move for that
+reason as well as for the rows; they are not credited to the change.
+Global routing was running when this record was written. The IR drop is
+judged only by a sign-off run on the routed layout, which r17 has not
+reached.

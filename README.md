@@ -136,7 +136,8 @@ levels, the reference model's self-test, the partition through global placement,
 the early sign-off of both levels, the floorplan check on the placed partition,
 the four-state reset check, the partition's scan shift, and our own checks on
 bad inputs. A run on a clean clone with an empty HOME took 35 minutes on 8
-cores (commit c4871cf) and 47 minutes on 3 cores (commit 67fec3e).
+cores (commit c4871cf) and 46 minutes on 3 cores (commit 129bd7a; the
+commits after it change the sign-off target and documents only).
 
 `make signoff` builds both levels to GDS, writes the partition views from its
 routed database, runs `signoff` on both levels and then our own checks: scan
