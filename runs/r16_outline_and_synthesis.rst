@@ -255,13 +255,14 @@ the mutants (2 of 2).
 The VDD drop lies on one rail. Read along x = 195 to 215 um, every VDD
 rail of the spine stays above 0.6981 V except the top one at y = 161.73
 um, at 0.6703 V. On the floorplan database that rail has 8 via stacks
-from M2 to M5, where every other spine rail has 109: the top's M5 straps
+from M2 to M5, where the rails below it have 109: the top's M5 straps
 stop at the partitions' 1 um halo (y = 161.778 um), 0.048 um above the
 rail, too close for a via (r15's top rail lay 0.25 um below the halo
 edge). The flow now takes the partition halos that cut the rows from
 ``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y`` and ends the rows 1.3 um
 short of the partitions in y; a floorplan of r16's netlist with that
-setting has 109 via stacks on every spine rail (commit 273e86a). No
+setting has 109 via stacks on each VDD and VSS rail within about 1 um
+of the spine's edges, the rails that were read (commit 273e86a). No
 layout has been routed with it yet. The VSS drop of 2.69% is worst
 inside ``u_bank_4`` (r15: 2.43% inside ``u_bank_0``); its cause was not
 traced.

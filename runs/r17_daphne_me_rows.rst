@@ -7,7 +7,7 @@ instance halos, which the row cutter reads, now come from
 ``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y``), commit 273e86a. The
 cause is in the record of r16: the spine's top VDD rail lay 0.048 um
 under the end of the M5 straps and took 8 via stacks where every other
-rail takes 109, and signoff read 4.24% of drop on it.
+rail read near it takes 109, and signoff read 4.24% of drop on it.
 
 Run r17 is the top at commit cc747f0 against partition r11's views, with
 ``make final-daphne_me`` at 8 threads in a worktree whose
@@ -25,8 +25,9 @@ byte for byte.
      - 2,004,838 (2.0% fewer)
    * - VDD via stacks from M2 to M5 on the spine's rails (floorplan
        database)
-     - 109 on every rail but the top one at y = 161.73 um, which had 8
-     - 109 on every rail from y = 131.76 to 161.46 um
+     - 109 on the rails read below the top one at y = 161.73 um, which had 8
+     - 109 on each rail read within about 1 um of the spine's edges
+       (y = 131.76 to 132.30 um and 160.11 to 161.46 um)
    * - setup after detailed placement (ideal clock)
      - +62.3 ps
      - +12.7 ps, worst from context 8's ``screen_bank`` into the

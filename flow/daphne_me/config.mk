@@ -52,7 +52,7 @@ export PARTITION_HALO = 1.0
 export MACRO_ROWS_HALO_X = $(PARTITION_HALO)
 # Rows end 1.3 um below and above the partitions. With 1.0 um the spine's top
 # rail lay 0.048 um under the end of the M5 straps, which stop at the
-# partitions' halo, and took 8 via stacks where other rails take 109: its
+# partitions' halo, and took 8 via stacks where the rails below take 109: its
 # cells read a 4.24% drop (run r16).
 export MACRO_ROWS_HALO_Y = 1.3
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl

@@ -105,9 +105,9 @@ have a typical corner only.
   r16) are those of the flow's repair before routing.
 - The top's IR drop read 4.24% on VDD in run r16 against 2.5%: the spine's
   top rail lay 0.048 um under the end of the M5 straps, which stop at the
-  partitions' halo, and took 8 via stacks where every other rail takes 109.
+  partitions' halo, and took 8 via stacks where the rails below it take 109.
   The flow now ends the rows 1.3 um short of the partitions in y; a
-  floorplan with it gives every spine rail 109 via stacks, and run r17
+  floorplan with it gives each rail near the spine's edges 109 via stacks, and run r17
   with it had not reached sign-off at the time of writing. The top's VSS
   drop of 2.69% inside `u_bank_4` (r15: 2.43%) is over its 2.5% share and
   was not traced.
