@@ -330,8 +330,32 @@ been run on a routed partition before. The same database with
 ``global_connect`` passes the check. The partition now runs
 ``connect_supplies.tcl`` after global routing (commit 4bf7b22). The
 clone was brought to that commit and run again from the partition's
-global route: 33 minutes, then detailed routing, still running when
-this record was written. The top's step in that run, started once the
-partition's step had failed, read views written from placement and was
-stopped.
+global route: 33 minutes, then detailed routing in 1 hour 42 minutes at
+4 threads. The routed and final checks pass now, and the views were
+written (87 s). With its supplies joined the router takes another path,
+so this partition differs from r11 (the flow's final report, slow
+corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r11
+     - clean run at 4bf7b22
+   * - router markers after 15 iterations
+     - 107
+     - 130
+   * - setup WNS, TNS
+     - -305.0 ps, -35.5 ns
+     - -300.7 ps, -36.0 ns
+   * - hold violations counted by the final report
+     - 100
+     - 129
+
+No sign-off run has read this partition yet. The top's step of the same
+run had been started once the partition's step failed; it read views
+written from placement and was stopped (the top's step now asks for the
+routed partition's views, commit 54be251). After the supply fix the
+clone was brought to commit 273e86a, and its top's step was building
+when this record was written.
 

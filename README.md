@@ -153,8 +153,9 @@ on 1,964 supply pins of buffers that the global-route step's repair had
 left unconnected (the final report connected them, so r11's GDS was not
 affected). The partition now joins them after global routing (commit
 4bf7b22); the clone, brought to that commit, ran the partition's global
-route again in 33 minutes and was in its detailed routing at the time of
-writing. Two earlier clean runs, with the partition outline of 52.0%,
+route again in 33 minutes and its detailed routing in 1 hour 42 minutes,
+passed the routed and final checks (130 router markers, r11: 107) and
+wrote the views, and was building the top at the time of writing. Two earlier clean runs, with the partition outline of 52.0%,
 were stopped in global routing (runs r16a and r16b). The partition took
 about 2 hours 40 minutes to GDS at 8 threads (run r11) and its `signoff`
 run 20 minutes at 6 jobs. The top, from synthesis to the global route,
