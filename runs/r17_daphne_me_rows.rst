@@ -43,8 +43,31 @@ byte for byte.
      - about 24 minutes at 11 threads
      - 12 minutes at 8 threads
 
-The placement differs from r16's, so the setup figures move for that
-reason as well as for the rows; they are not credited to the change.
-Global routing was running when this record was written. The IR drop is
-judged only by a sign-off run on the routed layout, which r17 has not
-reached.
+Global routing took 29 minutes at 8 threads. The step's own report
+(``report_clock.tcl`` inside the step, clock nets without parasitics,
+the same reading for both runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r16
+     - r17
+   * - total overflow, wire length
+     - 5, 907,702 um
+     - 4, 937,718 um
+   * - setup, slow (WNS / TNS)
+     - -180.9 ps / -12.6 ns
+     - -242.3 ps / -25.8 ns
+   * - clock gate enables failing, worst
+     - 18 of 124, -148.4 ps
+     - 21 of 124, -213.5 ps
+   * - hold, slow / fast (WNS)
+     - -47.1 / -29.2 ps
+     - -21.4 / -16.1 ps
+
+The placement differs from r16's, so these figures move for that reason
+as well as for the rows; they are not credited to the change, and setup
+at global route is 61 ps worse than r16's. Detailed routing started after
+this record was written. The IR drop is judged only by a sign-off run on
+the routed layout, which r17 has not reached.

@@ -256,11 +256,11 @@ placement timing uses). Area is standard cells and taps.
    * - r17
      - daphne_me
      - 12
-     - tree, rows ending 1.3 um short of the partitions in y
-     - -34.2
-     - -0.06
-     - +9.3 ps (FF)
-     - not run
+     - global route (step's report, clock without parasitics), rows ending 1.3 um short of the partitions in y; -34.2 ps after the tree
+     - -242.3 (r16 at the same reading: -180.9)
+     - -25.8
+     - -16.1 ps (FF)
+     - 4
      - not run
      - 6,900 hold buffers after the tree
      - not recorded
@@ -285,5 +285,5 @@ Records:
 * ``r14_credit_bank_route_eco.rst``: the route ECO run through on the routed partition.
 * ``r15_daphne_me_clock_first.rst``: the top rebuilt with the clock routed before the signals, judged at global route and after GDS, sign-off and the flat run.
 * ``r16_outline_and_synthesis.rst``: the 52.0% partition outline that did not route globally, FSM recoding with the ``cfg_ahb`` state kept, and the top on the die that follows from r11's outline, routed to GDS with sign-off and the flat run.
-* ``r17_daphne_me_rows.rst``: the top with its rows clear of the partitions' halo, after the spine rail of r16 without vias.
+* ``r17_daphne_me_rows.rst``: the top with its rows clear of the partitions' halo, after the spine rail of r16 without vias, through global route.
 * ``bench_mutants.rst``: the mutant runs of both sign-off configurations, the bench cases added for survivors, and the reasons for those left.
