@@ -1,6 +1,7 @@
 # CLOCK ROUTED FIRST
-# Sourced before the global route (PRE_GLOBAL_ROUTE_TCL) and before the
-# detailed route (PRE_DETAIL_ROUTE_TCL).
+# Sourced before the global route (the top's PRE_GLOBAL_ROUTE_TCL, and the
+# end of the partition's global_route.tcl) and before the detailed route
+# (PRE_DETAIL_ROUTE_TCL).
 #
 # Before the global route, the clock nets are routed alone, globally and in
 # detail, with every signal net held back as a special net. Their wires are
@@ -170,7 +171,10 @@ if {!$clock_first_routed} {
     }
   }
   puts "clock_first: [llength $clocks] clock nets routed alone, [llength $signals] signal nets held back"
-  global_route_stock {*}$::env(GLOBAL_ROUTE_ARGS) \
+  # The clock nets take the stock command, which both levels wrap (the top
+  # in setup.tcl, the partition in global_route.tcl).
+  set route_command [expr {[info commands ::global_route_stock] ne "" ? "::global_route_stock" : "::global_route"}]
+  $route_command {*}$::env(GLOBAL_ROUTE_ARGS) \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_clock.rpt
   detailed_route -output_drc $::env(REPORTS_DIR)/5_0_clock_drc.rpt \
     -droute_end_iter $::env(CLOCK_ROUTE_END_ITERATION) -verbose 1 {*}[clock_first_route_args]
@@ -193,6 +197,24 @@ if {!$clock_first_routed} {
   foreach net $signals {
     $net clearSpecial
   }
+  # The step's repair legalizes cells again (the partition's), which would
+  # leave routed clock wires short of pins that moved: every placed cell on a
+  # clock net is held FIRM until the detailed route, with its master and
+  # place kept in the property clock_first_firm. (Held untouchable as well,
+  # they stopped repair_design: RSZ-3006 on a clock gate's enable.)
+  set held 0
+  foreach net $clocks {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        odb::dbStringProperty_create $inst clock_first_firm \
+          [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        incr held
+      }
+    }
+  }
+  puts "clock_first: $held cells on clock nets held FIRM"
   set guides [open $::env(RESULTS_DIR)/5_1_clock_guides.txt w]
   set count 0
   foreach net $clocks {
@@ -232,6 +254,33 @@ if {!$clock_first_routed} {
     odb::dbProperty_destroy [odb::dbBoolProperty_find $net clock_first]
     incr restored
   }
+  # A held cell that the repair resized no longer matches its clock wires:
+  # those nets lose their wires here and are routed again from their guides.
+  set released 0
+  set rewired {}
+  foreach inst [$block getInsts] {
+    set property [odb::dbStringProperty_find $inst clock_first_firm]
+    if {$property eq "NULL"} {
+      continue
+    }
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {$now ne [$property getValue]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+          dict set rewired [$net getName] $net
+        }
+      }
+    }
+    $inst setPlacementStatus PLACED
+    odb::dbProperty_destroy $property
+    incr released
+  }
+  dict for {name net} $rewired {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "clock_first: $released cells on clock nets placed again;\
+    [dict size $rewired] clock nets left to the detailed route for cells that changed"
   set guides [open $::env(RESULTS_DIR)/5_1_clock_guides.txt]
   while {[gets $guides line] >= 0} {
     lassign $line name layer via x0 y0 x1 y1 congested connected

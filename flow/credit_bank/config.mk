@@ -78,6 +78,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 # the routed check then failed on 1,964 supply pins (make signoff from a
 # clean clone at 67fec3e); the final report connected them only later.
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+# global_route.tcl routes the clock nets alone first (clock_first.tcl), and
+# this hook makes them ordinary nets again with their own wires.
+export PRE_DETAIL_ROUTE_TCL = $(COMMON_DIR)/clock_first.tcl
+export CLOCK_ROUTE_END_ITERATION = 20
 # Antenna repair after global routing reroutes too, which leaves no routes
 # when overflow remains. The platform has no diode cell, and the check found
 # no violation there.
