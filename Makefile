@@ -36,7 +36,7 @@ PLACED_PARTITION := build/credit_bank/results/3_3_place_gp.odb
 signoff:
 	@scripts/run_steps.sh \
 	  "credit_bank to GDS" "$(MAKE) final-credit_bank" \
-	  "credit_bank views" "$(MAKE) abstract-credit_bank ABSTRACT_STAGE=6_final" \
+	  "credit_bank views" "$(MAKE) routed-views-credit_bank" \
 	  "daphne_me to GDS" "$(MAKE) final-daphne_me ABSTRACT_STAGE=6_final" \
 	  "sign-off credit_bank" "signoff run signoff/credit_bank.toml -j $(SIGNOFF_JOBS)" \
 	  "sign-off daphne_me" "signoff run signoff/daphne_me.toml -j $(SIGNOFF_JOBS)" \

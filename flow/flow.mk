@@ -91,12 +91,26 @@ final-%: route-%
 # PARTITION VIEWS
 # One session a corner, from an SDC without driving cells.
 ABSTRACT_STAGE ?= 3_place
+ROUTED_VIEWS_DONE := $(call flow_results,credit_bank)/views_6_final.done
 abstract-credit_bank:
+	rm -f $(ROUTED_VIEWS_DONE)
 	for corner in slow typical fast; do \
 	  $(call flow_make,credit_bank,$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_DATABASE=$(ABSTRACT_STAGE).odb \
 	    SDC_DRIVERS=0 run || exit 1; \
 	done
+
+# The routed partition's views, for make signoff. They are written again
+# only when the routed database or the view script is newer than the views
+# last written from it: rewritten views are newer than every stage of the
+# top, whose flow would then start again from synthesis (a resumed make
+# signoff did so at commit 273e86a).
+.PHONY: routed-views-credit_bank
+routed-views-credit_bank: $(ROUTED_VIEWS_DONE)
+
+$(ROUTED_VIEWS_DONE): $(call flow_results,credit_bank)/6_final.odb flow/common/write_views.tcl
+	$(MAKE) abstract-credit_bank ABSTRACT_STAGE=6_final
+	touch $@
 
 # The top reads the partition through these views, so they come first.
 synth-daphne_me: $(call flow_results,credit_bank)/credit_bank.lef
