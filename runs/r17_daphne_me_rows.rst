@@ -71,3 +71,10 @@ as well as for the rows; they are not credited to the change, and setup
 at global route is 61 ps worse than r16's. Detailed routing started after
 this record was written. The IR drop is judged only by a sign-off run on
 the routed layout, which r17 has not reached.
+
+Detailed routing of r17 ended twice without a result: the first attempt
+stopped with the machine, and the second, resumed from the saved
+global-route database, was stopped after a minute so that the machine
+could serve run r18, which carries the same rows change from a clean
+checkout together with the partition that ``make signoff`` builds. r17
+has no routed database and no sign-off run.

@@ -264,6 +264,39 @@ placement timing uses). Area is standard cells and taps.
      - not run
      - 6,900 hold buffers after the tree
      - not recorded
+   * - r18
+     - credit_bank
+     - n/a
+     - GDS from a clean checkout (``make signoff`` at 273e86a, 4 threads), sign-off run
+     - -300.7 (SS), -19.0 (TT)
+     - -36.0
+     - -24.7 ps (FF)
+     - 0 after 16 extra rounds
+     - 130 (router's count); 4 deck markers, 22 LVS shorts
+     - 20,832 placed
+     - 3,052
+   * - r18
+     - daphne_me
+     - 12
+     - global route (step's report, clock without parasitics), rebuilt from synthesis against r18's partition views
+     - -286.0
+     - -21.2
+     - -14.0 ps (FF)
+     - 4
+     - not run
+     - 7,102 hold buffers after the tree
+     - not recorded
+   * - r19
+     - credit_bank
+     - n/a
+     - GDS with the clock routed first (from r18's tree database, 4 threads), sign-off run
+     - -272.4 (SS), +39.9 (TT)
+     - -42.6
+     - +8.2 ps (FF)
+     - 0 after 27 extra rounds
+     - 7 (router's count); no deck marker, no LVS short
+     - 20,260 placed
+     - 3,003
 
 Records:
 
@@ -286,4 +319,6 @@ Records:
 * ``r15_daphne_me_clock_first.rst``: the top rebuilt with the clock routed before the signals, judged at global route and after GDS, sign-off and the flat run.
 * ``r16_outline_and_synthesis.rst``: the 52.0% partition outline that did not route globally, FSM recoding with the ``cfg_ahb`` state kept, and the top on the die that follows from r11's outline, routed to GDS with sign-off and the flat run.
 * ``r17_daphne_me_rows.rst``: the top with its rows clear of the partitions' halo, after the spine rail of r16 without vias, through global route.
+* ``r18_make_signoff.rst``: ``make signoff`` from a clean checkout at 273e86a: the partition to GDS and its sign-off run, and the top rebuilt on its views.
+* ``r19_credit_bank_clock_first.rst``: why the partition's registers spread over 170 ps once routed, and the partition with its clock nets routed first.
 * ``bench_mutants.rst``: the mutant runs of both sign-off configurations, the bench cases added for survivors, and the reasons for those left.
