@@ -56,7 +56,9 @@ At the start of this session the views step rewrote the partition's
 views, since it ran on every call; the top's flow read them as new and
 began again from synthesis. The views step now runs only when the routed
 partition or the view script is newer than the views (commit 4fb1053).
-The top ran at 11 threads: floorplan 3 min 16 s, placement 24 min 10 s,
+The top ran at 11 threads, 1 h 37 min from its synthesis (3 minutes)
+to the end of its global route with the checks: floorplan 3 min 16 s,
+placement 24 min 10 s,
 clock tree 12 min 16 s (setup -29.5 ps after its repair, hold +11.0 /
 +9.1 ps, 7,102 hold buffers), global route 29 min 20 s. The step's own
 report at global route (clock nets without parasitics): overflow 4,

@@ -175,3 +175,9 @@ skew across both levels wait for a top run on them.
 The layout picture is ``runs/r19/credit_bank_routed.png`` (``make
 runs-picture-credit_bank RUN=r19 PICTURE_STAGE=6_final
 PICTURE_NAME=routed PICTURE_RESOLUTION=0.16`` in the run's worktree).
+
+With the pending rows updated, a second sign-off run on the same layout
+with ``--record`` (29 minutes at 4 jobs) says OPEN: routing (the 7
+markers), setup at the slow corner and the electrical limits stand under
+their pending rows, and every other check passes. Its figures are in
+``runs/signoff.csv``.

@@ -14,19 +14,23 @@ counters sit behind an AHB-Lite port on its own 250 MHz clock.
 ![daphne_me after routing, run r16](runs/r16/daphne_me_routed.png)
 
 The design is **not signed off**. Both levels reach GDS, and `signoff` fails
-on each. The partition (run r11) misses setup by 305 ps at the slow corner
-on write-data paths into S2 and hold by 21 ps at the fast corner, and its
-detailed routing leaves shorts in one patch at the top of column 2. The top
-(run r16, on the die that follows from r11's outline) misses setup by 259 ps
-at the slow corner, worst into a clock gate enable of a context, and
-hold by 48 ps at the fast corner. Its detailed routing leaves 254 markers in
-the spine after 12 iterations, seen as 72 DRC markers and 40 LVS shorts,
-and its IR drop reads 4.24% on VDD, all of it on one spine rail that the
-grid's vias did not reach; the flow now ends the rows clear of the
-partitions (commit 273e86a), and no routed layout has that change yet. The `rtl` check and the gate-level bench pass on r16's final netlist.
-The flat run across both levels puts the insertion delay at 768 ps and the
-skew at 279 ps, against 595 and 100 ps, since the partition's own tree path
-is 379 ps and its registers spread over about 200 ps.
+or stays open on each. The partition (run r19, its clock nets routed before
+the signals) misses setup by 272 ps at the slow corner on write-data paths
+into S2 and meets hold at every corner; detailed routing leaves 7 markers
+at S2's pin edge, with no routing short, deck marker or LVS short. Its
+clock latency is 264 ps and its skew 51 ps (run r18 without that change:
+311 ps and 158 ps). The top (run r16, on the die that follows from the
+partition's outline, built on the views of partition r11) misses setup by
+259 ps at the slow corner, worst into a clock gate enable of a context, and
+hold by 48 ps at the fast corner. Its detailed routing leaves 254 markers
+in the spine after 12 iterations, seen as 72 DRC markers and 40 LVS
+shorts, and its IR drop reads 4.24% on VDD, all of it on one spine rail
+that the grid's vias did not reach; the flow now ends the rows clear of
+the partitions (commit 273e86a), and no top routed with that change has
+reached sign-off yet. The `rtl` check and the gate-level bench pass on
+r16's final netlist. The flat run across both levels (r16 with partition
+r11) puts the insertion delay at 768 ps and the skew at 279 ps, against
+595 and 100 ps; no top has been built on r19's views yet.
 
 ## Targets and results
 
@@ -42,22 +46,22 @@ is 379 ps and its registers spread over about 200 ps.
 | SLVT share | at most 32% | partition 16.8%, top 6.9%, overall 14.3% (final databases) | credit_bank r11, daphne_me r16 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 at both levels | `make ci` |
 | coverage, lines and branches | 90% | partition 100%, top 99.5% and 99.4% | `make ci` |
-| partition clock tree: latency, skew, hold buffers | 300 ps, 40 ps, under 10% | latency 293 ps, skew 170 ps (`signoff` figures, missed), 408 hold buffers after the tree | credit_bank r6 |
+| partition clock tree: latency, skew, hold buffers | 300 ps, 40 ps, under 10% | latency 263.6 ps, skew 50.7 ps (`signoff` figures; skew missed; r18 without the clock routed first: 310.7 ps, 158.3 ps) | credit_bank r19 |
 | insertion delay and skew across both levels | 595 ps, 100 ps | 768.2 ps and 278.7 ps (slow), 528.8 ps and 204.1 ps (fast), missed | flat run, daphne_me r16 with credit_bank r11 |
 | hold buffers | under 10% of cell area per level | partition 2.28%, top 5.97% (final databases) | credit_bank r11, daphne_me r16 |
 | IR drop over both levels | 3% | VDD 4.24% (top) + 0.18% (partition) = 4.42%, missed on one spine rail without vias; VSS 2.85% (r15: VSS 2.59%, VDD 1.41%) | daphne_me r16, credit_bank r11 |
-| setup and hold at both corners, DRC, LVS | none failing | partition: setup -305 ps (SS), -23.5 ps (TT), hold -20.6 ps (FF); 21 routing shorts and router markers in one patch, 5 DRC markers, 10 LVS shorts | credit_bank r11 |
+| setup and hold at both corners, DRC, LVS | none failing | partition: setup -272.4 ps (SS), met at TT, hold met; 7 router markers at S2's pin edge, no DRC marker, no LVS short | credit_bank r19 |
 | | | top: setup -258.9 ps (SS), met at TT, hold -48.4 ps (FF); 254 router markers, 72 DRC markers, 40 LVS shorts | daphne_me r16 |
 | partition IR drop, power | 0.5% | 0.11%, 27.3 mW (`signoff` on the workload) | credit_bank r6 |
 
 The run records are in [runs/](runs/runs.rst), and the sign-off figures of
 both levels in `runs/signoff.csv` (`signoff run signoff/LEVEL.toml --record`,
-runs r11 and r16). Every miss of those runs stands in `signoff/pending` with
-its figure. The partition's run, made again on r11's layout with the
-current RTL, says OPEN. The top's run (r16) said FAIL on its IR drop,
-which was not yet listed, and on the pending rows of `rtl` and port skew,
-which no longer failed and are removed; no run has read the pending file
-since. The rows without a colon are our own checks.
+runs r19 and r16). Every miss of those runs stands in `signoff/pending` with
+its figure. The partition's run of r19 reads the current pending file. The
+top's run (r16) said FAIL on its IR drop, which was not yet listed, and on
+the pending rows of `rtl` and port skew, which no longer failed and are
+removed; no run of the top has read the pending file since. The rows
+without a colon are our own checks.
 Figures that rest on the fakeram SRAM views are estimates, since those views
 have a typical corner only.
 
@@ -67,16 +71,23 @@ have a typical corner only.
   sign-off bar of 60,000 (1.5 times the planned 40,000) but more than twice
   the estimate of 20,000. The largest unit is the rate table in `cfg_engine`
   (about 8,250 cells).
-- The partition repairs setup and hold on global-route parasitics (run r8),
-  and detailed routing does not converge at the top of column 2 beside S2's
-  pin side, where the band's moved gates pack one logic cone into a 2 by
-  2.2 um patch (107 markers after 15 iterations, run r11). The route ECO
-  (`make route-eco-credit_bank`) now runs through on that database (run
-  r14): setup -305 to -125 ps and hold -20.9 to +4.3 ps on extracted
-  parasitics, but its own routing leaves 1,833 markers after four
-  iterations, and with more iterations it stops in the fifth on a pin
-  without an access point (DRT-1231). It is not yet part of the flow, and
-  r11 stays the partition of record. Keeping the moved gates apart is the next change.
+- The partition repairs setup and hold on global-route parasitics (run r8).
+  Up to run r18 its detailed routing did not converge at the top of column
+  2 beside S2's pin side, where the band's moved gates pack one logic cone
+  into a 2 by 2.2 um patch (107 markers after 15 iterations in r11, 130 in
+  r18). With its clock nets routed before the signals (run r19) the same
+  placement leaves 7 markers there and no short. The route ECO (`make
+  route-eco-credit_bank`) ran through on r11's database (run r14): setup
+  -305 to -125 ps and hold -20.9 to +4.3 ps on extracted parasitics, but its
+  own routing left 1,833 markers after four iterations, and with more
+  iterations it stopped in the fifth on a pin without an access point
+  (DRT-1231). It is not yet part of the flow and has not been run on r19.
+- The partition's setup miss (-272.4 ps at the slow corner in r19, 720
+  endpoints) is on the write-data nets into S2. In r19 more pins break the
+  slew limit than in r18 (318 against 133); not traced.
+  With the clock routed first, the step's repair reads the clock nets
+  without parasitics, since they are special wires there; it repaired
+  setup to -179 ps on that reading.
 - The partition's routing rests on one placement. The outline of 52.0%,
   8 sites narrower than r11's, moved 456 gates that join both SRAM pairs
   into the band (r11: 250), and global routing left 1,000 to 2,000
@@ -96,10 +107,14 @@ have a typical corner only.
   signals are routed (`flow/common/clock_first.tcl`, run r15). The
   partition pins then lie within 7.3 ps at global route, but the registers
   are reached 783 ps (r15) and 768 ps (r16) after the port at the slow
-  corner in the flat run, over the 595 ps limit, since the partition's own
-  tree path is 379 ps, and the partition's registers spread over about
-  200 ps. Shortening that path and balancing the partition's gated
-  branches, or speeding up the top's trunk, is the next change.
+  corner in the flat run, over the 595 ps limit, since the tree path of
+  partition r11 was 379 ps and its registers spread over about 200 ps. The
+  partition's tree itself was within 40 ps; routing among the signals made
+  its upper nets 2 to 2.5 times longer (run r19). The partition now routes
+  its clock first as well: in r19 its registers see the clock 256 to 310 ps
+  after its port (r18: 258 to 426 ps). No top has been built on r19's
+  views, so the insertion delay and the skew across both levels are not
+  yet measured with it.
 - The route ECO stops at the top with GRT-0228 (an edge usage below zero in
   the incremental global route, run r15), so the top's setup and hold (r15,
   r16) are those of the flow's repair before routing.
@@ -107,8 +122,10 @@ have a typical corner only.
   top rail lay 0.048 um under the end of the M5 straps, which stop at the
   partitions' halo, and took 8 via stacks where the rails below it take 109.
   The flow now ends the rows 1.3 um short of the partitions in y; a
-  floorplan with it gives each rail near the spine's edges 109 via stacks, and run r17
-  with it had not reached sign-off at the time of writing. The top's VSS
+  floorplan with it gives each rail near the spine's edges 109 via stacks.
+  Run r17 with it was stopped in detailed routing, and run r18 (from a
+  clean checkout at 273e86a) was in detailed routing at the time of
+  writing; neither has reached sign-off. The top's VSS
   drop of 2.69% inside `u_bank_4` (r15: 2.43%) is over its 2.5% share and
   was not traced.
 - Synthesis recoded the bus state of `cfg_ahb` one-hot with an all-zero code
@@ -145,24 +162,24 @@ shift through every chain, the four-state reset check, SLVT share, hold-buffer
 area, flat timing across both levels and the IR drop summed over the levels.
 It has not yet run to its end from a clean checkout, so its run time is
 known only by parts, about 8 hours in all at 4 to 11 threads, longer than a
-working session. A run from a clean clone at commit 67fec3e on 4 threads
-rebuilt partition r11 exactly: its routed database has the same MD5 sum as
-r11's (global routing 52 minutes, partly on one core beside a CI trial;
-detailed routing 1 hour 53 minutes). It then stopped at the routed check,
-on 1,964 supply pins of buffers that the global-route step's repair had
-left unconnected (the final report connected them, so r11's GDS was not
-affected). The partition now joins them after global routing (commit
-4bf7b22); the clone, brought to that commit, ran the partition's global
-route again in 33 minutes and its detailed routing in 1 hour 42 minutes,
-passed the routed and final checks (130 router markers, r11: 107) and
-wrote the views, and was building the top at the time of writing. Two earlier clean runs, with the partition outline of 52.0%,
-were stopped in global routing (runs r16a and r16b). The partition took
-about 2 hours 40 minutes to GDS at 8 threads (run r11) and its `signoff`
-run 20 minutes at 6 jobs. The top, from synthesis to the global route,
-took 1 hour 38 minutes at 11 threads, its detailed routing 2 hours 18
-minutes, the final report and GDS 10 minutes (run r16); its `signoff` run
-took 62 minutes at 9 jobs, the flat run about 15 minutes and the top's
-scan shift 5 minutes.
+working session; a run is continued by calling `make signoff` again, and
+the saved stages are kept. Run r18, a clean clone at commit 273e86a with
+an empty HOME, built the partition at 4 threads (clock tree 8 minutes,
+global route 33 minutes, detailed route 1 hour 42 minutes, about 2 hours
+40 minutes with the checks) and wrote its views; its sign-off run took 41
+minutes at 4 jobs. Continued in a later session at 11 threads, the views
+step wrote the views again and the top's flow began again from synthesis;
+the views are now written only when the routed partition is newer (commit
+4fb1053). The top then took 1 hour 37 minutes from its synthesis to the end
+of its global route with the checks (the flow's times: placement 24
+minutes, tree 12 minutes, global route 29 minutes), and was in detailed
+routing at the time of writing (r16: 2 hours 18 minutes at 11 threads, the final
+report and GDS 10 minutes, `signoff` 62 minutes at 9 jobs, the flat run
+about 15 minutes and the top's scan shift 5 minutes). Runs r16a and r16b,
+clean runs with the partition outline of 52.0%, were stopped in global
+routing. With the clock routed first (run r19), the partition's global
+route took 38 minutes and its detailed route 1 hour 8 minutes at 4
+threads.
 
 Other targets:
 
