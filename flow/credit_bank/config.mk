@@ -107,8 +107,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(COMMON_DIR)/repair_after_tree.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# Level balancing puts as many buffers above the flops behind a clock gate as
-# above the ungated ones, which the stock tree left 217 ps apart.
+# The tool reports -balance_levels as obsolete (CTS-0132); the tree builder
+# balances latency itself (CTS-0033, 11 delay buffers in run r11), and the
+# registers came within 37 ps of each other on estimates after the tree.
 # The root nets are left without the double-spacing rule: with it, every
 # round of the global router's congestion repair dropped the rule again and
 # restarted, which took over 40 minutes.
