@@ -153,8 +153,9 @@ levels, the reference model's self-test, the partition through global placement,
 the early sign-off of both levels, the floorplan check on the placed partition,
 the four-state reset check, the partition's scan shift, and our own checks on
 bad inputs. A run on a clean clone with an empty HOME took 35 minutes on 8
-cores (commit c4871cf) and 46 minutes on 3 cores (commit 129bd7a; the
-commits after it change the sign-off target and documents only).
+cores (commit c4871cf), 46 minutes on 3 cores (commit 129bd7a) and 44
+minutes on 4 cores (commit a4f0611; the one commit after it changes a
+comment).
 
 `make signoff` builds both levels to GDS, writes the partition views from its
 routed database, runs `signoff` on both levels and then our own checks: scan
