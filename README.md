@@ -124,7 +124,7 @@ have a typical corner only.
   The flow now ends the rows 1.3 um short of the partitions in y; a
   floorplan with it gives each rail near the spine's edges 109 via stacks.
   Run r17 with it was stopped in detailed routing, and run r18 (from a
-  clean checkout at 273e86a) was in detailed routing at the time of
+  clean checkout at 273e86a) had finished detailed routing at the time of
   writing; neither has reached sign-off. The top's VSS
   drop of 2.69% inside `u_bank_4` (r15: 2.43%) is over its 2.5% share and
   was not traced.
@@ -173,8 +173,9 @@ step wrote the views again and the top's flow began again from synthesis;
 the views are now written only when the routed partition is newer (commit
 4fb1053). The top then took 1 hour 37 minutes from its synthesis to the end
 of its global route with the checks (the flow's times: placement 24
-minutes, tree 12 minutes, global route 29 minutes), and was in detailed
-routing at the time of writing (r16: 2 hours 18 minutes at 11 threads, the final
+minutes, tree 12 minutes, global route 29 minutes); its detailed routing
+ended after 12 iterations with 700 markers (r16: 254), and its later
+steps were running at the time of writing (r16: 2 hours 18 minutes at 11 threads, the final
 report and GDS 10 minutes, `signoff` 62 minutes at 9 jobs, the flat run
 about 15 minutes and the top's scan shift 5 minutes). Runs r16a and r16b,
 clean runs with the partition outline of 52.0%, were stopped in global
