@@ -64,6 +64,7 @@ clock tree 12 min 16 s (setup -29.5 ps after its repair, hold +11.0 /
 report at global route (clock nets without parasitics): overflow 4,
 setup -286.0 ps / TNS -21.2 ns at the slow corner, 16 of 124 clock gate
 enables failing (worst -165.6 ps), hold -23.1 ps slow and -14.0 ps fast.
-Detailed routing stopped after its 12 iterations with 700 markers
+Detailed routing took 3 h 11 min at 11 threads (r16: 2 h 18 min) and
+stopped after its 12 iterations with 700 markers
 (r16: 254; 1,017 after iteration 10, 808 after 11). The steps after it
 were running when this record was written.
