@@ -83,7 +83,9 @@ export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/report_clock.tcl
 # The clock nets are routed alone first, and the signals around them
 # (clock_first.tcl). The clock report of this step then reads the clock
 # without parasitics, since its nets are special wires there.
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/clock_first.tcl
+# global_route.tcl keeps a larger reserve on M2 and M3 for the step, then
+# sources clock_first.tcl.
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(COMMON_DIR)/clock_first.tcl
 export CLOCK_ROUTE_END_ITERATION = 20
 
