@@ -64,7 +64,9 @@ route-%: cts-%
 # Setup and hold repaired once more on extracted parasitics of the routed
 # database, with only the nets of changed cells routed again. The router's
 # result is kept as 5_2_route_drt.odb. Not yet part of route-%, since no
-# run of it has reached its end.
+# run of it has reached its end. With ROUTE_ECO_REWIRE=signals in the
+# environment, every signal net is routed again from its guides (set
+# ROUTE_ECO_END_ITERATION to the full route's count then).
 route-eco-%:
 	cp $(call flow_results,$*)/5_2_route.odb $(call flow_results,$*)/5_2_route_drt.odb
 	$(call flow_make,$*,$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl \

@@ -191,6 +191,26 @@ foreach net [$block getNets] {
 puts "eco: [dict size $changed_cells] cells added, moved or resized, [dict size $touched] nets to route again"
 puts "eco: $restored wires restored, $unrouted nets without wires"
 
+# SIGNALS ROUTED AGAIN
+# With ROUTE_ECO_REWIRE = signals, every signal net gives up its wire and
+# keeps its guides, and the detailed router routes them all again; the
+# clock nets keep theirs. With the wires of untouched nets restored, the
+# router stopped in its fifth iteration on an unchanged pin without an
+# access point (DRT-1231, run r14).
+if {[info exists ::env(ROUTE_ECO_REWIRE)] && $::env(ROUTE_ECO_REWIRE) ne ""} {
+  if {$::env(ROUTE_ECO_REWIRE) ne "signals"} {
+    error "eco: ROUTE_ECO_REWIRE = $::env(ROUTE_ECO_REWIRE), expected signals or nothing"
+  }
+  set rewired 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rewired
+    }
+  }
+  puts "eco: $rewired signal wires removed, to be routed again from their guides"
+}
+
 # DETAILED ROUTE
 # Layers come from set_routing_layers in FASTROUTE_TCL, since detailed_route
 # no longer takes them (DRT-0509). Nets that still have wires are skipped in
