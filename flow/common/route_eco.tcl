@@ -94,13 +94,19 @@ grt::have_routes
 
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 # ROUTE_ECO_REPAIR = hold leaves setup alone: at the top, setup repair stopped
-# in the incremental global route with GRT-0228 (run r15).
-set repair_kinds {setup hold}
+# in the incremental global route with GRT-0228 (run r15). design repairs
+# slew and load first: the routed partition broke the slew limit on 318
+# pins (run r19), and the top on 758 (run r16).
+set repair_kinds {design setup hold}
 if {[info exists ::env(ROUTE_ECO_REPAIR)]} {
   set repair_kinds $::env(ROUTE_ECO_REPAIR)
 }
 foreach kind $repair_kinds {
-  repair_timing_helper -$kind
+  switch -- $kind {
+    design {repair_design_helper}
+    setup - hold {repair_timing_helper -$kind}
+    default {error "eco: ROUTE_ECO_REPAIR names $kind, expected design, setup or hold"}
+  }
 }
 puts "eco: slack after repair, changed nets estimated"
 report_worst_slack -max
