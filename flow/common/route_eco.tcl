@@ -98,6 +98,17 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3
 # slew and load first: the routed partition broke the slew limit on 318
 # pins (run r19), and the top on 758 (run r16).
 set repair_kinds {design setup hold}
+# The top's tree marks its clock drivers dont_touch, clock gates among
+# them, and the resizer then refuses a buffer in front of a gate's enable
+# (RSZ-3006, run r22). They are freed for the repair, and any that it
+# resized takes its own cell back afterwards.
+set held_drivers {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held_drivers $inst [[$inst getMaster] getName]
+    $inst setDoNotTouch 0
+  }
+}
 if {[info exists ::env(ROUTE_ECO_REPAIR)]} {
   set repair_kinds $::env(ROUTE_ECO_REPAIR)
 }
@@ -108,6 +119,15 @@ foreach kind $repair_kinds {
     default {error "eco: ROUTE_ECO_REPAIR names $kind, expected design, setup or hold"}
   }
 }
+set drivers_restored 0
+foreach {inst master} $held_drivers {
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [$db findMaster $master]
+    incr drivers_restored
+  }
+  $inst setDoNotTouch 1
+}
+puts "eco: [expr {[llength $held_drivers] / 2}] dont_touch cells freed for repair, $drivers_restored given their own cell back"
 puts "eco: slack after repair, changed nets estimated"
 report_worst_slack -max
 report_worst_slack -min
