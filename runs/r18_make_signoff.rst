@@ -66,5 +66,35 @@ setup -286.0 ps / TNS -21.2 ns at the slow corner, 16 of 124 clock gate
 enables failing (worst -165.6 ps), hold -23.1 ps slow and -14.0 ps fast.
 Detailed routing took 3 h 11 min at 11 threads (r16: 2 h 18 min) and
 stopped after its 12 iterations with 700 markers
-(r16: 254; 1,017 after iteration 10, 808 after 11). The steps after it
-were running when this record was written.
+(r16: 254; 1,017 after iteration 10, 808 after 11). The session ended
+during the routed check that follows.
+
+Resumed steps
+-------------
+
+In the next session the remaining steps of ``make signoff`` at 273e86a
+ran from the clone as they stand in its Makefile, starting with the
+top's step (``scripts/run_steps.sh`` with the same step list from
+"daphne_me to GDS" on, 4 threads and 4 sign-off jobs, cores 0 to 3),
+since calling ``make signoff`` again would have rewritten the partition's
+views at that commit and restarted the top:
+
+* daphne_me to GDS: passed in 2,721 s (the checks of every stage again,
+  then fill, final report, GDS and the final check from the routed
+  database).
+* sign-off credit_bank: 1,815 s, OPEN with the same misses as the
+  partition's earlier run above.
+* sign-off daphne_me: stopped by hand after 2 h 17 min, while its drc
+  check ran, to free the cores for run r20's sign-off (r20 is the same
+  top flow with a changed global-route reserve, and routes clean). The
+  steps after it (scan shifts, four-state reset, SLVT share, hold-buffer
+  area, flat timing, IR sum, floorplan check) did not run.
+
+So ``make signoff`` has still not run from end to end in one go. By
+parts, at the thread counts above: partition to GDS about 2 h 40 min
+(4 threads, the flow's stage times above and the checks), its views
+2 min, top to GDS 1 h 37 min to the end of global route, 3 h 11 min of
+detailed route (11 threads) and the resumed step's 45 min at 4 threads
+(which repeats the checks of the earlier stages), partition sign-off 30
+to 41 min at 4 jobs; the top's sign-off takes longer than the 2 h 17 min
+that ran.
