@@ -297,6 +297,28 @@ placement timing uses). Area is standard cells and taps.
      - 7 (router's count); no deck marker, no LVS short
      - 20,260 placed
      - 3,003
+   * - r20
+     - daphne_me
+     - 12
+     - GDS on r19's views with the larger M2 and M3 reserve at global route (10 threads), sign-off and flat run
+     - -528.3 (SS), -67.3 (TT)
+     - -108.6
+     - -31.5 ps (FF)
+     - 12 after 15 rounds
+     - 0 (router's count, 9 iterations); no LVS short
+     - 6,430 hold buffers after the tree
+     - 8,780
+   * - r21
+     - credit_bank
+     - n/a
+     - route ECO on r19's routed database, every signal routed again (4 threads), own extraction
+     - -92.7 (SS)
+     - -4.1
+     - -8.8 ps (slow, the ECO's one corner)
+     - not run
+     - 540 (router's count, 15 iterations)
+     - 195 cells added, moved or resized
+     - not recorded
 
 Records:
 
@@ -321,4 +343,7 @@ Records:
 * ``r17_daphne_me_rows.rst``: the top with its rows clear of the partitions' halo, after the spine rail of r16 without vias, through global route.
 * ``r18_make_signoff.rst``: ``make signoff`` from a clean checkout at 273e86a: the partition to GDS and its sign-off run, and the top rebuilt on its views.
 * ``r19_credit_bank_clock_first.rst``: why the partition's registers spread over 170 ps once routed, and the partition with its clock nets routed first.
+* ``r20_daphne_me_layer_reserve.rst``: why r18's top routing left 700 markers at the spine's centre, and the top on r19's views with a larger M2 and M3 reserve at global route, to sign-off and the flat run.
+* ``r21_credit_bank_route_eco.rst``: the partition's route ECO with every signal routed again.
+* ``r22_daphne_me_route_eco.rst``: the route ECO on r20's routed top, past RSZ-3006 and the incremental global route.
 * ``bench_mutants.rst``: the mutant runs of both sign-off configurations, the bench cases added for survivors, and the reasons for those left.

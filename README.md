@@ -11,7 +11,7 @@ pair in one cycle, and grants or skips. Grants leave as fill records to the
 publisher and as consumed quantities back to the book engine. Limits, rates and
 counters sit behind an AHB-Lite port on its own 250 MHz clock.
 
-![daphne_me after routing, run r16](runs/r16/daphne_me_routed.png)
+![daphne_me after routing, run r20](runs/r20/daphne_me_routed.png)
 
 The design is **not signed off**. Both levels reach GDS, and `signoff` fails
 or stays open on each. The partition (run r19, its clock nets routed before
@@ -19,18 +19,14 @@ the signals) misses setup by 272 ps at the slow corner on write-data paths
 into S2 and meets hold at every corner; detailed routing leaves 7 markers
 at S2's pin edge, with no routing short, deck marker or LVS short. Its
 clock latency is 264 ps and its skew 51 ps (run r18 without that change:
-311 ps and 158 ps). The top (run r16, on the die that follows from the
-partition's outline, built on the views of partition r11) misses setup by
-259 ps at the slow corner, worst into a clock gate enable of a context, and
-hold by 48 ps at the fast corner. Its detailed routing leaves 254 markers
-in the spine after 12 iterations, seen as 72 DRC markers and 40 LVS
-shorts, and its IR drop reads 4.24% on VDD, all of it on one spine rail
-that the grid's vias did not reach; the flow now ends the rows clear of
-the partitions (commit 273e86a), and no top routed with that change has
-reached sign-off yet. The `rtl` check and the gate-level bench pass on
-r16's final netlist. The flat run across both levels (r16 with partition
-r11) puts the insertion delay at 768 ps and the skew at 279 ps, against
-595 and 100 ps; no top has been built on r19's views yet.
+311 ps and 158 ps). The top (run r20, built on r19's views, with a larger
+reserve on M2 and M3 at global route) routes without a marker in 9
+iterations, has no LVS short and passes the IR check (r16: 254 markers, 40
+LVS shorts, 4.24% on VDD); it misses setup by 528 ps at the slow corner,
+since nothing repairs it after global route, and hold by 31.5 ps at the
+fast corner. The flat run across both levels (r20 with partition r19)
+puts the insertion delay at 683 ps and the skew at 199 ps, against 595
+and 100 ps (r16 with partition r11: 768 and 279 ps).
 
 ## Targets and results
 
@@ -43,25 +39,26 @@ r11) puts the insertion delay at 768 ps and the skew at 279 ps, against
 | synthesized cells per level | at most 1.5 times the planned 40,000 | partition 18,672, top 44,623 at 12 contexts | credit_bank r11, daphne_me r16 (`signoff` figure) |
 | partition utilization | 52% | 52.6% (`signoff` placement figure) | credit_bank r6 |
 | die outline | 2:1, channels at most 12 um | 586.1 by 293.1 um, channels 11.772 um, spine 32.5 um (`make floorplan-check` passes) | daphne_me r16 (580.4 by 290.6 um, 10 um channels up to r15) |
-| SLVT share | at most 32% | partition 16.8%, top 6.9%, overall 14.3% (final databases) | credit_bank r11, daphne_me r16 |
+| SLVT share | at most 32% | partition 16.4%, top 6.9%, overall 14.0% (final databases, `make slvt-share`) | credit_bank r19, daphne_me r20 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 at both levels | `make ci` |
 | coverage, lines and branches | 90% | partition 100%, top 99.5% and 99.4% | `make ci` |
 | partition clock tree: latency, skew, hold buffers | 300 ps, 40 ps, under 10% | latency 263.6 ps, skew 50.7 ps (`signoff` figures; skew missed; r18 without the clock routed first: 310.7 ps, 158.3 ps) | credit_bank r19 |
-| insertion delay and skew across both levels | 595 ps, 100 ps | 768.2 ps and 278.7 ps (slow), 528.8 ps and 204.1 ps (fast), missed | flat run, daphne_me r16 with credit_bank r11 |
-| hold buffers | under 10% of cell area per level | partition 2.28%, top 5.97% (final databases) | credit_bank r11, daphne_me r16 |
+| insertion delay and skew across both levels | 595 ps, 100 ps | 682.5 ps and 198.6 ps (slow), 465.5 ps and 140.7 ps (fast), missed (r16 with r11: 768.2 and 278.7 ps slow) | flat run, daphne_me r20 with credit_bank r19 |
+| hold buffers | under 10% of cell area per level | partition 0.94%, top 5.34% (final databases, `make hold-buffer-area`) | credit_bank r19, daphne_me r20 |
 | IR drop over both levels | 3% | VDD 4.24% (top) + 0.18% (partition) = 4.42%, missed on one spine rail without vias; VSS 2.85% (r15: VSS 2.59%, VDD 1.41%) | daphne_me r16, credit_bank r11 |
 | setup and hold at both corners, DRC, LVS | none failing | partition: setup -272.4 ps (SS), met at TT, hold met; 7 router markers at S2's pin edge, no DRC marker, no LVS short | credit_bank r19 |
-| | | top: setup -258.9 ps (SS), met at TT, hold -48.4 ps (FF); 254 router markers, 72 DRC markers, 40 LVS shorts | daphne_me r16 |
+| | | top: setup -528.3 ps (SS), -67.3 ps (TT), hold -31.5 ps (FF); no router marker, no deck marker on the 354 windows drawn, no LVS short (r16: -258.9 ps, -48.4 ps, 254 router markers, 72 DRC markers, 40 LVS shorts) | daphne_me r20 |
 | partition IR drop, power | 0.5% | 0.11%, 27.3 mW (`signoff` on the workload) | credit_bank r6 |
 
 The run records are in [runs/](runs/runs.rst), and the sign-off figures of
 both levels in `runs/signoff.csv` (`signoff run signoff/LEVEL.toml --record`,
-runs r19 and r16). Every miss of those runs stands in `signoff/pending` with
-its figure. The partition's run of r19 reads the current pending file. The
-top's run (r16) said FAIL on its IR drop, which was not yet listed, and on
-the pending rows of `rtl` and port skew, which no longer failed and are
-removed; no run of the top has read the pending file since. The rows
-without a colon are our own checks.
+runs r19 and r16; r20's top run was not recorded there, and its figures
+are in its run record). Every miss of those runs stands in
+`signoff/pending` with its figure. The partition's run of r19 reads the
+current pending file. The top's run of r20 said FAIL on the pending rows of
+routing, LVS shorts and IR drop, under which nothing failed any more; those
+rows are removed, and the top's other rows now cite r20. The rows without
+a colon are our own checks.
 Figures that rest on the fakeram SRAM views are estimates, since those views
 have a typical corner only.
 
@@ -81,7 +78,11 @@ have a typical corner only.
   -305 to -125 ps and hold -20.9 to +4.3 ps on extracted parasitics, but its
   own routing left 1,833 markers after four iterations, and with more
   iterations it stopped in the fifth on a pin without an access point
-  (DRT-1231). It is not yet part of the flow and has not been run on r19.
+  (DRT-1231). Run r21 ran it on r19 with every signal routed again from
+  the ECO's guides (`ROUTE_ECO_REWIRE=signals`) and with slew repair
+  first: setup -272.4 to -92.7 ps and TNS -42.6 to -4.1 ns on its own
+  extraction, but 540 markers after 15 iterations in the same patch (r19:
+  7). It is not yet part of the flow.
 - The partition's setup miss (-272.4 ps at the slow corner in r19, 720
   endpoints) is on the write-data nets into S2. In r19 more pins break the
   slew limit than in r18 (318 against 133); not traced.
@@ -112,22 +113,38 @@ have a typical corner only.
   partition's tree itself was within 40 ps; routing among the signals made
   its upper nets 2 to 2.5 times longer (run r19). The partition now routes
   its clock first as well: in r19 its registers see the clock 256 to 310 ps
-  after its port (r18: 258 to 426 ps). No top has been built on r19's
-  views, so the insertion delay and the skew across both levels are not
-  yet measured with it.
-- The route ECO stops at the top with GRT-0228 (an edge usage below zero in
-  the incremental global route, run r15), so the top's setup and hold (r15,
-  r16) are those of the flow's repair before routing.
+  after its port (r18: 258 to 426 ps). With the top built on r19's views
+  (run r20) the flat run reads 682.5 ps of insertion delay and 198.6 ps of
+  skew at the slow corner: the partitions' registers at 484 to 620 ps and
+  the top's at 557 to 682 ps.
+- The top's detailed routing left 254 (r16) and 700 (r18) markers, most
+  of them on M2 and M3 at the spine's centre, where the contexts'
+  `record_quantity` registers meet the gates that select among them. The
+  global route now keeps half of M2 and 30% of M3 (run r20): the router
+  then ended with no marker after 9 iterations in 1 hour 16 minutes at 10
+  threads. Setup at the slow corner fell from -258.9 ps (r16) to -528.3 ps,
+  on nets that the global route took round (the worst, a flop output of
+  66 fF over a 60 um pin span); the top has no repair after global route,
+  and whether the reserve or the new placement made the detours was not
+  separated.
+- The route ECO stopped at the top with GRT-0228 (an edge usage below zero
+  in the incremental global route, run r15). Run r22 runs it on r20's
+  routed top, with the clock drivers' dont_touch lifted for its repair
+  (repair_design had stopped at a clock gate's enable with RSZ-3006): the
+  repair got past the incremental global route, with setup -528.3 to
+  -47.6 ps and hold -31.0 to -1.0 ps on its estimate, and its detailed
+  route was still running at the time of writing.
 - The top's IR drop read 4.24% on VDD in run r16 against 2.5%: the spine's
   top rail lay 0.048 um under the end of the M5 straps, which stop at the
   partitions' halo, and took 8 via stacks where the rails below it take 109.
   The flow now ends the rows 1.3 um short of the partitions in y; a
   floorplan with it gives each rail near the spine's edges 109 via stacks.
-  Run r17 with it was stopped in detailed routing, and run r18 (from a
-  clean checkout at 273e86a) had finished detailed routing at the time of
-  writing; neither has reached sign-off. The top's VSS
-  drop of 2.69% inside `u_bank_4` (r15: 2.43%) is over its 2.5% share and
-  was not traced.
+  Run r20's sign-off run read 0.59% on VDD, but with 12.1 mW in all: no
+  run of the partition had judged its GDS in that run's folder, so the
+  eight copies counted no power (r16 recorded 231 mW with them). A second
+  sign-off run of r20, after the partition's own run there, was under way
+  at the time of writing; the top's drop with the partitions' power, and
+  the VSS drop of 2.69% inside `u_bank_4` in r16, are not yet judged.
 - Synthesis recoded the bus state of `cfg_ahb` one-hot with an all-zero code
   that reset cannot leave (run r12). Run r15 kept every state machine in
   the RTL's encoding (`-nofsm`); the gate-level bench passed, but the `rtl`
@@ -154,8 +171,8 @@ the early sign-off of both levels, the floorplan check on the placed partition,
 the four-state reset check, the partition's scan shift, and our own checks on
 bad inputs. A run on a clean clone with an empty HOME took 35 minutes on 8
 cores (commit c4871cf), 46 minutes on 3 cores (commit 129bd7a) and 44
-minutes on 4 cores (commit a4f0611; the one commit after it changes a
-comment).
+minutes on 4 cores (commit a4f0611) and 46 minutes on 4 cores shared
+with other runs (commit 6d89729, 14 of 14 steps).
 
 `make signoff` builds both levels to GDS, writes the partition views from its
 routed database, runs `signoff` on both levels and then our own checks: scan
@@ -174,10 +191,16 @@ the views are now written only when the routed partition is newer (commit
 4fb1053). The top then took 1 hour 37 minutes from its synthesis to the end
 of its global route with the checks (the flow's times: placement 24
 minutes, tree 12 minutes, global route 29 minutes); its detailed routing
-ended after 12 iterations with 700 markers (r16: 254), and its later
-steps were running at the time of writing (r16: 2 hours 18 minutes at 11 threads, the final
-report and GDS 10 minutes, `signoff` 62 minutes at 9 jobs, the flat run
-about 15 minutes and the top's scan shift 5 minutes). Runs r16a and r16b,
+ended after 12 iterations with 700 markers in 3 hours 11 minutes (r16:
+254 in 2 hours 18 minutes at 11 threads). Resumed in the next session
+from its top step at 4 threads, the top reached GDS in 45 minutes, the
+partition's sign-off run took 30 minutes at 4 jobs, and the top's
+sign-off run was stopped after 2 hours 17 minutes to free the cores for
+run r20 (r16: `signoff` 62 minutes at 9 jobs; r20: 107 minutes at 6 jobs,
+most of it in drc). The flat run takes about 15 minutes and the top's
+scan shift 5 minutes. With the larger M2 and M3 reserve (run r20) the
+top's detailed route took 1 hour 16 minutes at 10 threads, and the top
+3 hours 20 minutes from synthesis to GDS. Runs r16a and r16b,
 clean runs with the partition outline of 52.0%, were stopped in global
 routing. With the clock routed first (run r19), the partition's global
 route took 38 minutes and its detailed route 1 hour 8 minutes at 4
@@ -189,10 +212,11 @@ Other targets:
   through detailed placement, with databases per stage under `build/LEVEL/`.
 - `make clock-report-daphne_me`: the top's clock arrivals and slack on its
   global-route database, with the clock nets restored from their own route.
-- `make route-eco-LEVEL`: setup and hold repair on the routed database with
-  extracted parasitics, routing only the changed nets again (run r14 on the
-  partition of run r11; not part of `route-LEVEL`; stops at the top with
-  GRT-0228, run r15).
+- `make route-eco-LEVEL`: slew, setup and hold repair on the routed
+  database with extracted parasitics, routing only the changed nets again,
+  or every signal with `ROUTE_ECO_REWIRE=signals` in the environment (runs
+  r14 and r21 on the partition, r22 on the top; not part of
+  `route-LEVEL`).
 - `make model`: the Murphi models of the walk protocol and the bank pipeline
   (needs the Debian package `rumur`, which the target installs); outside CI.
 - `make runs-picture-LEVEL RUN=rN PICTURE_RESOLUTION=0.16`: the layout pictures
