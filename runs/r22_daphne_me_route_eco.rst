@@ -51,6 +51,7 @@ lost their wires, and 1,007 wires were restored. The incremental global
 route got through without GRT-0228.
 
 The detailed router's first iteration (4 threads) took about 70 minutes
-and left 58,038 markers; the run was in its second iteration at the time
-of writing and will not end within this working session. Its result is
-not judged here.
+and left 58,038 markers. The run was stopped in its second iteration,
+since its eight iterations would not have ended within the working
+session, to free its cores for a CI run. Its routing is not judged; the
+repair's figures above stand on the resizer's estimates only.

@@ -132,8 +132,9 @@ have a typical corner only.
   routed top, with the clock drivers' dont_touch lifted for its repair
   (repair_design had stopped at a clock gate's enable with RSZ-3006): the
   repair got past the incremental global route, with setup -528.3 to
-  -47.6 ps and hold -31.0 to -1.0 ps on its estimate, and its detailed
-  route was still running at the time of writing.
+  -47.6 ps and hold -31.0 to -1.0 ps on its estimate; its detailed route
+  left 58,038 markers after the first iteration (70 minutes at 4
+  threads) and was stopped in the second, so its routing is not judged.
 - The top's IR drop read 4.24% on VDD in run r16 against 2.5%: the spine's
   top rail lay 0.048 um under the end of the M5 straps, which stop at the
   partitions' halo, and took 8 via stacks where the rails below it take 109.
