@@ -152,12 +152,22 @@ Own checks in the worktree:
 * ``make x-after-reset`` passes (54 control signals known in every cycle).
 * ``make floorplan-check`` passes at both levels (partition 51.8%; its
   placed database copied from r19's build).
-* ``make ir-sum`` was not run, since the top's IR figure lacks the
-  partitions' power.
+* ``make ir-sum`` was not run on the first pass, whose top figure lacks
+  the partitions' power; see the second pass.
 
-A second sign-off pass in the worktree, the partition's own run with its
-synthesis netlist and then the top with ``--record`` reading the pending
-file as changed here, was started at the time of writing.
+Second sign-off pass
+--------------------
+
+In the same worktree, with the partition's synthesis netlist copied in:
+the partition's own run on r19's GDS (``-j 10``, 14 minutes) says OPEN on
+routing, slack and electrical, with r19's figures (setup -272.4 ps, hold
++8.2 ps, latency 263.6 ps, skew 50.7 ps, 27.3 mW, IR 0.13%). Then the top
+with ``--record`` (``-j 10``, its own ``--out``, reading the pending file
+as changed after the first pass): each partition now counts with its own
+run's 27.3 mW; VDD drops 1.21%, which passes, and VSS 2.68% against 2.5%,
+at 18.8 mV inside ``u_bank_4`` (72.5, 225.4 um), as in r16 (2.69%), which
+stays pending. Routing, LVS, power and every other check pass; slack,
+electrical and clocks are OPEN with the same figures as the first run.
 
 Conclusions
 -----------

@@ -21,8 +21,9 @@ at S2's pin edge, with no routing short, deck marker or LVS short. Its
 clock latency is 264 ps and its skew 51 ps (run r18 without that change:
 311 ps and 158 ps). The top (run r20, built on r19's views, with a larger
 reserve on M2 and M3 at global route) routes without a marker in 9
-iterations, has no LVS short and passes the IR check (r16: 254 markers, 40
-LVS shorts, 4.24% on VDD); it misses setup by 528 ps at the slow corner,
+iterations, has no LVS short or deck marker, and drops 1.21% on VDD (r16:
+254 markers, 40 LVS shorts, 4.24% on VDD), but still 2.68% on VSS against
+2.5% inside `u_bank_4`; it misses setup by 528 ps at the slow corner,
 since nothing repairs it after global route, and hold by 31.5 ps at the
 fast corner. The flat run across both levels (r20 with partition r19)
 puts the insertion delay at 683 ps and the skew at 199 ps, against 595
@@ -140,12 +141,12 @@ have a typical corner only.
   partitions' halo, and took 8 via stacks where the rails below it take 109.
   The flow now ends the rows 1.3 um short of the partitions in y; a
   floorplan with it gives each rail near the spine's edges 109 via stacks.
-  Run r20's sign-off run read 0.59% on VDD, but with 12.1 mW in all: no
-  run of the partition had judged its GDS in that run's folder, so the
-  eight copies counted no power (r16 recorded 231 mW with them). A second
-  sign-off run of r20, after the partition's own run there, was under way
-  at the time of writing; the top's drop with the partitions' power, and
-  the VSS drop of 2.69% inside `u_bank_4` in r16, are not yet judged.
+  Run r20's second sign-off run, with each partition's own run (27.3 mW
+  each) in its folder, reads 1.21% on VDD, which passes, and 2.68% on VSS
+  against 2.5%, at 18.8 mV inside `u_bank_4`, as in r16 (2.69%); the VSS
+  drop is not traced. (Its first run read 0.59% on VDD with 12.1 mW in
+  all, since no run of the partition had judged the GDS in its folder and
+  the eight copies counted no power.)
 - Synthesis recoded the bus state of `cfg_ahb` one-hot with an all-zero code
   that reset cannot leave (run r12). Run r15 kept every state machine in
   the RTL's encoding (`-nofsm`); the gate-level bench passed, but the `rtl`
@@ -173,7 +174,9 @@ the four-state reset check, the partition's scan shift, and our own checks on
 bad inputs. A run on a clean clone with an empty HOME took 35 minutes on 8
 cores (commit c4871cf), 46 minutes on 3 cores (commit 129bd7a) and 44
 minutes on 4 cores (commit a4f0611) and 46 minutes on 4 cores shared
-with other runs (commit 6d89729, 14 of 14 steps).
+with other runs (commit 6d89729) and 43 minutes on 4 cores (commit
+c4ad5d7; the commits after it change only records, the README and the
+pending rows), 14 of 14 steps each.
 
 `make signoff` builds both levels to GDS, writes the partition views from its
 routed database, runs `signoff` on both levels and then our own checks: scan
