@@ -166,8 +166,16 @@ with ``--record`` (``-j 10``, its own ``--out``, reading the pending file
 as changed after the first pass): each partition now counts with its own
 run's 27.3 mW; VDD drops 1.21%, which passes, and VSS 2.68% against 2.5%,
 at 18.8 mV inside ``u_bank_4`` (72.5, 225.4 um), as in r16 (2.69%), which
-stays pending. Routing, LVS, power and every other check pass; slack,
-electrical and clocks are OPEN with the same figures as the first run.
+stays pending. Routing, LVS, drc (the same 354 windows), power and every
+other check pass; slack, electrical and clocks are OPEN with the same
+figures as the first run, and levels is OPEN since the partition's run
+says OPEN. Verdict: SIGNOFF OPEN, in 60 minutes at 10 jobs; its 18
+figures are in ``runs/signoff.csv`` (power 230.8 mW, setup -0.528 ns,
+hold -0.0315 ns, cell area 8,779.7 um2, wire 920,422 um).
+
+``make ir-sum`` on the two runs (``IR_TOP_REPORT`` naming the top's
+second run) passes: VSS 2.682% + 0.120% = 2.802%, VDD 1.213% + 0.130% =
+1.343%, against 3%.
 
 Conclusions
 -----------

@@ -19,17 +19,17 @@ daphne_me,bench_screens_per_kcycle,1313
 daphne_me,bench_walk_contexts,12
 daphne_me,bench_window_end_ns,31768
 daphne_me,bench_window_start_ns,12952
-daphne_me,cell_area_um2,8796.8
+daphne_me,cell_area_um2,8779.73
 daphne_me,core_area_um2,169809
 daphne_me,die_area_um2,171766
 daphne_me,excepted_endpoints,2558
 daphne_me,exceptions,8
-daphne_me,hold_slack_ns,-0.048408
+daphne_me,hold_slack_ns,-0.031501
 daphne_me,max_delays_ns,15.176
 daphne_me,period_ns,1.176
-daphne_me,power_mw,231.012
+daphne_me,power_mw,230.781
 daphne_me,screens_per_kcycle_scaled,1750.67
-daphne_me,setup_slack_ns,-0.258867
+daphne_me,setup_slack_ns,-0.528291
 daphne_me,synth_cells,44623
 daphne_me,timed_endpoints,47356
-daphne_me,wire_length_um,863549
+daphne_me,wire_length_um,920422

@@ -13,8 +13,9 @@ counters sit behind an AHB-Lite port on its own 250 MHz clock.
 
 ![daphne_me after routing, run r20](runs/r20/daphne_me_routed.png)
 
-The design is **not signed off**. Both levels reach GDS, and `signoff` fails
-or stays open on each. The partition (run r19, its clock nets routed before
+The design is **not signed off**. Both levels reach GDS, and `signoff` stays
+open on each (SIGNOFF OPEN for the partition in run r19 and the top in run
+r20, every miss under a pending row). The partition (run r19, its clock nets routed before
 the signals) misses setup by 272 ps at the slow corner on write-data paths
 into S2 and meets hold at every corner; detailed routing leaves 7 markers
 at S2's pin edge, with no routing short, deck marker or LVS short. Its
@@ -46,20 +47,21 @@ and 100 ps (r16 with partition r11: 768 and 279 ps).
 | partition clock tree: latency, skew, hold buffers | 300 ps, 40 ps, under 10% | latency 263.6 ps, skew 50.7 ps (`signoff` figures; skew missed; r18 without the clock routed first: 310.7 ps, 158.3 ps) | credit_bank r19 |
 | insertion delay and skew across both levels | 595 ps, 100 ps | 682.5 ps and 198.6 ps (slow), 465.5 ps and 140.7 ps (fast), missed (r16 with r11: 768.2 and 278.7 ps slow) | flat run, daphne_me r20 with credit_bank r19 |
 | hold buffers | under 10% of cell area per level | partition 0.94%, top 5.34% (final databases, `make hold-buffer-area`) | credit_bank r19, daphne_me r20 |
-| IR drop over both levels | 3% | VDD 4.24% (top) + 0.18% (partition) = 4.42%, missed on one spine rail without vias; VSS 2.85% (r15: VSS 2.59%, VDD 1.41%) | daphne_me r16, credit_bank r11 |
+| IR drop over both levels | 3% | VSS 2.682% (top) + 0.120% (partition) = 2.802%, VDD 1.343% (`make ir-sum`; r16 with r11: VDD 4.42%, missed) | daphne_me r20, credit_bank r19 |
 | setup and hold at both corners, DRC, LVS | none failing | partition: setup -272.4 ps (SS), met at TT, hold met; 7 router markers at S2's pin edge, no DRC marker, no LVS short | credit_bank r19 |
 | | | top: setup -528.3 ps (SS), -67.3 ps (TT), hold -31.5 ps (FF); no router marker, no deck marker on the 354 windows drawn, no LVS short (r16: -258.9 ps, -48.4 ps, 254 router markers, 72 DRC markers, 40 LVS shorts) | daphne_me r20 |
 | partition IR drop, power | 0.5% | 0.11%, 27.3 mW (`signoff` on the workload) | credit_bank r6 |
 
 The run records are in [runs/](runs/runs.rst), and the sign-off figures of
 both levels in `runs/signoff.csv` (`signoff run signoff/LEVEL.toml --record`,
-runs r19 and r16; r20's top run was not recorded there, and its figures
-are in its run record). Every miss of those runs stands in
-`signoff/pending` with its figure. The partition's run of r19 reads the
-current pending file. The top's run of r20 said FAIL on the pending rows of
-routing, LVS shorts and IR drop, under which nothing failed any more; those
-rows are removed, and the top's other rows now cite r20. The rows without
-a colon are our own checks.
+runs r19 and r20). Every miss of those runs stands in `signoff/pending`
+with its figure. The partition's run of r19 reads the current pending
+file. The top's first run of r20 said FAIL on the pending rows of
+routing, LVS shorts and DRC, under which nothing failed any more; those
+rows are removed. Its second run, with the partition's own run beside it
+and the `--record` flag, says OPEN (no check fails; slack, clocks,
+electrical, IR drop and levels are open under their pending rows). The
+rows without a colon are our own checks.
 Figures that rest on the fakeram SRAM views are estimates, since those views
 have a typical corner only.
 
