@@ -110,13 +110,14 @@ Sign-off and own checks
 
 * routing, lvs, drc and ir fail only on the pending rows of r16 under
   which nothing fails any more: no router marker, no LVS short, no deck
-  marker on the 354 windows drawn of 1,770, and 0.59% on VDD. Those rows
-  are removed, but the IR drop is not credited: the run counted 12.1 mW
+  marker on the 354 windows drawn of 1,770, and 0.59% on VDD. The
+  routing, LVS and DRC rows are removed; the IR drop is not credited: the
+  run counted 12.1 mW
   in all (r16's record: 231 mW), since no run of the partition had judged
   its GDS in the run's folder (a partition run started beside it stopped
   with an error in gatesim, whose synthesis netlist had not been copied
   into the worktree), so the eight copies counted no power. The IR row
-  stays, as not yet judged.
+  stayed, and the second pass below judges it.
 * slack (OPEN): setup -528.3 ps at SS, 1,089 of 23,366 endpoints, 108.6
   ns summed, and -67.3 ps at TT (20 endpoints); hold -31.5 ps at FF (459
   endpoints), -27.2 ps at SS and -26.2 ps at TT, worst from ``ord_data``
