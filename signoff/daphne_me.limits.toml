@@ -55,3 +55,7 @@ output_ns = [0.0, 1.6]
 figure = "screens_per_kcycle_scaled"
 value = "bench_screens_per_kcycle * 16 / min(bench_walk_contexts, 16)"
 min = 1700
+
+[[goal]]
+figure = "die_area_um2"
+max = 171766
