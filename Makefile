@@ -9,10 +9,9 @@ export NUM_CORES ?= 4
 
 # CI
 # A step starts once the steps whose results it reads have passed, so the
-# function runs go beside the flow. The flow keeps NUM_CORES (4) and the two
-# function runs take 7 and 4 sign-off jobs, which fits 15 cores. Later steps
-# start the chain of stage targets again, so they skip a stage check that
-# has passed on the same database (FLOW_RECHECK=0).
+# function runs go beside the flow, and each stage check beside the next
+# stage. The flow keeps NUM_CORES (4) and the two function runs take 7 and 4
+# sign-off jobs, which fits 15 cores.
 CI_TOP_JOBS ?= 7
 CI_PARTITION_JOBS ?= 4
 
@@ -21,20 +20,28 @@ ci:
 	  "function credit_bank" "" "$(MAKE) function-credit_bank SIGNOFF_JOBS=$(CI_PARTITION_JOBS)" \
 	  "function daphne_me" "" "$(MAKE) function-daphne_me SIGNOFF_JOBS=$(CI_TOP_JOBS)" \
 	  "reference model" "" "$(MAKE) model-test" \
-	  "credit_bank placement" "" "$(MAKE) place-credit_bank" \
+	  "credit_bank synthesis" "" "$(MAKE) stage-synth-credit_bank" \
+	  "credit_bank synthesis stage check" "credit_bank synthesis" "$(MAKE) check-synth-credit_bank" \
+	  "credit_bank floorplan" "credit_bank synthesis" "$(MAKE) stage-floorplan-credit_bank" \
+	  "credit_bank floorplan stage check" "credit_bank floorplan" "$(MAKE) check-floorplan-credit_bank" \
+	  "credit_bank placement" "credit_bank floorplan" "$(MAKE) stage-place-credit_bank" \
+	  "credit_bank placement stage check" "credit_bank placement" "$(MAKE) check-place-credit_bank" \
 	  "early credit_bank" "credit_bank placement" "$(MAKE) early-credit_bank" \
 	  "floorplan check" "credit_bank placement" "$(MAKE) floorplan-check" \
 	  "floorplan check on a bad input" "credit_bank placement" "$(MAKE) floorplan-check-bad" \
-	  "credit_bank views" "credit_bank placement" "$(MAKE) $(PARTITION_VIEWS) FLOW_RECHECK=0" \
-	  "credit_bank placement timing" "credit_bank views" "$(MAKE) detail-place-credit_bank FLOW_RECHECK=0" \
-	  "daphne_me synthesis" "credit_bank views" "$(MAKE) synth-daphne_me" \
-	  "early daphne_me" "daphne_me synthesis" "$(MAKE) early-daphne_me" \
-	  "four-state reset" "" "$(MAKE) x-after-reset" \
-	  "four-state reset on a bad input" "" "$(MAKE) x-after-reset-bad" \
 	  "credit_bank scan shift" "credit_bank placement" \
 	    "$(MAKE) scan-shift-credit_bank CHECKS_PARTITION_DATABASE=$(PLACED_PARTITION)" \
 	  "scan shift on a bad input" "credit_bank placement" \
 	    "$(MAKE) scan-shift-bad CHECKS_PARTITION_DATABASE=$(PLACED_PARTITION)" \
+	  "credit_bank detailed placement" "credit_bank placement" "$(MAKE) stage-detail-place-credit_bank" \
+	  "credit_bank detailed placement stage check" "credit_bank detailed placement" "$(MAKE) check-detail-place-credit_bank" \
+	  "credit_bank placement timing" "credit_bank detailed placement" "$(MAKE) placement-timing-credit_bank" \
+	  "credit_bank views" "credit_bank detailed placement" "$(MAKE) views-credit_bank" \
+	  "daphne_me synthesis" "credit_bank views" "$(MAKE) netlist-daphne_me" \
+	  "daphne_me synthesis stage check" "daphne_me synthesis" "$(MAKE) synth-daphne_me" \
+	  "early daphne_me" "daphne_me synthesis" "$(MAKE) early-daphne_me" \
+	  "four-state reset" "" "$(MAKE) x-after-reset" \
+	  "four-state reset on a bad input" "" "$(MAKE) x-after-reset-bad" \
 	  "IR sum on a bad input" "" "$(MAKE) ir-sum-bad"
 
 # The partition as CI places it, with its scan chains stitched.

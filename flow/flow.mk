@@ -18,28 +18,10 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RESULTS_DIR=$(call flow_dir,$(1))/results LOG_DIR=$(call flow_dir,$(1))/logs \
   REPORTS_DIR=$(call flow_dir,$(1))/reports OBJECTS_DIR=$(call flow_dir,$(1))/objects \
   DONT_USE_CELLS='$(2)'
+flow_check = $(call flow_make,$(1),$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/common/check_stage.tcl \
+  RUN_LOG_NAME_STEM=check_$(2) CHECK_STAGE=$(2) CHECK_DATABASE=$(3) run
 
-# STAGE CHECKS
-# A check that passes leaves a stamp beside its log. With FLOW_RECHECK=0 a
-# check whose stamp is newer than its database and the check script is not
-# run again, for make ci, whose later steps start the chain of stage targets
-# anew after its placement step has checked every stage.
-FLOW_RECHECK ?= 1
-flow_check_script = $(CURDIR)/flow/common/check_stage.tcl
-flow_check_stamp = $(call flow_dir,$(1))/logs/check_$(2).passed
-flow_check_run = rm -f $(call flow_check_stamp,$(1),$(2)); \
-  $(call flow_make,$(1),$(FLOW_DONT_USE)) RUN_SCRIPT=$(flow_check_script) \
-  RUN_LOG_NAME_STEM=check_$(2) CHECK_STAGE=$(2) CHECK_DATABASE=$(3) run && touch $(call flow_check_stamp,$(1),$(2))
-ifeq ($(FLOW_RECHECK),0)
-flow_check = if [ -f $(call flow_results,$(1))/$(3) ] && \
-  [ $(call flow_check_stamp,$(1),$(2)) -nt $(call flow_results,$(1))/$(3) ] && \
-  [ $(call flow_check_stamp,$(1),$(2)) -nt $(flow_check_script) ]; then \
-  echo "check $(2) of $(1): passed on this database already"; else $(call flow_check_run,$(1),$(2),$(3)); fi
-else
-flow_check = $(call flow_check_run,$(1),$(2),$(3))
-endif
-
-.PHONY: abstract-credit_bank early-credit_bank early-daphne_me floorplan-check floorplan-check-bad bump-sources
+.PHONY: abstract-credit_bank views-credit_bank early-credit_bank early-daphne_me floorplan-check floorplan-check-bad bump-sources
 
 # SYNTHESIS
 synth-%:
@@ -59,15 +41,48 @@ place-%: floorplan-%
 	$(call flow_make,$*,$(FLOW_DONT_USE)) 3_3_place_gp
 	$(call flow_check,$*,place,3_3_place_gp.odb)
 
-# Detailed placement and its check, all that the partition's views need;
-# detail-place-% adds the timing report.
-placed-%: place-%
+place_timing = $(call flow_make,$(1),$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl \
+  RUN_LOG_NAME_STEM=timing_3_place TIMING_DATABASE=3_place.odb run
+
+detail-place-%: place-%
 	$(call flow_make,$*,$(FLOW_DONT_USE)) place
 	$(call flow_check,$*,detail_place,3_place.odb)
+	$(call place_timing,$*)
 
-detail-place-%: placed-%
-	$(call flow_make,$*,$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl \
-	  RUN_LOG_NAME_STEM=timing_3_place TIMING_DATABASE=3_place.odb run
+# SINGLE STAGES
+# One stage, its check or its timing report, without the stages before it.
+# make ci orders them itself and runs each check beside the next stage.
+stage-synth-%:
+	$(call flow_make,$*,$(FLOW_SYNTH_DONT_USE)) synth
+	@grep -E "Chip area|cells$$" $(call flow_dir,$*)/reports/synth_stat.txt | tail -2
+
+stage-floorplan-%:
+	$(call flow_make,$*,$(FLOW_DONT_USE)) floorplan
+
+stage-place-%:
+	$(call flow_make,$*,$(FLOW_DONT_USE)) 3_3_place_gp
+
+stage-detail-place-%:
+	$(call flow_make,$*,$(FLOW_DONT_USE)) place
+
+check-synth-%:
+	$(call flow_check,$*,synth,1_synth.odb)
+
+check-floorplan-%:
+	$(call flow_check,$*,floorplan,2_floorplan.odb)
+
+check-place-%:
+	$(call flow_check,$*,place,3_3_place_gp.odb)
+
+check-detail-place-%:
+	$(call flow_check,$*,detail_place,3_place.odb)
+
+placement-timing-%:
+	$(call place_timing,$*)
+
+# The synthesized netlist, before the flow turns it into a database.
+netlist-%:
+	$(call flow_make,$*,$(FLOW_SYNTH_DONT_USE)) $(call flow_results,$*)/1_2_yosys.v
 
 # CLOCK TREE, ROUTING AND FINISH
 cts-%: detail-place-%
@@ -124,6 +139,19 @@ abstract-credit_bank:
 	  $(call view_session,$$corner) || exit 1; \
 	done
 
+# The same views with the three sessions side by side, for make ci. Each
+# session's output is printed whole once all have ended.
+views-credit_bank:
+	rm -f $(ROUTED_VIEWS_DONE)
+	mkdir -p $(call flow_dir,credit_bank)/logs
+	status=0; sessions=; \
+	for corner in slow typical fast; do \
+	  $(call view_session,$$corner) > $(call flow_dir,credit_bank)/logs/views_$$corner.out 2>&1 & sessions="$$sessions $$!"; \
+	done; \
+	for session in $$sessions; do wait $$session || status=1; done; \
+	cat $(foreach corner,slow typical fast,$(call flow_dir,credit_bank)/logs/views_$(corner).out); \
+	exit $$status
+
 # The routed partition's views, for make signoff. They are written again
 # only when the routed database or the view script is newer than the views
 # last written from it: rewritten views are newer than every stage of the
@@ -138,20 +166,10 @@ $(ROUTED_VIEWS_DONE): $(call flow_results,credit_bank)/6_final.odb flow/common/w
 
 # The top reads the partition through these views, so they come first.
 PARTITION_VIEWS := $(call flow_results,credit_bank)/credit_bank.lef
-synth-daphne_me: $(PARTITION_VIEWS)
+synth-daphne_me netlist-daphne_me: $(PARTITION_VIEWS)
 
-# Here the three sessions run side by side, and each is printed whole once
-# all have ended.
 $(PARTITION_VIEWS):
-	$(MAKE) placed-credit_bank
-	rm -f $(ROUTED_VIEWS_DONE)
-	status=0; sessions=; \
-	for corner in slow typical fast; do \
-	  $(call view_session,$$corner) > $(call flow_dir,credit_bank)/logs/views_$$corner.out 2>&1 & sessions="$$sessions $$!"; \
-	done; \
-	for session in $$sessions; do wait $$session || status=1; done; \
-	cat $(foreach corner,slow typical fast,$(call flow_dir,credit_bank)/logs/views_$(corner).out); \
-	exit $$status
+	$(MAKE) detail-place-credit_bank abstract-credit_bank
 
 # LAYOUT PICTURES
 # The GUI renders off screen, with no display.
