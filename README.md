@@ -175,6 +175,21 @@ have a typical corner only.
   four places. The top's sign-off configuration now gives the bump pads
   of the plan as its `[power]` sources (`make bump-sources`); it had fed
   the whole M9 straps (VSS 2.682% then, 2.685% with the pads).
+  `signoff` 1.6d, run again on r23's layout with the pads (`--only ir`),
+  reads the same 2.6847% on VSS at `u_bank_4`'s centre, so the row stays
+  'tool:'.
+- The three drop figures use nearly the same metal. `signoff` sets its
+  own sheet resistances on every layer before solving: 0.401 ohm a square
+  on M7, M8 and M9, and 6.3 ohm a cut on V8 and V9. Our own check takes
+  M7's 0.401 for M8 and M9 and V8's 6.3 for V9, since the technology LEF
+  gives them none, so it solves exactly the command's grid. The flow's
+  `set_layer_rc` of 8.4e-3 and 8.9e-3 kohm/um on M8 and M9
+  (`flow/daphne_me/setup.tcl`) stores 0.336 and 0.356 ohm a square in the
+  database at their 40 nm width (read back from r23's `6_final.odb`); it
+  serves the flow's own reports, which no figure here quotes.
+  Between the three, only M8 and M9 differ, by 16% and 11%, and they
+  carry the bump current a few tens of micrometres at most, so the
+  command's and our check's figures compare directly.
 - Synthesis recoded the bus state of `cfg_ahb` one-hot with an all-zero code
   that reset cannot leave (run r12). Run r15 kept every state machine in
   the RTL's encoding (`-nofsm`); the gate-level bench passed, but the `rtl`
