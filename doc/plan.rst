@@ -1368,6 +1368,16 @@ Changes after the freeze:
   synthesized netlist as on the final one. With the attribute and
   recoding on, ``signoff run --only rtl,gatesim`` on the synthesized
   netlist passes both checks (6 of 6 and 24 of 24 items).
+- ``daphne_me``: each of the eight ``bank_reset_n`` flops is its own
+  always block with a ``keep`` attribute, with no change of function.
+  Synthesis had merged the eight into one flop (seen in runs r12, r15 and
+  r23), which in run r23 stood at (322.7, 158.8) um and drove the reset
+  pins of all banks, up to 285 um away, against the one flop per bank that
+  the interface gives. Yosys does not merge cells that carry ``keep``. The
+  synthesized netlist now has the eight flops, ``bank_reset_n[0]`` to
+  ``[7]``, with 44,723 cells in all against 44,631 (the mapping moved
+  slightly), and the bench passes (``signoff run --only
+  lock,design,bench``, 16 of 16 items).
 
 The runs on this RTL called for no further change, because their misses lie
 in wiring and clock distribution rather than in logic depth:

@@ -68,8 +68,12 @@ module daphne_me
   );
 
   // One flop per bank so that each partition's reset pin is driven from a flop next to it.
-  always_ff @(posedge clk) begin
-    bank_reset_n <= {BANKS{core_reset_n}};
+  // keep stops synthesis from merging the eight into one flop that drives every bank.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      bank_reset_n[bank] <= core_reset_n;
+    end
   end
 
   // TOP SCAN CHAINS
