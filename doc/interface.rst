@@ -540,9 +540,11 @@ ignored otherwise. There is no ready signal. The top sends a request only
 while it holds a credit for the bank, and the input queue has 6 entries.
 
 Responses leave in request order, one per request, each valid for one
-cycle. When the queue is empty and no raw barrier waits, a request at the
-input port in cycle *n* gives ``rsp_credit`` at the output port in cycle n+2
-and the response in cycle n+5. ``rsp_credit`` and ``rsp_valid`` are
+cycle. When the queue is empty, no raw barrier waits and the write buffer
+has room for the request, a request at the input port in cycle *n* gives
+``rsp_credit`` at the output port in cycle n+2 and the response in cycle
+n+5. Otherwise the request waits in the queue, and its credit and response
+come as many cycles later as it waited. ``rsp_credit`` and ``rsp_valid`` are
 independent and may be high in the same cycle.
 
 While ``rst_n`` is low the partition takes no request and sends no response
@@ -554,8 +556,9 @@ top credit counters reset to 0.
 When requests meet
 ------------------
 
-The outcomes below are what the testbench checks where two requests meet on
-one address or resource.
+The outcomes below hold wherever two requests meet on one address or
+resource. Where the order is given as free, the testbench must not assume
+one.
 
 Two screens on one pair
    They are applied in the order in which they arrive at the bank, and the
@@ -569,6 +572,30 @@ A configuration operation and a screen on one entry
    it and none after it. A counter read counts every screen that arrived
    before it. A raw operation waits for all earlier requests to finish and
    holds later ones until it is done.
+
+Requests to other entries of one SRAM
+   They keep their order of arrival at the bank, and each response shows
+   its own entry as every earlier request left it. Reads have priority at
+   the SRAM port, so the writes of a stream to one SRAM wait in the write
+   buffer and are forwarded from there. When the buffer has no room for the
+   next request, the bank stops taking requests until an entry drains
+   (design plan, section Write buffer). No request is lost or reordered,
+   and only its credit and response come later.
+
+Configuration writes against screens in flight
+   A line write or adjust completes on the bus only after its bank has
+   answered it. Every screen that reaches the bank after that is judged
+   against the new value. A screen that reached the bank before the write
+   is applied first. A line write then replaces the line, and a line adjust
+   applies its delta to the decremented value. A screen that is between its
+   context and the bank while the write is pending may fall on either side.
+   A rate write never changes a screen in flight, because each screen
+   carries the rate that its context took at hand-off.
+
+A counter read and the sticky error
+   A counter read that clears the sticky error (index 4) is ordered with the
+   screens by arrival. An uncorrectable word met by a screen that arrives
+   after the read sets the sticky error again, and the next read returns it.
 
 Contexts on one bank
    Each bank arbiter grants one request per cycle while it has a credit,
@@ -599,6 +626,13 @@ Two walks of one context
    has arrived and every quote of that walk has been answered (design plan,
    section Walk protocol).
 
+Records of several contexts on the book link
+   Records of one context leave in the order in which the context made
+   them, and within a beat slot 0 comes before slot 1 and slot 1 before
+   slot 2. The order between contexts is free. A CREDIT can cross the END
+   of its walk, and the book engine drops a CREDIT for a walk that it has
+   already ended.
+
 AHB-Lite accesses during a pending command
    The bus waits. A remote access holds ``ahb_hreadyout`` low until it
    completes, and the next transfer cannot start before that. Staging
@@ -607,6 +641,34 @@ AHB-Lite accesses during a pending command
 Bank error bits
    A bank that reports an uncorrectable error in the same cycle in which
    software clears its bit of ``ERROR_BANKS`` leaves the bit set.
+
+The two clocks
+   ``clk`` and ``hclk`` are asynchronous, and every access from the bus to
+   the ``clk`` side passes the request and acknowledge handshake (design
+   plan, section Crossings between hclk and clk). The outcome of a remote
+   access therefore does not depend on the phase of the clocks, and only
+   its number of wait states does. A remote read returns the value in the
+   ``clk`` cycle in which the command runs there, and a later change is
+   seen by the next read. ``STATUS[0]`` reaches the bus through a two-flop
+   synchronizer, so a read near a change of the core reset may return
+   either value.
+
+A bus reset against a pending command
+   The transfer ends with the bus reset and gets no response. A command
+   that the ``clk`` side had started completes there without an
+   acknowledge, and an acknowledge that arrives after the reset is ignored,
+   because its sequence bit does not match. The command may therefore have
+   taken effect or not, and software reads the entry back.
+
+Both resets
+   ``rst_n`` and ``hresetn`` may overlap in any way and be released in
+   either order, and each side then behaves as under its own reset (section
+   Accesses during and after reset). The staging registers keep their
+   values through both. The sequence bit of the handshake is cleared only
+   while the bus is in reset and ``STATUS[0]`` is set, so the first command
+   after both resets is matched with its own acknowledge. A remote access
+   is served only once the bus is out of reset and ``STATUS[0]`` has
+   fallen.
 
 
 Accesses during and after reset
