@@ -961,7 +961,11 @@ The design has full scan with 40 chains, split by clock domain and balanced.
 No chain may hold more than about 2,500 flops. By the estimates made before
 synthesis a partition has about 2,500 flops, or 625 per chain, and the top
 has about 9,700 on ``clk`` at 16 contexts, or 1,400 per chain. The ``hclk``
-domain holds a few hundred. Measured flop counts are not recorded yet.
+domain holds a few hundred. As built (run r23, ``make
+scan-shift-daphne_me``) a partition has 2,664 flops in four chains of 666,
+the top 10,965 flops on ``clk`` in chains 32 to 38 of about 1,567 and 291
+on ``hclk`` in chain 39, 32,568 scan flops in all. The longest chain is
+therefore 63% of the limit.
 No chain ends on the first stage of a synchronizer.
 
 In ``shift`` mode ``scan_en`` and ``scan_mode`` are held at 1 by case
@@ -1023,6 +1027,13 @@ Partition signals and power use M1 to M5. The 171 signal pins sit on M5 on
 the port edge, with the clock pin at the centre of that edge. The power pins
 are the M5 straps.
 
+As built (run r23) the partition keeps the outline of run r11 (section
+Outline at freeze): a core of 132.948 um by 123.12 um (16,368.6 um2) inside
+135.108 um by 125.28 um. The placed database reads 51.8% in the floorplan
+check. The final layout holds 3,003.4 um2 of cells and 5,617.9 um2 of
+SRAMs, 52.7% of the core, after the tree, hold repair and the repair at
+global route.
+
 Die
 ~~~
 
@@ -1040,37 +1051,72 @@ north row (MX), west to east. Both rows face a horizontal spine of top logic.
 These figures are the first plan, used by the runs up to r15; the outline
 derived at RTL freeze replaces them (section Outline at freeze).
 
-The spine and the channels give about 24,600 um2 for top cells (570 × 30 in
-the spine, 6 × 10 × 125 in the channels). The 4,500 um2 of top cells
-estimated before synthesis no longer holds, because the top is over its
-cell estimate (section Cell and area budgets), and its placed area is not
-recorded yet.
+.. list-table:: Die as built (run r23)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die
+     - 586.116 um by 293.058 um, core 1.08 um inside it
+   * - Partition origins
+     - x = 5.184, 152.064, 298.944 and 445.824 um; y = 5.0 um (south row)
+       and 162.778 um (north row)
+   * - Channels, margins
+     - 11.772 um; 5.184 um west and east, 5.0 um south and north
+   * - Spine
+     - y = 130.28 to 162.778 um, 32.498 um
+
+The core area less the eight partitions leaves 169,808.6 − 8 × 16,926.3 =
+34,398 um2 for the top's cells (spine 583.956 × 32.498 = 18,977 um2,
+channels 6 × 11.772 × 125.28 = 8,849 um2, the rest along the die edges).
+The top's 8,779.7 um2 of cells in its final layout fill 25.5% of it (run
+r23). The 4,500 um2 estimated before synthesis did not hold, for the reasons
+given in section Cell and area budgets.
 
 Along the spine ``book_port`` sits at the west end, ``fill_port`` at the east
 end, and the contexts and ``order_intake`` in the middle. The top port
 registers of each bank sit under the pins of that bank. ``cfg_ahb`` and
 ``cfg_sync`` sit at the south end of the centre channel.
 
+As built (run r23) placement kept only part of this order. Measured by the
+mean place of each unit's flops, ``book_port`` lies at x = 121 um and the
+contexts at x = 218 um, but ``order_intake`` sits at the north end of the
+centre channel (285, 256 um), ``fill_port`` at x = 284 um, 300 um from its
+pins, and ``cfg_ahb``, ``cfg_sync`` and ``cfg_engine`` in the spine at x =
+365 to 416 um. The request registers of each bank gather under the pins of
+its bank pair, but the response registers of banks 0 and 1 lie at x = 200
+to 390 um, beside the configuration engine and the contexts, up to 308 um
+from the pins that feed them (section Partition port budgets).
+
 .. list-table:: Top pins
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 22 10 34 34
 
    * - Interface
      - Edge
      - Layer and place
+     - As built (run r23)
    * - order link
      - north
      - M7, centred on the centre channel. Reaches the spine on M7 over the
        north partitions.
+     - M7, x = 283.41 to 353.04 um
    * - book engine
      - west
      - M6, centred on the spine.
+     - M6, y = 76.56 to 196.62 um
    * - fill link
      - east
      - M6, centred on the spine.
+     - M6, y = 96.66 to 196.50 um
    * - AHB-Lite, clocks, resets, scan
      - south
      - M7. ``clk`` enters in the centre channel.
+     - M7; ``clk`` at x = 293.136 um, in the centre channel; AHB-Lite at x
+       = 233.10 to 353.04 um, scan at x = 66.58 to 519.70 um
+
+The place of every pin is in the integration notes.
 
 Top signals use M1 to M7 and only M6 and M7 over partitions. M8 and M9 carry
 power only.
@@ -1120,6 +1166,51 @@ an SRAM clock pin must never be later than the flops that drive its inputs.
 
 All partitions have the same tree, and the H-tree gives each partition pin
 the same insertion, so one partition clock tree serves all eight placements.
+
+As built (run r23) the entry buffer stands 3 um inside the south edge and
+the root at (293.1, 146.5) um, 146.5 um from the port. The H-tree branches
+are 146.9 um, 73.4 um and 16.5 um, so each partition pin is 236.8 um of
+wire from the root (``clock.tcl`` prints them). The top's registers hang
+on taps of the root and were brought to the partitions' registers at the
+slow corner after the tree. The flat run of r23 (both final netlists, each
+instance's SPEF) reads the late arrivals below.
+
+.. list-table:: Clock as built, slow corner (run r23)
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Segment
+     - Budget
+     - As built
+   * - Port to root output
+     - 60 ps
+     - 127.9 ps
+   * - Root to partition pin
+     - 170 ps
+     - 168.1 to 203.5 ps (pins at 296.0 to 331.4 ps)
+   * - Partition pin to its registers
+     - 300 ps
+     - mean 263.6 ps (partition sign-off), latest 288.4 ps (``u_bank_1``)
+   * - Latest register over both levels, against 595 ps
+     - 530 ps
+     - 682.5 ps, a top register; partitions' latest 619.8 ps
+   * - Skew inside a partition, registers
+     - 40 ps
+     - 50.7 ps (partition sign-off)
+   * - Skew between partition pins
+     - 20 ps
+     - 35.4 ps
+   * - Skew over both levels, against 100 ps
+     - 100 ps
+     - 198.6 ps (top 557.0 to 682.5 ps, partitions 483.9 to 619.8 ps)
+
+At the fast corner the latest register is at 465.5 ps and the skew over
+both levels is 140.7 ps (top 341.2 to 465.5 ps, partitions 324.8 to 412.1
+ps). The SRAM clock pins come 210 to 222 ps after the partition pin,
+before every register, as planned (run r19). The port to root segment
+alone takes more than twice its budget, and the top registers spread over
+125 ps, so neither the insertion delay nor the skew meets its limit on this
+tree.
 
 
 Partition port budgets
@@ -1249,21 +1340,83 @@ sources of the top in sign-off. M6 and M7 straps carry the supply down to the
 M5 pins of the partitions.
 
 The static IR-drop limit of 3% per rail is split into 2.5% at the top
-(15.8 mV) and 0.5% in the partition (3.2 mV), because the drops of the two
-levels add. Each SRAM is taken at 4 mW, an estimate, which is 16 mW and
-25 mA per partition and 128 mW for the core. The power of the logic comes
-from the activity of the workload run.
+and 0.5% in the partition, because the drops of the two levels add.
+Sign-off judges the drop at the typical corner's 0.7 V, so these are 17.5 mV
+and 3.5 mV (this plan first gave them at 0.63 V, 15.8 mV and 3.2 mV). Each
+SRAM is taken at 4 mW, an estimate, which is 16 mW and 25 mA per partition
+and 128 mW for the core. The power of the logic comes from the activity of
+the workload run.
+
+.. list-table:: Grid as built (run r23)
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Layer
+     - Top
+     - Partition
+   * - M1, M2
+     - 0.018 um rails at 0.54 um
+     - the same
+   * - M5
+     - 0.12 um at 5.4 um pitch, stopped at the partitions' halo
+     - 0.12 um at 2.88 um pitch over the whole height; these straps are
+       the partition's supply pins
+   * - M6
+     - 0.288 um at 5.4 um pitch, joined to the partitions' M5 straps
+     -
+   * - M7
+     - 0.544 um at 10.8 um pitch
+     -
+   * - M8, M9
+     - 1.6 um straps, three per rail under each row and column of pads,
+       5.6 um apart
+     -
+
+Pads that would overhang the die are left out, so the top has 72 VDD pads
+(12 by 6) and 55 VSS pads (11 by 5), each fed at nine points in sign-off.
+As built (run r23, the layout of runs r19 and r20) the figures are:
+
+- Power 230.8 mW, of which 27.34 mW in each partition. Sign-off adds the
+  4 mW of each SRAM to the 2.42 mW of its typical view, so the SRAMs take
+  25.7 mW of a partition.
+- Top drop by ``signoff``: VDD 1.21%, VSS 2.68% (18.8 mV at the centre of
+  ``u_bank_4``), against 2.5%. The solver feeds each partition's current
+  into the centres of its straps (run r24). With that current along the
+  straps our own check reads VDD 0.671% and VSS 0.810%.
+- Partition drop: VDD 0.130%, VSS 0.120%, against 0.5%.
+- Both levels summed: VDD 1.343%, VSS 2.802%, against 3%.
+
+Over both levels that leaves 0.2 points of the 3% on VSS as ``signoff``
+reads the top, and 2.1 points with the spread current (0.810% + 0.120%).
 
 
 Cell and area budgets
 ---------------------
 
-The estimates were made before synthesis. The runs below replace them where
-they exist.
+The planned size of the top is 44,623 cells at 12 contexts, the count that
+synthesis gives (run r16, the sign-off figure, which leaves out the eight
+partition instances). It replaces the estimate of 20,000 cells made before
+synthesis. The function is the one this plan specifies, with nothing added
+to reach the count and nothing taken out to cut it. The estimate counted
+the registers and the crossbar and left about 5,300 cells for the rest,
+which synthesis shows to be far too few:
+
+- The top holds 11,256 registers at 12 contexts (run r23): 7,848 in the
+  contexts (654 each, 260 of them in the quote buffer), 1,188 in
+  ``cfg_engine`` (1,024 in the rate table), 964 in ``screen_xbar``, 450 in
+  ``book_port``, 282 in ``cfg_ahb``, 257 in ``fill_port``, 243 in
+  ``order_intake`` and 24 others (``cfg_sync``, the reset flops and five
+  that synthesis left unnamed).
+- The library's flop (DFFHQNx1) has an inverted output and no load
+  enable. Synthesis adds 4,131 inverters and 3,719 buffers, and every
+  register that loads under a condition takes its multiplexer in logic.
+- The remaining 25,500 or so cells select among those registers: the
+  request, RESULT and fill records of the contexts, the arbiters and
+  payload multiplexers of the crossbar and the reads of the rate table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 26 28
+   :widths: 28 18 30 24
 
    * - Item
      - Estimate
@@ -1271,32 +1424,36 @@ they exist.
      - Run
    * - ``credit_bank`` cells
      - 20,000
-     - 18,762 synthesized, 20,993 placed
-     - credit_bank placement run r1
+     - 18,672 synthesized, 20,260 in the final layout
+     - r23 (first placement r1: 18,762 and 20,993)
    * - ``credit_bank`` standard cells and taps
      - 2,200 um2
-     - 2,880 um2 placed, 51.9% utilization
-     - credit_bank placement run r1
+     - 2,880 um2 placed (51.9%), 3,003.4 um2 final
+     - r1, r23
    * - ``daphne_me`` cells at 16 contexts
      - 20,000
      - 57,767 synthesized
-     - daphne_me run r1 (synth_stat)
+     - r1 (synth_stat)
+   * - ``daphne_me`` cells at 12 contexts
+     - 20,000, now planned at 44,623
+     - 44,623 synthesized, 56,050 in the final layout
+     - r16, r23
    * - ``daphne_me`` standard-cell area
      - 4,500 um2
-     - not recorded yet
-     -
+     - 8,779.7 um2 final
+     - r23
    * - Flops
      - about 2,500 per partition, about 9,700 at the top at 16 contexts
-     - not recorded yet
-     -
+     - 2,664 per partition, 11,256 at the top at 12 contexts
+     - r23
 
 Sign-off plans 40,000 cells per level and bars a synthesized netlist of more
 than 1.5 times that, 60,000 cells. We first read 40,000 as the limit. The top
-at 16 contexts was nearly three times its estimate and over 40,000. ``WALK_CONTEXTS`` is therefore set
-to 12, the lowest accepted value and so the nearest to 20,000 cells. The top
-is still over its 20,000-cell estimate at 12 contexts. The partitions alone
-come to 8 × 20,993 = 167,944 placed cells, so the core will be larger than
-the 180,000 cells that were planned.
+at 16 contexts was nearly three times its estimate and over 40,000, so
+``WALK_CONTEXTS`` is set to 12, the lowest accepted value. At 12 contexts the
+top is at 74% of the bar. The core comes to 8 × 20,260 + 56,050 = 218,130
+cells in its final layout (run r23), 21% more than the 180,000 cells that
+were planned.
 
 Before synthesis the estimate went as follows. A scan flop (SDFHx1) is
 0.36 um2, so the 2,500 flops of a partition take about 900 um2 and the rest
