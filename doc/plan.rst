@@ -1327,6 +1327,155 @@ partition pin has the same insertion, so this one set of budgets serves all
 eight placements. Flat timing with extracted parasitics checks the real
 paths in each of them.
 
+As built
+~~~~~~~~
+
+``constraints/credit_bank.sdc`` carries the budgets: every signal port but
+``clk`` has a maximum input or output delay of 0.6 × 1176 = 705.6 ps and a
+minimum of 0, against the mean clock arrival at the partition's registers
+(``at_mean_arrival clk``), and sign-off holds the ports to 0.705 ns
+(``signoff/credit_bank.toml``). That mean lies 263.6 ps after the
+partition's clock pin at the slow corner, 192.1 ps at the typical and
+151.1 ps at the fast (partition sign-off, run r23). In the flat run of r23
+the eight clock pins see the clock 296.0 to 331.4 ps (slow) and 216.0 to
+244.3 ps (fast) after the core's ``clk`` port, so the reference of the
+budgets falls at 555.6 to 592.0 ps and 365.7 to 394.4 ps.
+
+The table gives each port group with the farthest top cell on its nets,
+measured from the partition pin through any buffers (Manhattan distance in
+the top's final database), and the margin left against the budget, the
+worst over all bits and all eight placements. The margins come from the
+flat run of r23 (both final netlists, each instance's SPEF, ``func`` mode),
+read in ``sta`` at one corner a session at the first and last cell inside
+each pin:
+
+- input, setup: 705.6 ps less the latest arrival at the first cell inside
+  the pin, counted from the mean late arrival at the partition's
+  registers; hold: the earliest arrival there, counted from the mean early
+  arrival;
+- output, setup: the top's required time at the partition's output buffer
+  less the time that the budget leaves it (period + mean late arrival −
+  35 ps − 705.6 ps); hold: the time up to which the budget holds the
+  output (mean early arrival + 8 ps) less the top's hold required time.
+
+A negative margin means that the top takes more than its share, and the
+path then lives on the part of the partition's share that the partition
+left unused. The slack of the whole path is given beside it.
+
+.. list-table:: Partition port budgets as built (run r23; margins and slacks in ps)
+   :header-rows: 1
+   :widths: 26 6 16 13 13 14
+
+   * - Port group
+     - Dir
+     - Farthest top cell
+     - Slow, setup / hold margin
+     - Fast, setup / hold margin
+     - Path slack, setup slow / hold fast
+   * - ``req_valid``
+     - in
+     - 286.9 um (bank 4)
+     - +380.5 / +89.1
+     - +488.5 / +22.1
+     - +508.8 / +39.6
+   * - ``req_kind``, ``req_tag``, ``req_addr``, ``req_sel``
+     - in
+     - 119.6 um
+     - +497.1 / +39.7
+     - +619.5 / −9.6
+     - +695.2 / +1.7
+   * - ``req_quantity``, ``req_rate``
+     - in
+     - 140.3 um
+     - +459.9 / +40.3
+     - +605.8 / −9.3
+     - +666.9 / −0.8
+   * - ``rst_n``
+     - in
+     - 285.4 um
+     - +278.8 / +229.4
+     - +435.7 / +127.3
+     - +465.2 / +149.2
+   * - ``scan_in``
+     - in
+     - 163.2 um (from the port)
+     - −32.2 / +34.8
+     - +18.0 / +16.8
+     - +174.1 / +16.7
+   * - ``scan_en``
+     - in
+     - 408.6 um (from the port)
+     - held by case analysis
+     - held by case analysis
+     -
+   * - ``rsp_valid`` to its response register
+     - out
+     - 282.1 um
+     - +277.8 / −22.5
+     - +393.2 / −0.7
+     - +541.7 / +63.6
+   * - ``rsp_credit``
+     - out
+     - 298.8 um
+     - +254.4 / −49.6
+     - +410.4 / −33.4
+     - +477.8 / +40.8
+   * - ``rsp_grant``, ``rsp_status``
+     - out
+     - 308.3 um
+     - +281.5 / −55.0
+     - +401.8 / −31.6
+     - +521.6 / +32.7
+   * - ``rsp_tag`` to its response register
+     - out
+     - 307.5 um
+     - +174.1 / −51.7
+     - +327.0 / −15.3
+     - +421.9 / +54.8
+   * - ``rsp_valid``, ``rsp_tag``, ``rsp_data`` into the configuration
+       response register
+     - out
+     - 323.3 um
+     - −585.5 / −6.6
+     - −236.9 / +16.3
+     - −347.9 / +69.1
+   * - ``scan_out``
+     - out
+     - 163.2 um (to the port)
+     - −76.5 / +40.1
+     - −23.6 / +26.6
+     - +114.7 / +80.2
+
+What the table shows against the derivation above:
+
+- The request registers lie within 140.3 um of their pins, inside the 150
+  um taken, except the valid register of bank 4 at 286.9 um, and keep 380
+  to 620 ps of setup margin. At the fast corner the top delivers address,
+  quantity and rate bits of ``u_bank_1`` up to 9.6 ps before the
+  reference, against the budget's 0, and ``req_quantity[30]`` there misses
+  hold by 0.8 ps (the flat timing row of ``signoff/pending``).
+- The top cells on the response nets lie up to 308.3 um from the pins of
+  ``u_bank_0`` and 292.6 um from those of ``u_bank_4``, twice the distance
+  taken, and 138 to 170 um from banks 1, 3, 5 and 7, since placement drew
+  the response registers toward the contexts and the configuration engine
+  (section Die). Their own paths still keep 174 ps or more of margin at
+  the slow corner.
+- The configuration response, the exception above, does not meet its
+  budget: ``rsp_valid`` and ``rsp_tag`` pass the tag compare before the
+  AND-OR, and from ``u_bank_0`` and ``u_bank_4`` the path misses setup by
+  up to 347.9 ps at the slow corner. ``rsp_data`` alone keeps 49.0 ps of
+  margin.
+- On hold the outputs need up to 55.0 ps (slow) and 33.4 ps (fast) beyond
+  the budget's zero minimum delay on the top side, more than the 40 ps
+  allowed there at the slow corner. The partition's own clock to output
+  covers it, and every response path keeps 32.7 ps or more of hold slack
+  at the fast corner.
+- The single reset flop of r23 (section RTL freeze) drives ``rst_n`` from
+  285 um and still keeps 278.8 ps.
+- In ``func`` the scan ports carry no data. Their budget counts in
+  ``shift``, where 0.6 × 10 ns leaves several nanoseconds on every path.
+  ``scan_en`` is a static strap in both modes.
+
 
 Power
 -----
