@@ -71,10 +71,12 @@ have a typical corner only.
 
 ## What is open
 
-- The top synthesizes to 44,682 cells at 12 walk contexts (run r15), within the
-  sign-off bar of 60,000 (1.5 times the planned 40,000) but more than twice
-  the estimate of 20,000. The largest unit is the rate table in `cfg_engine`
-  (about 8,250 cells).
+- The top synthesizes to 44,623 cells at 12 walk contexts (run r16), within
+  the sign-off bar of 60,000 (1.5 times the planned 40,000). The plan now
+  takes that count as the top's planned size in place of the estimate of
+  20,000 made before synthesis, with the reason (section Cell and area
+  budgets). The largest unit is the rate table in `cfg_engine` (about
+  8,250 cells).
 - The partition repairs setup and hold on global-route parasitics (run r8).
   Up to run r18 its detailed routing did not converge at the top of column
   2 beside S2's pin side, where the band's moved gates pack one logic cone
@@ -102,9 +104,10 @@ have a typical corner only.
   congested gcells in each of 40 rounds (runs r16a, r16b), so the
   partition keeps r11's outline at 51.8%.
 - The interface note gives a request that finds the partition's queue empty
-  its credit 2 cycles and its response 5 cycles later. In the bench's
-  write-buffer limit case the partition holds such a request for buffer room
-  2 to 9 times per bank, so the note leaves out that case.
+  and room in its write buffer its credit 2 cycles and its response 5
+  cycles later. In the bench's write-buffer limit case the partition holds
+  such a request for buffer room 2 to 9 times per bank, which the note now
+  names as a condition.
 - On the quote link every walk costs one END beat, so the scaling of the measured
   throughput to 16 contexts is optimistic (design review, later finding).
 - The top's register trees came late, because their upper nets detoured
@@ -257,6 +260,7 @@ used.
 - `flow/`: the Tcl flow library, per block and common.
 - `signoff/`: the sign-off configurations and the locked limits.
 - `doc/`: the specification (`plan.rst`), the interface (`interface.rst`),
-  the design review (`design_review.rst`) and the protocol models.
+  the integration notes (`integration.rst`), the design review
+  (`design_review.rst`) and the protocol models.
 - `scripts/`: our own checks, with their make fragments.
 - `runs/`: the run table, run records and layout pictures.
