@@ -5,9 +5,8 @@ The core ``daphne_me`` is one hard block of the FX venue chip. It sits
 between the order sequencer (north), the book engine (west) and the
 drop-copy publisher (east), and takes the AHB-Lite bus, the clocks, the
 resets and scan from the south. Inside it, eight ``credit_bank`` partitions
-stand in two rows of four around a horizontal spine of top logic. These
-notes give what the chip needs from the block and what the block needs from
-the chip. The figures are read from run r23, ``make signoff`` from a clean
+stand in two rows of four around a horizontal spine of top logic. The
+figures below are read from run r23, ``make signoff`` from a clean
 checkout at commit 3a15e2f, whose layout equals that of runs r19 (partition)
 and r20 (top) to the last digit read. Ports and registers are specified in
 the interface note, and the design itself in the design plan.
