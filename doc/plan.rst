@@ -1682,8 +1682,10 @@ Changes after the freeze:
   the interface gives. Yosys does not merge cells that carry ``keep``. The
   synthesized netlist now has the eight flops, ``bank_reset_n[0]`` to
   ``[7]``, with 44,723 cells in all against 44,631 (the mapping moved
-  slightly), and the bench passes (``signoff run --only
-  lock,design,bench``, 16 of 16 items).
+  slightly). The bench passes (``signoff run --only lock,design,bench``,
+  16 of 16 items), and so do the ``rtl`` check on that synthesized
+  netlist (6 of 6 items) and ``make x-after-reset``. No layout has been
+  built from it yet.
 
 The runs on this RTL called for no further change, because their misses lie
 in wiring and clock distribution rather than in logic depth:
