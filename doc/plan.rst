@@ -1346,8 +1346,8 @@ measured from the partition pin through any buffers (Manhattan distance in
 the top's final database), and the margin left against the budget, the
 worst over all bits and all eight placements. The margins come from the
 flat run of r23 (both final netlists, each instance's SPEF, ``func`` mode),
-read in ``sta`` at one corner a session at the first and last cell inside
-each pin:
+read in ``sta`` by a scratch query at one corner a session, at the first
+and last cell inside each pin:
 
 - input, setup: 705.6 ps less the latest arrival at the first cell inside
   the pin, counted from the mean late arrival at the partition's
