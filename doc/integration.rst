@@ -299,8 +299,9 @@ comes from the netlist of the build, not from the RTL.
 Port budgets
 ------------
 
-Every functional port is registered at the boundary with no logic in
-front of or behind the register. The budget is the part of the period left
+The functional ports are registered at the boundary, and ``bk_req_ready``
+and ``fill_ready`` also drive the enables of the clock gates of their skid
+registers. The budget is the part of the period left
 outside the block, on the path from a neighbour's register to the pin or
 from the pin to a neighbour's register. It counts from the mean clock
 arrival at the block's registers (section Clock), at each corner. The minimum
@@ -355,8 +356,8 @@ The inside column is the period less the budget and the 35 ps of setup
 uncertainty. The book engine launches late, to save a walk cycle, so the
 book link leaves only 376 ps inside the block at each end. The quote beat
 and ``bk_req_valid`` fit in it, but ``bk_req_ready`` also drives the enables
-of the clock gates of the request skid register and misses by 43.1 ps at the
-slow corner. The hold misses on ``ord_data``, the quote link and the scan
+of the clock gates of the request skid register and misses by 43.1 ps at
+the slow corner. The hold misses on ``ord_data``, the quote link and the scan
 inputs are inside the block, under the top's hold row in ``signoff/pending``.
 
 
