@@ -170,6 +170,35 @@ check bits [15:8], lines [111:56], check bits [7:0] and lines [55:0] from
 bit 127 down. A raw write's word is formed from the B2 registers exactly as
 ``raw_word`` is today.
 
+Every SRAM input is now formed one cycle earlier than today. The table
+gives the source of each and what the earlier cycle costs.
+
+.. list-table:: SRAM inputs one cycle ahead
+   :header-rows: 1
+   :widths: 16 26 30 28
+
+   * - Input
+     - Source today, cycle w
+     - Source in cycle w - 1
+     - Consequence
+   * - read
+     - B0 register
+     - input queue head and ``intake``
+     - none
+   * - drain
+     - entry picked in w from the entries valid in w
+     - entry chosen in w - 1 from the entries valid in w - 1
+     - a write that B2 stores in w - 1 waits one cycle more
+   * - raw write
+     - B2 registers
+     - not available in B1 without the stored half making a round trip
+       through the band
+     - written in the cycle after B2, which the barrier leaves idle
+   * - B1 read select
+     - ``b1_sram`` in the band
+     - ``b1_read`` in the column
+     - none
+
 
 Read for a new request
 ----------------------
@@ -266,7 +295,8 @@ The choice is ``drain_second`` when the head is taken and reads an SRAM
 lowest eligible entry outside the SRAM that B0 will read. Each candidate
 has its own AND-OR multiplexer over the eight entries (address, lines and
 check bits), and ``intake`` drives only the final 2:1 select, the valid
-update of the chosen entry and the enables of the pin registers.
+update of the chosen entry and the enables and address selects of the pin
+registers.
 
 The valid update keeps its present form, ``valid <= (valid & ~drain_pick) |
 (load & store)``, with ``drain_pick`` the final choice. A merge into the
@@ -299,9 +329,9 @@ For a write that B2 stores in cycle t to address A in SRAM k:
      - the pin registers drive SRAM k, which is written at the end
 
 An entry cannot be chosen in the cycle in which B2 loads it, because
-``store`` follows the late grant. This is the one input for which "a cycle
-ahead" is impossible. Every write therefore reaches its SRAM one cycle
-later than today. The buffer's occupancy is not lengthened by it, because an
+``store`` follows the late grant. Here, and for the raw write below, "a
+cycle ahead" is impossible. Every drain write therefore reaches its SRAM
+one cycle later than today. The buffer's occupancy is not lengthened by it, because an
 entry still leaves the buffer at the end of the cycle in which it is
 picked.
 
