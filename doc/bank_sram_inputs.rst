@@ -584,10 +584,10 @@ cycle in which one is valid. The last store from B2 is at the end of r+2.
 By the plan's count (section Minimum lengths), three cycles complete B0 to
 B2 and eight entries drain one per cycle, so the last entry is chosen in
 r+10 and written at the end of r+11. ``clear`` is high from r+12 with
-``DRAIN_CYCLES`` at 12, so every write still reaches its SRAM, with no cycle
-to spare (today one). We propose ``DRAIN_CYCLES`` of 13, which keeps that
-spare cycle. The plan's minimum ``rst_n`` length then counts 37 cycles
-against its 40.
+``DRAIN_CYCLES`` at 12, and it clears the pin registers only at the end of
+r+12, so an entry chosen in r+11 is still written. ``DRAIN_CYCLES`` therefore
+stays 12 with one cycle to spare, as today, and the plan's minimum ``rst_n``
+length keeps its count of 36 cycles against 40.
 
 ``clear`` wins over every load of ``pin_enable`` and ``pin_write``, so a
 choice made in a clear cycle writes nothing. The write buffer's valid bits
@@ -699,7 +699,7 @@ Work that follows approval
 --------------------------
 
 - RTL. ``bank_sram_column`` (new), ``credit_bank`` (SRAM ports,
-  ``take_read``, raw write, ``DRAIN_CYCLES``), ``bank_write_buffer``
+  ``take_read``, raw write), ``bank_write_buffer``
   (candidates, choice, ports ``sram_busy`` replaced by ``head_addr[1:0]``
   and ``|take_read``), ``bank_read_path`` (column words).
 - Model. ``bank_pipeline`` needs a pin write register, a choice that sees
@@ -720,6 +720,38 @@ Work that follows approval
   the lowest write-data pins. The first read stage and the pin registers of
   ``wd_in`` need rows there, so the blockage must be lowered or dropped.
   The split of shared SRAM nets in the band moves can go.
+
+
+Changes after review
+--------------------
+
+The review of this note (Design review, section Review of the SRAM input
+registers) found that the drain choice would still miss setup into the pin
+registers. We take its fixes into the design, and they replace the text
+above where the two differ.
+
+- The choice uses registered state alone. It is ``drain_second`` when the
+  head is valid, reads an SRAM and ``drain_second`` exists, and
+  ``drain_first`` otherwise. ``intake`` only cancels a write of
+  ``drain_first`` into the head's SRAM, through ``pin_enable``,
+  ``pin_write`` and the valid clear of that entry, and it selects
+  ``pin_address`` of that SRAM. No 128-bit select carries ``intake``.
+- B0's match vector is a register. In the cycle before B0, ``head_addr`` is
+  compared with the address of each entry, or with ``b2_addr`` for an entry
+  that loads at the end of that cycle, and ``lookup_hit`` is
+  ``b0_line & valid & match``.
+- An entry is not chosen in the cycle after its load, so the encoder ends
+  on ``stored_checks`` and every chosen word comes from the entry's own
+  registers. A store in cycle t reaches its SRAM at the end of t+3 at the
+  earliest. The worked cases above show the choice without this rule, and
+  with it each drain write there lands at least one cycle later.
+
+The change leaves 312 of r23's 720 failing endpoints where they are: the
+SRAM read data into B2 (-110.1 ps), B2 into the write buffer (-95.9 ps) and
+B2 into ``recent_lines`` (-71.2 ps). The read select paths (-169.3 ps) move
+to the columns and are expected to end near the read data figure. The
+partition is therefore not expected to meet setup at SS with this change
+alone.
 
 
 Open questions

@@ -16,7 +16,8 @@ the case. The protocol models have been run, and their results are in the
 note Protocol models. Of the flow runs, the trial synthesis of the top
 (daphne_me run r1) and the placement of the partition (credit_bank
 placement run r1) have been run, and the others are planned. One later
-finding, made while the specification was written, is listed at the end.
+finding, made while the specification was written, and the review of a
+change proposed after RTL freeze are listed at the end.
 
 
 First review
@@ -284,3 +285,182 @@ Later finding
        quote (keep = 2'b10, now reserved) is the change that would remove
        the END cost.
      - ``test=workload``, which prints the link loads
+
+
+Review of the SRAM input registers
+----------------------------------
+
+The note Credit bank SRAM input registers proposes, after RTL freeze, to
+drive every SRAM input of ``credit_bank`` from a register in the logic column
+beside it, loaded one cycle ahead, and to mask the read data in each column.
+It was reviewed against the frozen RTL and the partition's sign-off timing of
+run r23 (SS and FF) before any RTL was written. Each case was worked through
+cycle by cycle with the queue head, ``intake``, B0 to B2, the buffer's valid
+bits and check bits, the choice, the pin registers and each SRAM port: a
+same-pair stream of grants and skips, with and without a pending write of its
+own entry; a drain and a read of one address in both orders and with the head
+waiting for buffer room; ``rst_n`` during a drain with a full buffer, and the
+bank after it; a corrected word written back, alone and with a screen of the
+same pair one and three cycles behind; and the note's open questions. The
+pipeline cases were also run once in a trial copy of the bank_pipeline model
+with a pin write register added, outside ``make model``. Rows 26 to 29 are the
+faults found. The note keeps its text as proposed, with its reset count
+corrected and a section Changes after review that takes in rows 26 and 27
+and states row 28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - A screen to S2 is at the queue head, the lowest eligible entry is for
+       S2 and the next one for S0. ``intake`` then picks, through the final
+       2:1 select, which of the two words and addresses loads ``pin_data``,
+       which is 2 × 138 loads across both columns. In r23 ``intake`` reaches
+       ``rsp_credit`` with 234 ps of slack and the B0 clock gate with 168 ps.
+       The select adds a fan-out like that of the drain pick (263 ps in r23's
+       third path), an AND-OR and the wire down a column (150 to 220 ps in
+       r23's third and fourth paths). ``pin_data`` misses by about 200 ps.
+     - serious
+     - The choice is made from registered state alone: ``drain_second`` when
+       the head is valid, reads an SRAM and ``drain_second`` exists, and
+       ``drain_first`` otherwise. ``intake`` only cancels a write of
+       ``drain_first`` into the head's SRAM, through ``pin_enable``,
+       ``pin_write`` and the valid clear of that entry, and selects
+       ``pin_address`` of that SRAM (about 50 loads in all). Writes fall in the
+       same cycles as in the note. Only the entry chosen while the head
+       waits can differ.
+     - Flow run of the amended RTL through placement, with ``intake``'s
+       endpoints reported at SS. Bank pipeline model with the pin write
+       register, whose choice is any eligible entry. ``test=same_pair``,
+       ``test=banks``.
+   * - 27
+     - r23's third path runs from ``stored_address`` of entry 0 through the
+       B0 compare (0.39 to 0.58 ns after the edge), the pick (0.69 ns), its
+       fan-out (0.95 ns), the drain address multiplexer (1.25 ns) and the
+       address select (1.34 ns), then down the column to S3 (1.50 ns). The
+       change keeps each stage and ends the path on ``pin_address[3]`` beside
+       the pins, so the wire stays. A column register is clocked like r23's
+       other registers (239 to 289 ps in its sign-off clock report, against
+       about 194 ps at the SRAM clock pins, both before derate) and needs 12
+       to 33 ps of setup (SDFHx1 at SS) instead of the macro's 50 ps. That gains about 90 ps, so -201.6 ps becomes about
+       -110 ps. The encoder paths from ``recent_lines`` (-199.8 and
+       -196.9 ps) end near -110 ps as well, before row 26's select is added.
+     - serious
+     - The compare and the encoder leave the cycle of the choice. B0's match
+       vector is registered: in the cycle before B0, ``head_addr`` is
+       compared with each entry's address, or with ``b2_addr`` for an entry
+       that loads at the end of that cycle, and ``lookup_hit`` becomes
+       ``b0_line & valid & match``. This is the same vector, and it also
+       shortens ``intake``. An entry is not chosen in the cycle after its
+       load, so its word and check bits come from its own registers and the
+       encoder ends on ``stored_checks``. In r23 the compare took 189 ps of
+       the third path, and the encoder with its fan-out 548 ps of the fourth.
+       Only the two-bit compare with the head's SRAM for ``drain_second``
+       stays in the choice.
+       Cost: 8 flops and one comparator, and a store in cycle t reaches its
+       SRAM at the end of t+3, one cycle later than in the note.
+     - Flow run as in row 26, with the paths from ``stored_address`` and
+       ``recent_lines`` into the pin registers reported. Bank pipeline model
+       with the pin write register and fresh entries held. ``test=banks``
+       and ``test=workload`` measured again.
+   * - 28
+     - Of the 720 endpoints that miss setup at SS in r23, 312 are not SRAM
+       inputs: the read select into B2 (``b1_sram`` to ``b2_corrected``
+       -169.3 ps, to ``b2_lines`` -140.9 ps, 97 endpoints), the SRAM read
+       data into B2 (-110.1 ps, 18), B2 into the write buffer (``b2_lines``
+       to the entries -95.9 ps, 166, and 16 more from ``b2_lines`` to the
+       valid bits and from ``b2_uncorrectable``) and B2 into ``recent_lines``
+       (-71.2 ps, 15). The change moves the read select beside the pins,
+       which brings the ``b1_sram`` paths to about the read data figure. The
+       read data still climbs the column to the decoder in the band, and B2
+       into the buffer is not touched, so the partition still misses by
+       about 110 ps after the change.
+     - serious
+     - None in this change. The note states these misses, and the decision
+       to go ahead counts on a later change for the read data and the B2
+       store, or on a listed miss.
+     - Flow run as in row 26, with these endpoint groups reported.
+   * - 29
+     - ``rst_n`` falls with a full buffer. ``reset_active`` is first high in
+       cycle r, the last store leaves B2 at the end of r+2, and by the plan's
+       count the last entry is chosen in r+10 and written at the end of
+       r+11. With ``DRAIN_CYCLES`` at 12, ``clear`` is first high in r+12 and
+       clears the pin registers only at its end, so an entry chosen in r+11
+       is still written at the end of r+12. Today's spare cycle remains, and
+       the note's 13 buys a second one at the cost of a cycle of the minimum
+       ``rst_n`` length (37 of 40).
+     - minor
+     - ``DRAIN_CYCLES`` stays 12 and the minimum length table stays at 36
+       cycles. The note is corrected (Reset during a drain). With row 27 the
+       last choice is still in r+10, because only the entry loaded at the end
+       of r+2 waits a cycle.
+     - ``test=core_reset`` and ``test=both_resets`` at the minimum length,
+       with eight writes to one SRAM in the buffer and the SRAM contents
+       compared with the reference after the reset.
+
+The cases below were worked through without a fault.
+
+- Same-pair stream. Grants A1 to A4, taken in cycles 1 to 4, run one per
+  cycle as in the note's table. Each takes the previous result in B1 by the
+  bypass, entry e is loaded in 4 and merged in 5 to 7, held by B0's lookup
+  in 5 and chosen in 6 to 8. A skip that merges into e in the cycle in which
+  e is chosen leaves e invalid with unchanged lines, and the grant behind it
+  allocates a new entry that drains after the pin write. With a write of e
+  pending in the pin registers, a screen of that pair enters B0 no earlier
+  than the cycle after the write and reads the new word, and a screen in B2
+  in the write cycle took its lines a cycle earlier from e or the recent
+  result and stores into a new entry.
+- Drain against a read of one address. With the read taken first, e is held
+  by ``take_read``, then by the lookup, and the read takes e's lines in B1,
+  where e is chosen to be written at the end of the next cycle. With e
+  chosen first, it is written before the read reaches B0. With the head
+  waiting for room, the choice frees an entry and the head is taken in the
+  next cycle. A pin write and a B0 read
+  never use one SRAM in the same cycle.
+- Reset. B0 in r still reads from pin registers loaded in r-1, from r+1 an
+  entry is chosen in every cycle, and ``clear`` clears the valid bits and
+  the pin enables together, so a choice in a clear cycle writes nothing.
+  Before the first ``clear`` after power-up the SRAMs can be written with
+  unknown words, as today.
+- ECC write-back. A corrected store in cycle 4 is chosen in 5 with the
+  encoder's check bits and written at the end of 6. A screen one cycle
+  behind takes the corrected lines by the bypass with status 0, merges into
+  e in 5 while e is chosen, and the SRAM gets the corrected word at the end
+  of 6 and the screen's at the end of 7, each with its own check bits. The
+  note's case of a screen three cycles behind holds. With row 27 the entry
+  is written once, at the end of 8.
+- B1 compare dropped from the drain guard. Counted from the write cycle, the
+  change guards the same stages as today: B0 by its SRAM, and B1 by the
+  lookup of the cycle before. A B1 request whose entry is chosen took its
+  lines in that cycle, and the intake sum does not grow. ``buffer_empty``
+  in ``raw_ready`` needs no pin term, and the raw write one cycle after B2
+  meets no other access.
+- Hold on the SRAM inputs. No fault is shown. r23's worst SRAM input at FF
+  holds with 40.8 ps (``b0_request`` to ``addr_in[7]`` of S1) through the
+  address multiplexer that the change removes. The SRAM clock stays ahead of
+  the pin registers, and the flow's hold at FF on the 552 inputs decides,
+  with HB cells allowed.
+- SRAM writes during scan shift. The chains drive ``ce_in`` and ``we_in``
+  during shift with and without the change, and no function depends on SRAM
+  contents across a scan test. Gating them with ``scan_en`` would put logic
+  back on both pins, so they are left as today.
+- Area. The second candidate multiplexer comes to about 86 um2 (138 bits of
+  four AO22 and an OR4), the new flops to 108 um2, and the whole change with
+  row 27 to about 190 to 220 um2. That gives 53.0 to 53.2% of the fixed
+  outline, within the floorplan check's 53.5%.
+
+The trial model has 2 words and 2 buffer entries, and its choice is free
+among the eligible entries, so it covers the note's choice and row 26's. With
+rumur 2025.02.02 it found no error, with every cover hit and the pipeline
+able to empty, with both words in one SRAM (2,100,020 states), with one word
+in each of two SRAMs (2,184,468 states) and with fresh entries held as in
+row 27 (2,305,264 states). With a choice that ignores the entering request it
+failed after 7 cycles on the assertion that a pin write and a B0 read never
+use one SRAM in the same cycle. The model has no ECC, reset or read columns,
+which were worked by hand only.
