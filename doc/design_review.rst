@@ -332,25 +332,27 @@ and states row 28.
        ``drain_first`` otherwise. ``intake`` only cancels a write of
        ``drain_first`` into the head's SRAM, through ``pin_enable``,
        ``pin_write`` and the valid clear of that entry, and selects
-       ``pin_address`` of that SRAM (about 50 loads in all). Writes fall in the
-       same cycles as in the note. Only the entry chosen while the head
+       ``pin_address`` of that SRAM (about 50 loads in all). Writes fall in
+       the same cycles as in the note. Only the entry chosen while the head
        waits can differ.
      - Flow run of the amended RTL through placement, with ``intake``'s
        endpoints reported at SS. Bank pipeline model with the pin write
        register, whose choice is any eligible entry. ``test=same_pair``,
        ``test=banks``.
    * - 27
-     - r23's third path runs from ``stored_address`` of entry 0 through the
-       B0 compare (0.39 to 0.58 ns after the edge), the pick (0.69 ns), its
-       fan-out (0.95 ns), the drain address multiplexer (1.25 ns) and the
-       address select (1.34 ns), then down the column to S3 (1.50 ns). The
-       change keeps each stage and ends the path on ``pin_address[3]`` beside
-       the pins, so the wire stays. A column register is clocked like r23's
-       other registers (239 to 289 ps in its sign-off clock report, against
-       about 194 ps at the SRAM clock pins, both before derate) and needs 12
-       to 33 ps of setup (SDFHx1 at SS) instead of the macro's 50 ps. That gains about 90 ps, so -201.6 ps becomes about
-       -110 ps. The encoder paths from ``recent_lines`` (-199.8 and
-       -196.9 ps) end near -110 ps as well, before row 26's select is added.
+     - r23's third path runs from ``stored_address`` of entry 0 through
+       the address compare (0.39 to 0.58 ns after the edge), the pick
+       (0.69 ns), its fan-out (0.95 ns), the drain address multiplexer
+       (1.25 ns) and the address select (1.34 ns), then down the column to
+       S3 (1.50 ns). The change keeps each stage and ends the path on
+       ``pin_address[3]`` beside the pins, so the wire stays. A column
+       register is clocked like the registers that launch these paths (287
+       to 301 ps with the late derate, about 260 to 270 ps with the early
+       one), against 184 to 198 ps at the SRAM clock pins, and needs 12 to
+       33 ps of setup (SDFHx1 at SS) instead of the macro's 50 ps. That
+       gains about 100 ps, so -201.6 ps becomes about -100 ps. The encoder
+       paths from ``recent_lines`` (-199.8 and -196.9 ps) end near -100 ps
+       as well, before row 26's select is added.
      - serious
      - The compare and the encoder leave the cycle of the choice. B0's match
        vector is registered: in the cycle before B0, ``head_addr`` is
@@ -362,9 +364,11 @@ and states row 28.
        encoder ends on ``stored_checks``. In r23 the compare took 189 ps of
        the third path, and the encoder with its fan-out 548 ps of the fourth.
        Only the two-bit compare with the head's SRAM for ``drain_second``
-       stays in the choice.
-       Cost: 8 flops and one comparator, and a store in cycle t reaches its
-       SRAM at the end of t+3, one cycle later than in the note.
+       stays in the choice. By the same count the address path then ends
+       near zero slack and the encoder path well clear of it, which only a
+       flow run can confirm. Cost: 8 flops and one comparator, and a store in
+       cycle t reaches its SRAM at the end of t+3, one cycle later than in
+       the note.
      - Flow run as in row 26, with the paths from ``stored_address`` and
        ``recent_lines`` into the pin registers reported. Bank pipeline model
        with the pin write register and fresh entries held. ``test=banks``
@@ -421,8 +425,8 @@ The cases below were worked through without a fault.
   where e is chosen to be written at the end of the next cycle. With e
   chosen first, it is written before the read reaches B0. With the head
   waiting for room, the choice frees an entry and the head is taken in the
-  next cycle. A pin write and a B0 read
-  never use one SRAM in the same cycle.
+  next cycle. A pin write and a B0 read never use one SRAM in the same
+  cycle.
 - Reset. B0 in r still reads from pin registers loaded in r-1, from r+1 an
   entry is chosen in every cycle, and ``clear`` clears the valid bits and
   the pin enables together, so a choice in a clear cycle writes nothing.
