@@ -746,12 +746,16 @@ above where the two differ.
   earliest. The worked cases above show the choice without this rule, and
   with it each drain write there lands at least one cycle later.
 
-The change leaves 312 of r23's 720 failing endpoints where they are: the
-SRAM read data into B2 (-110.1 ps), B2 into the write buffer (-95.9 ps) and
-B2 into ``recent_lines`` (-71.2 ps). The read select paths (-169.3 ps) move
-to the columns and are expected to end near the read data figure. The
+Of r23's 720 failing endpoints, 312 are not SRAM inputs. The read select
+paths among them (-169.3 ps) move to the columns and are expected to end
+near the read data figure. The change does not reach the others: the SRAM
+read data into B2 (-110.1 ps), B2 into the write buffer (-95.9 ps) and B2
+into ``recent_lines`` (-71.2 ps). The
 partition is therefore not expected to meet setup at SS with this change
 alone.
+
+The same section answers the open questions below on the B1 compare, the
+late ``intake``, hold on the SRAM inputs and SRAM writes during scan shift.
 
 
 Open questions
