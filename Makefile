@@ -38,6 +38,9 @@ signoff:
 	  "credit_bank to GDS" "$(MAKE) final-credit_bank" \
 	  "credit_bank views" "$(MAKE) routed-views-credit_bank" \
 	  "daphne_me to GDS" "$(MAKE) final-daphne_me ABSTRACT_STAGE=6_final" \
+	  "hand-off views" "$(MAKE) views" \
+	  "hand-off views check" "$(MAKE) views-check" \
+	  "hand-off views check on a bad input" "$(MAKE) views-check-bad" \
 	  "sign-off credit_bank" "signoff run signoff/credit_bank.toml -j $(SIGNOFF_JOBS)" \
 	  "sign-off daphne_me" "signoff run signoff/daphne_me.toml -j $(SIGNOFF_JOBS)" \
 	  "credit_bank scan shift" "$(MAKE) scan-shift-credit_bank" \
@@ -57,6 +60,14 @@ signoff:
 	  "top IR with spread partition current on a bad input" "$(MAKE) ir-top-spread-bad" \
 	  "floorplan check" "$(MAKE) floorplan-check"
 
+# HAND-OFF VIEWS
+# GDS, abstract LEF, Liberty, netlist, SPEF and the SDC of both modes of each
+# level, in build/views/LEVEL (flow/views.mk). They are written from the
+# database that VIEWS_DATABASE_LEVEL names, the flow's 6_final.odb unless a
+# later one is given, for example one that a route ECO wrote.
+VIEWS_DATABASE_credit_bank ?= build/credit_bank/results/6_final.odb
+VIEWS_DATABASE_daphne_me ?= build/daphne_me/results/6_final.odb
+
 # FUNCTION
 function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/$*.function
@@ -65,6 +76,7 @@ model-test:
 	python3 -m pytest -q tests/test_model.py
 
 include flow/flow.mk
+include flow/views.mk
 include formal/model.mk
 include scripts/sim_checks.mk
 include scripts/physical_checks.mk
