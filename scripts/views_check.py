@@ -54,7 +54,8 @@ def view_files(level, folder):
 
 # RTL PORTS
 # The RTL top module's ports, elaborated by read_slang with the cells that the
-# RTL instantiates read from Liberty, and the partition left a black box.
+# RTL instantiates (the SRAM and the clock gate) read from the partition's
+# Liberty list, and the partition left a black box at the top.
 def rtl_ports(level, liberty, out):
     sources = [ROOT / "rtl/daphne_pkg.sv"] + sorted(set((ROOT / "rtl").glob("*.sv")) - {ROOT / "rtl/daphne_pkg.sv"})
     black_box = [] if level == PARTITION_RTL_BLACK_BOX else ["--blackboxed-module", PARTITION_RTL_BLACK_BOX]
@@ -249,8 +250,11 @@ def check_level(report, level, folder, views_root, substitutes, out):
     if missing:
         report.item(level, "libraries", False, f"missing {missing}")
         return
-    reference = rtl_ports(level, [file for file in liberty if not partition_folder or
-                                  not file.startswith(str(partition_folder))], out)
+    try:
+        reference = rtl_ports(level, flow_variable(PARTITION_RTL_BLACK_BOX, "SLOW_LIB_FILES"), out)
+    except subprocess.CalledProcessError:
+        report.item(level, "rtl", False, f"read_slang failed ({level}_rtl.log)")
+        return
     print(f"{level}: {len(reference)} RTL ports, {sum(len(bits) for _, bits in reference.values())} bits "
           f"(read_slang of rtl/, top module {level})", flush=True)
 
@@ -299,9 +303,11 @@ def check_level(report, level, folder, views_root, substitutes, out):
                 report.item(level, f"spef_{corner} annotation", False, "no annotation report")
                 continue
             loaded, partial, unloaded, names = (annotation[corner] + [""])[:4]
+            ports, dummies, ties, others = unloaded.split()
             report.item(level, f"spef_{corner} annotation", loaded == partial == "0",
                         f"{loaded} loaded drivers without parasitics{' (' + names + ')' if names else ''}, "
-                        f"{partial} partly annotated, {unloaded} drivers without a load left out")
+                        f"{partial} partly annotated; left out as they have no load: {ports} input ports, "
+                        f"{dummies} clock-tree dummy loads, {ties} tie cells, {others} others")
     for mode in MODES:
         names = clocks.get(mode, set())
         report.item(level, f"sdc_{mode} clocks", names == settings["clocks"],

@@ -93,23 +93,35 @@ if {[info exists ::env(VIEWS_NETLIST)]} {
 
 # PARASITICS
 # A driver without a load has no wire to extract: the tree's dummy loads
-# (clkload*) and tie cells whose net lost its loads. Every other driver must
-# be annotated.
+# (clkload*), tie cells whose net lost its loads, and unread input ports.
+# Every other driver must be annotated.
 proc unannotated {corner} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
   set loaded {}
-  set unloaded 0
+  set unloaded [dict create port 0 clkload 0 tie 0 other 0]
   foreach line [split $text \n] {
     if {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
       set partial $count
     } elseif {[regexp {^ (\S+)$} $line -> name]} {
       set pin [get_pins -quiet $name]
-      set net [expr {[llength $pin] == 1 ? [$pin net] : "NULL"}]
-      if {[llength $pin] == 1 && ($net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] +
+      if {[llength $pin] == 1} {
+        set net [$pin net]
+      } elseif {[llength [set pin [get_ports -quiet $name]]] == 1} {
+        set net [get_nets -quiet $name]
+      }
+      if {[llength $pin] == 1 && ($net in {NULL {}} || [llength [get_pins -quiet -of_objects $net]] +
                                    [llength [get_ports -quiet -of_objects $net]] == 1)} {
-        incr unloaded
+        if {![string match */* $name]} {
+          dict incr unloaded port
+        } elseif {[string match clkload* $name]} {
+          dict incr unloaded clkload
+        } elseif {[string match TIE* [get_property [get_cells [file dirname $name]] ref_name]]} {
+          dict incr unloaded tie
+        } else {
+          dict incr unloaded other
+        }
       } else {
         lappend loaded $name
       }
@@ -118,7 +130,7 @@ proc unannotated {corner} {
   if {![info exists partial]} {
     error "no annotation report"
   }
-  puts $::ports [join [list annotation_$corner [llength $loaded] $partial $unloaded [lrange $loaded 0 4]] \t]
+  puts $::ports [join [list annotation_$corner [llength $loaded] $partial [dict values $unloaded] [lrange $loaded 0 4]] \t]
 }
 
 foreach {corner file} [expr {[info exists ::env(VIEWS_SPEFS)] ? $::env(VIEWS_SPEFS) : {}}] {
