@@ -30,6 +30,7 @@ $(addprefix views-,$(LEVELS)): views-%:
 	$(call views_make,$*) RESULTS_DIR=$(call views_dir,$*)/stream \
 	  OBJECTS_DIR=$(call views_dir,$*)/stream/objects do-gds
 	mv $(call views_dir,$*)/stream/6_final.gds $(call views_dir,$*)/$*.gds
+	rm $(call views_dir,$*)/stream/6_1_merged.gds
 
 # LIBERTY AND ABSTRACT
 # The view script reads the database and its SPEF under a stage's name from
