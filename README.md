@@ -244,6 +244,51 @@ current spread came after that commit; they took 83 and 97 seconds on r23's layo
 Earlier attempts ran by parts over several sessions (run r18 at commit
 273e86a, resumed twice).
 
+`make views` writes the views of both levels from their final databases into
+`build/views/LEVEL/`, and `make signoff` runs it once both levels are at GDS.
+The database is the flow's `6_final.odb` unless `VIEWS_DATABASE_credit_bank`
+or `VIEWS_DATABASE_daphne_me` names a later one, for example a route ECO's:
+`make views VIEWS_DATABASE_daphne_me=build/daphne_me/results/OTHER.odb`.
+`make views-credit_bank` or `make views-daphne_me` writes one level; the top's
+views read the partition's, so the partition comes first.
+
+| View | credit_bank | daphne_me |
+|---|---|---|
+| GDS | `credit_bank.gds` | `daphne_me.gds`, the eight partitions merged |
+| Abstract LEF | `credit_bank.lef` | `daphne_me.lef` |
+| Liberty | `credit_bank_{slow,typical,fast}.lib` | `daphne_me_{slow,fast}.lib` |
+| Netlist | `credit_bank.v` | `daphne_me.v` |
+| SPEF | `credit_bank_{slow,typical,fast}.spef` | `daphne_me_{slow,typical,fast}.spef` |
+| SDC | `credit_bank_{func,shift}.sdc` | `daphne_me_{func,shift}.sdc` |
+
+Each Liberty view is written in an OpenROAD session of its own corner, from
+the level's SDC without driving cells, because `write_timing_model` would
+count the clock's driving cell into every arc. The views also list the
+supplies VDD and VSS as plain input pins. ASAP7 has a single set of extraction
+rules, which sign-off also uses at every corner, so the three SPEF files of a
+level hold the same extraction. The SDC views are the committed SDC as read in
+each sign-off mode (`SIGNOFF_MODE` func or shift) on the routed database with
+its parasitics, written out flat by `write_sdc`, with the port budgets tied to
+a register's clock pin.
+
+`make views-check` checks that every view is there and not empty, reads the
+LEF and Liberty, links the netlist, reads each SPEF against it and each SDC on
+it (without a warning, and with the level's clocks), and compares the ports of
+the LEF, Liberty, netlist and SPEF (name, direction and bits) with the RTL top
+module's, as read_slang elaborates it from `rtl/`. Every driver with a load
+must be annotated. The clock tree's dummy loads, unused tie cells and unread
+input ports drive no load and have no parasitics. The Liberty's VDD and VSS
+are left out of its comparison. KLayout reads each GDS. Its one top cell must
+have the level's name and the LEF's outline, no cell may be empty except the
+SRAM, for which the kit has no layout, and the top must hold the partition
+eight times, with as many shapes and child cells as `credit_bank.gds`. `make
+views-check-bad` renames one port of the partition's LEF (`tests/cases`) and
+must fail on that. On run r23's routed databases at 2 threads (commit
+49c5513), `make views views-check views-check-bad` took 19 minutes: the
+partition's views 4 minutes 26 seconds, the top's 9 minutes 23 seconds (each
+of its Liberty and SDC sessions about 100 seconds), the check 3 minutes 52
+seconds and its bad input 71 seconds.
+
 Other targets:
 
 - `make detail-place-credit_bank`, `make detail-place-daphne_me`: each level
