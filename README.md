@@ -71,10 +71,12 @@ have a typical corner only.
 
 ## What is open
 
-- The top synthesizes to 44,682 cells at 12 walk contexts (run r15), within the
-  sign-off bar of 60,000 (1.5 times the planned 40,000) but more than twice
-  the estimate of 20,000. The largest unit is the rate table in `cfg_engine`
-  (about 8,250 cells).
+- The top synthesizes to 44,623 cells at 12 walk contexts (run r16), within
+  the sign-off bar of 60,000 (1.5 times the planned 40,000). The plan now
+  takes that count as the top's planned size in place of the estimate of
+  20,000 made before synthesis, with the reason (section Cell and area
+  budgets). The largest unit is the rate table in `cfg_engine` (about
+  8,250 cells).
 - The partition repairs setup and hold on global-route parasitics (run r8).
   Up to run r18 its detailed routing did not converge at the top of column
   2 beside S2's pin side, where the band's moved gates pack one logic cone
@@ -102,9 +104,10 @@ have a typical corner only.
   congested gcells in each of 40 rounds (runs r16a, r16b), so the
   partition keeps r11's outline at 51.8%.
 - The interface note gives a request that finds the partition's queue empty
-  its credit 2 cycles and its response 5 cycles later. In the bench's
-  write-buffer limit case the partition holds such a request for buffer room
-  2 to 9 times per bank, so the note leaves out that case.
+  and room in its write buffer its credit 2 cycles and its response 5
+  cycles later. In the bench's write-buffer limit case the partition holds
+  such a request for buffer room 2 to 9 times per bank, which the note now
+  names as a condition.
 - On the quote link every walk costs one END beat, so the scaling of the measured
   throughput to 16 contexts is optimistic (design review, later finding).
 - The top's register trees came late, because their upper nets detoured
@@ -175,6 +178,21 @@ have a typical corner only.
   four places. The top's sign-off configuration now gives the bump pads
   of the plan as its `[power]` sources (`make bump-sources`); it had fed
   the whole M9 straps (VSS 2.682% then, 2.685% with the pads).
+  `signoff` 1.6d, run again on r23's layout with the pads (`--only ir`),
+  reads the same 2.6847% on VSS at `u_bank_4`'s centre, so the row stays
+  'tool:'.
+- The three drop figures use nearly the same metal. `signoff` sets its
+  own sheet resistances on every layer before solving: 0.401 ohm a square
+  on M7, M8 and M9, and 6.3 ohm a cut on V8 and V9. Our own check takes
+  M7's 0.401 for M8 and M9 and V8's 6.3 for V9, since the technology LEF
+  gives them none, so it solves exactly the command's grid. The flow's
+  `set_layer_rc` of 8.4e-3 and 8.9e-3 kohm/um on M8 and M9
+  (`flow/daphne_me/setup.tcl`) stores 0.336 and 0.356 ohm a square in the
+  database at their 40 nm width (read back from r23's `6_final.odb`); it
+  serves the flow's own reports, which no figure here quotes.
+  Between the three, only M8 and M9 differ, by 16% and 11%, and they
+  carry the bump current a few tens of micrometres at most, so the
+  command's and our check's figures compare directly.
 - Synthesis recoded the bus state of `cfg_ahb` one-hot with an all-zero code
   that reset cannot leave (run r12). Run r15 kept every state machine in
   the RTL's encoding (`-nofsm`); the gate-level bench passed, but the `rtl`
@@ -226,6 +244,51 @@ current spread came after that commit; they took 83 and 97 seconds on r23's layo
 Earlier attempts ran by parts over several sessions (run r18 at commit
 273e86a, resumed twice).
 
+`make views` writes the views of both levels from their final databases into
+`build/views/LEVEL/`, and `make signoff` runs it once both levels are at GDS.
+The database is the flow's `6_final.odb` unless `VIEWS_DATABASE_credit_bank`
+or `VIEWS_DATABASE_daphne_me` names a later one, for example a route ECO's:
+`make views VIEWS_DATABASE_daphne_me=build/daphne_me/results/OTHER.odb`.
+`make views-credit_bank` or `make views-daphne_me` writes one level; the top's
+views read the partition's, so the partition comes first.
+
+| View | credit_bank | daphne_me |
+|---|---|---|
+| GDS | `credit_bank.gds` | `daphne_me.gds`, the eight partitions merged |
+| Abstract LEF | `credit_bank.lef` | `daphne_me.lef` |
+| Liberty | `credit_bank_{slow,typical,fast}.lib` | `daphne_me_{slow,fast}.lib` |
+| Netlist | `credit_bank.v` | `daphne_me.v` |
+| SPEF | `credit_bank_{slow,typical,fast}.spef` | `daphne_me_{slow,typical,fast}.spef` |
+| SDC | `credit_bank_{func,shift}.sdc` | `daphne_me_{func,shift}.sdc` |
+
+Each Liberty view is written in an OpenROAD session of its own corner, from
+the level's SDC without driving cells, because `write_timing_model` would
+count the clock's driving cell into every arc. The views also list the
+supplies VDD and VSS as plain input pins. ASAP7 has a single set of extraction
+rules, which sign-off also uses at every corner, so the three SPEF files of a
+level hold the same extraction. The SDC views are the committed SDC as read in
+each sign-off mode (`SIGNOFF_MODE` func or shift) on the routed database with
+its parasitics, written out flat by `write_sdc`, with the port budgets tied to
+a register's clock pin.
+
+`make views-check` checks that every view is there and not empty, reads the
+LEF and Liberty, links the netlist, reads each SPEF against it and each SDC on
+it (without a warning, and with the level's clocks), and compares the ports of
+the LEF, Liberty, netlist and SPEF (name, direction and bits) with the RTL top
+module's, as read_slang elaborates it from `rtl/`. Every driver with a load
+must be annotated. The clock tree's dummy loads, unused tie cells and unread
+input ports drive no load and have no parasitics. The Liberty's VDD and VSS
+are left out of its comparison. KLayout reads each GDS. Its one top cell must
+have the level's name and the LEF's outline, no cell may be empty except the
+SRAM, for which the kit has no layout, and the top must hold the partition
+eight times, with as many shapes and child cells as `credit_bank.gds`. `make
+views-check-bad` renames one port of the partition's LEF (`tests/cases`) and
+must fail on that. On run r23's routed databases at 2 threads (commit
+49c5513), `make views views-check views-check-bad` took 19 minutes: the
+partition's views 4 minutes 26 seconds, the top's 9 minutes 23 seconds (each
+of its Liberty and SDC sessions about 100 seconds), the check 3 minutes 52
+seconds and its bad input 71 seconds.
+
 Other targets:
 
 - `make detail-place-credit_bank`, `make detail-place-daphne_me`: each level
@@ -257,6 +320,7 @@ used.
 - `flow/`: the Tcl flow library, per block and common.
 - `signoff/`: the sign-off configurations and the locked limits.
 - `doc/`: the specification (`plan.rst`), the interface (`interface.rst`),
-  the design review (`design_review.rst`) and the protocol models.
+  the integration notes (`integration.rst`), the design review
+  (`design_review.rst`) and the protocol models.
 - `scripts/`: our own checks, with their make fragments.
 - `runs/`: the run table, run records and layout pictures.
