@@ -36,7 +36,7 @@ ci:
 	  "credit_bank detailed placement" "credit_bank placement" "$(MAKE) stage-detail-place-credit_bank" \
 	  "credit_bank detailed placement stage check" "credit_bank detailed placement" "$(MAKE) check-detail-place-credit_bank" \
 	  "credit_bank placement timing" "credit_bank detailed placement" "$(MAKE) placement-timing-credit_bank" \
-	  "credit_bank views" "credit_bank detailed placement" "$(MAKE) views-credit_bank" \
+	  "credit_bank views" "credit_bank detailed placement" "$(MAKE) placed-views-credit_bank" \
 	  "daphne_me synthesis" "credit_bank views" "$(MAKE) netlist-daphne_me" \
 	  "daphne_me synthesis stage check" "daphne_me synthesis" "$(MAKE) synth-daphne_me" \
 	  "early daphne_me" "daphne_me synthesis" "$(MAKE) early-daphne_me" \

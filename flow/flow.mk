@@ -21,7 +21,7 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow_check = $(call flow_make,$(1),$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/common/check_stage.tcl \
   RUN_LOG_NAME_STEM=check_$(2) CHECK_STAGE=$(2) CHECK_DATABASE=$(3) run
 
-.PHONY: abstract-credit_bank views-credit_bank early-credit_bank early-daphne_me floorplan-check floorplan-check-bad bump-sources
+.PHONY: abstract-credit_bank placed-views-credit_bank early-credit_bank early-daphne_me floorplan-check floorplan-check-bad bump-sources
 
 # SYNTHESIS
 synth-%:
@@ -141,7 +141,7 @@ abstract-credit_bank:
 
 # The same views with the three sessions side by side, for make ci. Each
 # session's output is printed whole once all have ended.
-views-credit_bank:
+placed-views-credit_bank:
 	rm -f $(ROUTED_VIEWS_DONE)
 	mkdir -p $(call flow_dir,credit_bank)/logs
 	status=0; sessions=; \
