@@ -10,10 +10,10 @@ export NUM_CORES ?= 4
 # CI
 # A step starts once the steps whose results it reads have passed, so the
 # function runs go beside the flow, and each stage check beside the next
-# stage. The flow keeps NUM_CORES (4) and the two function runs take 7 and 4
+# stage. The flow keeps NUM_CORES (4) and the two function runs take 8 and 3
 # sign-off jobs, which fits 15 cores.
-CI_TOP_JOBS ?= 7
-CI_PARTITION_JOBS ?= 4
+CI_TOP_JOBS ?= 8
+CI_PARTITION_JOBS ?= 3
 
 ci:
 	@scripts/run_graph.py --logs build/ci \
