@@ -371,4 +371,5 @@ Records:
 * ``r23_make_signoff.rst``: ``make signoff`` from a clean checkout at 3a15e2f in one go, with its step times.
 * ``r24_daphne_me_ir_spread.rst``: why r20's top dropped 2.68% on VSS at the partitions' centres, and the own IR check with each partition's current along its straps.
 * ``r25_daphne_me_grt_repair.rst``: the top's global-route step with its repair on, past RSZ-3006 and the incremental reroute.
+* ``ci_parallel.rst``: ``make ci`` with its steps side by side, and its step times before and after.
 * ``bench_mutants.rst``: the mutant runs of both sign-off configurations, the bench cases added for survivors, and the reasons for those left.

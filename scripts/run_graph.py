@@ -67,7 +67,7 @@ def main():
             before = [state[wait]["state"] for wait in step["after"]]
             if any(result in ("failed", "not run") for result in before):
                 step["state"] = "not run"
-                step["reason"] = ", ".join(wait for wait in step["after"] if state[wait]["state"] != "passed")
+                step["reason"] = ", ".join(wait for wait in step["after"] if state[wait]["state"] in ("failed", "not run"))
                 print(f"=== {step['name']}: not run, since {step['reason']} did not pass", flush=True)
             elif all(result == "passed" for result in before):
                 step["begin"] = time.monotonic()
