@@ -113,6 +113,10 @@ package daphne_bench_pkg;
     longint window_request_beats = 0;
     longint bank_screens[BANKS];
 
+    // FILL CADENCE OF ONE BANK
+    int cadence_bank = -1;
+    longint cadence_cycle[$];            // cycle of each FILL record of a screen on that bank
+
     // QUOTE BEAT ON THE LINK
     bit beat_pending = 0;
     int beat_walk = 0;
@@ -490,6 +494,8 @@ package daphne_bench_pkg;
         o.fills_next = k + 1;
         d.fill_seen = 1;
         fill_total++;
+        if (cadence_bank >= 0 && entry_bank(d.entry) == cadence_bank)
+          cadence_cycle.push_back(cycle);
         if (record[2] != d.last || record[66:35] != 32'(d.fill_quantity) || record[105:99] != d.quote.maker)
           fail($sformatf("FILL %032h: last %0d quantity %0d maker %0d, expected %0d, %0d and %0d",
                          record, record[2], record[66:35], record[105:99], d.last, d.fill_quantity, d.quote.maker));
@@ -510,6 +516,8 @@ package daphne_bench_pkg;
           fail($sformatf("DONE %032h: last %0d filled %0d remaining %0d maker %0d, expected 0, %0d, %0d and 0",
                          record, record[2], record[66:35], record[98:67], record[105:99], o.filled, o.remaining));
         done_total++;
+        if (cadence_bank >= 0)
+          fail($sformatf("bench: DONE for order %0h while the FILL cadence of bank %0d is measured", o.id, cadence_bank));
         complete(o);
       end else begin
         fail($sformatf("fill record %032h of unknown kind", record));
@@ -1815,6 +1823,106 @@ package daphne_bench_pkg;
       expect_grants("same_pair burst", e, prior, 777, 50);
       check_entry_lines(e);
       check_counters();
+
+      same_pair_stream();
+    endtask
+
+    // SAME-PAIR STREAM RATE
+    // Every context streams grants on one pair, first alone and then while software writes lines
+    // of seven other pairs of the same SRAM. The bank reads that SRAM in every cycle of the
+    // stream, so those writes wait in the write buffer beside the stream's own entry, and the
+    // specification lets up to seven wait without a stall.
+    // The rate is read on the fill link. Every screen of the bank is granted and gives one FILL,
+    // and a context's records of one screen have left before its next response, so the bank's
+    // FILLs leave one per cycle while the bank answers one screen per cycle. A line write takes
+    // one bank cycle without a FILL, and any other cycle without one is a stall.
+    localparam int STREAM_QUOTES = 90;
+    localparam int STREAM_SETTLE = 48;   // FILLs before the count starts, every context busy
+    localparam int STREAM_ALONE = 200;
+
+    function automatic longint cadence_gaps(int first);
+      return (cadence_cycle[$] - cadence_cycle[first]) - longint'(cadence_cycle.size() - 1 - first);
+    endfunction
+
+    task automatic same_pair_stream();
+      int target;
+      int hot;
+      int others[$];
+      int maker;
+      int taker;
+      int first;
+      bit context_used[CONTEXTS];
+      longint gaps;
+      order_c streams[$];
+
+      target = $urandom_range(31, 0);
+      for (int x = $urandom_range(255, 0); others.size() < 8; x = (x + 97) % 256) begin
+        int candidate;
+        candidate = x * 32 + target;
+        if (entry_valid(candidate) && !entry_touched[candidate] && !(candidate inside {others}))
+          others.push_back(candidate);
+      end
+      hot = others.pop_front();
+      load_entry(hot, LINE_FULL - 3, LINE_FULL - 50_000, 200_000_000, LINE_FULL);
+      foreach (others[k])
+        load_random_entry(others[k]);
+
+      // Every context opens one long walk on the pair, and all start together
+      entry_pair(hot, maker, taker);
+      for (int n = 0; n < CONTEXTS; n++) begin
+        order_c o;
+        o = pair_order(maker, taker, STREAM_QUOTES, 100, 5000, 0, 1);
+        o.hold = 1;
+        streams.push_back(o);
+        submit(o);
+      end
+      foreach (streams[i])
+        wait_opened(streams[i]);
+      foreach (context_used[c])
+        context_used[c] = 0;
+      foreach (streams[i]) begin
+        if (context_used[streams[i].ctx])
+          fail("bench: two stream walks share a context");
+        context_used[streams[i].ctx] = 1;
+      end
+      cadence_cycle.delete();
+      cadence_bank = entry_bank(hot);
+      foreach (streams[i])
+        streams[i].hold = 0;
+
+      // The stream alone
+      while (cadence_cycle.size() < STREAM_SETTLE + STREAM_ALONE)
+        @(ports.clk_edge);
+      first = STREAM_SETTLE - 1;
+      gaps = cadence_gaps(first);
+      $display("same_pair stream: bank %0d answered %0d screens on entry %0d in %0d cycles",
+               cadence_bank, STREAM_ALONE, hot, STREAM_ALONE + gaps);
+      if (gaps != 0)
+        fail($sformatf("same-pair stream on entry %0d stalled %0d cycles in %0d screens with no other request on bank %0d",
+                       hot, gaps, STREAM_ALONE, cadence_bank));
+
+      // Line writes to the other pairs, one at a time
+      first = cadence_cycle.size() - 1;
+      foreach (others[k]) begin
+        line_write(others[k], k % 4, random_between(0, LINE_FULL));
+        wait_cycles(30);
+        foreach (streams[i])
+          if (streams[i].completed)
+            fail("bench: a stream walk ended before the line writes did");
+        gaps = cadence_gaps(first);
+        $display("same_pair stream: %0d line writes waiting, %0d cycles without a FILL", k + 1, gaps);
+        if (gaps < k + 1)
+          fail($sformatf("bench: %0d line writes on bank %0d left only %0d cycles without a FILL", k + 1,
+                         cadence_bank, gaps));
+        if (gaps > k + 1)
+          fail($sformatf("same-pair stream on entry %0d stalled %0d cycles with %0d writes to other entries of its SRAM waiting",
+                         hot, gaps - (k + 1), k + 1));
+      end
+      cadence_bank = -1;
+      wait_quiet(40000);
+      check_entry_lines(hot);
+      foreach (others[k])
+        check_entry_lines(others[k]);
     endtask
 
     // CONFIGURATION
@@ -2753,7 +2861,57 @@ package daphne_bench_pkg;
       check_entry_lines(e);
     endtask
 
+    // Registers behind the core reset synchronizer take their reset values at the third clk edge
+    // after rst_n falls and run again from the third edge after it rises. A record is held on each
+    // outgoing link so that every output register can be seen to clear.
+    task automatic expect_core_ports(input string when, input logic ready, input logic held);
+      if (ports.ord_ready !== ready || ports.bk_quote_ready !== ready || ports.bk_req_valid !== held ||
+          ports.fill_valid !== held)
+        fail($sformatf("%s: ord_ready %b, bk_quote_ready %b, bk_req_valid %b, fill_valid %b, expected %b, %b, %b and %b",
+                       when, ports.ord_ready, ports.bk_quote_ready, ports.bk_req_valid, ports.fill_valid,
+                       ready, ready, held, held));
+    endtask
+
+    task automatic core_reset_timing();
+      int waited;
+      fill_ready_percent = 0;
+      request_ready_percent = 0;
+      submit(new_order(5, 0, 0, 1000));
+      submit(new_order(6, 1, 0, 0));
+      waited = 0;
+      do begin
+        @(ports.clk_edge);
+        waited++;
+        if (waited > 400)
+          fail("bench: no OPEN and DONE held on the links before the core reset");
+      end while (ports.bk_req_valid !== 1'b1 || ports.fill_valid !== 1'b1 || ports.ord_ready !== 1'b1 ||
+                 order_queue.size() != 0 || ports.ord_valid);
+
+      // After each clk_edge event the ports hold what the design drove after the edge before it.
+      #(clk_period * 0.3);
+      ports.rst_n = 0;
+      -> ports.reset_change;
+      for (int k = 1; k <= 4; k++) begin
+        @(ports.clk_edge);
+        expect_core_ports($sformatf("after clk edge %0d of the core reset", k - 1), k < 4, k < 4);
+      end
+      repeat (CORE_RESET_CYCLES - 4)
+        @(ports.clk_edge);
+      #(clk_period * 0.3);
+      ports.rst_n = 1;
+      -> ports.reset_change;
+      core_state_lost();
+      for (int k = 1; k <= 4; k++) begin
+        @(ports.clk_edge);
+        expect_core_ports($sformatf("after clk edge %0d behind the core reset", k - 1), k == 4, 1'b0);
+      end
+      fill_ready_percent = 100;
+      request_ready_percent = 100;
+      wait_core_up();
+    endtask
+
     task automatic test_core_reset();
+      core_reset_timing();
       build_pool(4, 64'd200_000_000, 0);
       foreach (pool_maker[key])
         if (!pool_ample[key] && key % 2 == 0) begin
@@ -2969,6 +3127,65 @@ package daphne_bench_pkg;
       -> ports.reset_change;
     endtask
 
+    // The slave behind the bus reset synchronizer refuses transfers from the third hclk edge after
+    // hresetn falls to the second edge after it rises. Single reads land on each of those edges
+    // and on the edges next to them, the first three in one pulse and the last in another.
+    task automatic expect_bus_read(input int id, input longint edge_expected, input int expect_resp, input string when);
+      int resp;
+      logic [31:0] data;
+      ahb.finish(id, data, resp);
+      if (ahb.finished_address_cycle != edge_expected)
+        fail($sformatf("bench: ID read %s landed %0d hclk edges late", when, ahb.finished_address_cycle - edge_expected));
+      if (resp != expect_resp || (resp == RESP_OKAY && data != ID_VALUE))
+        fail($sformatf("ID read at the %s answered %0d with %08h, expected %0d", when, resp, data, expect_resp));
+    endtask
+
+    task automatic bus_reset_timing();
+      int first;
+      int second;
+      longint fall;
+      longint rise;
+      ahb_acquire();
+      ahb.outside_reset = 1;
+
+      // A read posted after an edge event has its address phase two edges later.
+      @(ports.hclk_edge);
+      first = ahb.post(0, REG_ID, '0, 3'd2, 1);
+      second = ahb.post(0, REG_ID, '0, 3'd2, 1);
+      fall = ahb.cycle;
+      #(hclk_period * 0.3);
+      ports.hresetn = 0;
+      -> ports.reset_change;
+      expect_bus_read(first, fall + 2, RESP_OKAY, "second hclk edge after hresetn fell");
+      expect_bus_read(second, fall + 3, RESP_ERROR, "third hclk edge after hresetn fell");
+      while (ahb.cycle < fall + BUS_RESET_CYCLES)
+        @(ports.hclk_edge);
+      first = ahb.post(0, REG_ID, '0, 3'd2, 1);
+      rise = ahb.cycle;
+      #(hclk_period * 0.3);
+      ports.hresetn = 1;
+      -> ports.reset_change;
+      expect_bus_read(first, rise + 2, RESP_ERROR, "second hclk edge after hresetn rose");
+
+      repeat (4)
+        @(ports.hclk_edge);
+      #(hclk_period * 0.3);
+      ports.hresetn = 0;
+      -> ports.reset_change;
+      fall = ahb.cycle;
+      while (ahb.cycle < fall + BUS_RESET_CYCLES)
+        @(ports.hclk_edge);
+      rise = ahb.cycle;
+      #(hclk_period * 0.3);
+      ports.hresetn = 1;
+      -> ports.reset_change;
+      @(ports.hclk_edge);
+      first = ahb.post(0, REG_ID, '0, 3'd2, 1);
+      expect_bus_read(first, rise + 3, RESP_OKAY, "third hclk edge after hresetn rose");
+      ahb.outside_reset = 0;
+      ahb_release();
+    endtask
+
     task automatic test_bus_reset();
       int e;
       int f;
@@ -2984,6 +3201,7 @@ package daphne_bench_pkg;
       logic [63:0] result;
       logic [1:0] status;
 
+      bus_reset_timing();
       e = pair_entry(12, 99);
       f = pair_entry(13, 99);
       load_entry(e, 1000, 2000, 3000, 4000);
