@@ -55,7 +55,8 @@ signoff:
 	  "IR sum on a bad input" "$(MAKE) ir-sum-bad" \
 	  "top IR with spread partition current" "$(MAKE) ir-top-spread" \
 	  "top IR with spread partition current on a bad input" "$(MAKE) ir-top-spread-bad" \
-	  "floorplan check" "$(MAKE) floorplan-check"
+	  "floorplan check" "$(MAKE) floorplan-check" \
+	  "same-pair stream with seven writes waiting" "$(MAKE) same-pair-seven"
 
 # FUNCTION
 function-%:

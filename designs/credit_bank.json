@@ -57,7 +57,7 @@
     "instance": "dut.u_bank_0",
     "plusargs": [
       "+test=workload",
-      "+test=same_pair",
+      "+test=same_pair +stream_writes=6",
       "+test=config",
       "+test=ecc",
       "+test=walks",

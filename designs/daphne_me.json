@@ -68,7 +68,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=same_pair",
+      "+test=same_pair +stream_writes=6",
       "+test=config",
       "+test=ecc",
       "+test=walks",

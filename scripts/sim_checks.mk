@@ -13,7 +13,7 @@ x_after_reset = python3 scripts/x_after_reset.py
 sim_expect_failure = mkdir -p $(dir $(2)); $(1) > $(2) 2>&1; status=$$?; cat $(2); \
   [ $$status -ne 0 ] && grep -Eq '$(3)' $(2)
 
-.PHONY: scan-shift-credit_bank scan-shift-daphne_me scan-shift-bad x-after-reset x-after-reset-bad
+.PHONY: scan-shift-credit_bank scan-shift-daphne_me scan-shift-bad x-after-reset x-after-reset-bad same-pair-seven
 
 # SCAN SHIFT
 scan-shift-credit_bank:
@@ -39,3 +39,10 @@ x-after-reset-bad:
 	$(call sim_expect_failure,$(x_after_reset) --patch tests/cases/credit_bank_owed_credits_without_reset.patch \
 	  --work $(CHECKS_WORK)/bad/x_after_reset, \
 	  $(CHECKS_WORK)/bad/x_after_reset.log,X AFTER RESET FAIL: daphne_me: .*unknown values.*u_bank_0\.rsp_credit)
+
+# SAME-PAIR STREAM WITH SEVEN WRITES WAITING
+# The case of the specification that the sign-off run of test=same_pair leaves out, since a
+# failing run stops coverage and mutants (design review, finding 26).
+same-pair-seven:
+	python3 scripts/bench_run.py --design designs/daphne_me.json --plusargs "+test=same_pair +stream_writes=7" \
+	  --jobs $(NUM_CORES) --work $(CHECKS_WORK)/same_pair_seven

@@ -1829,9 +1829,9 @@ package daphne_bench_pkg;
 
     // SAME-PAIR STREAM RATE
     // Every context streams grants on one pair, first alone and then while software writes lines
-    // of seven other pairs of the same SRAM. The bank reads that SRAM in every cycle of the
-    // stream, so those writes wait in the write buffer beside the stream's own entry, and the
-    // specification lets up to seven wait without a stall.
+    // of other pairs of the same SRAM, seven unless +stream_writes says fewer. The bank reads that
+    // SRAM in every cycle of the stream, so those writes wait in the write buffer beside the
+    // stream's own entry, and the specification lets up to seven wait without a stall.
     // The rate is read on the fill link. Every screen of the bank is granted and gives one FILL,
     // and a context's records of one screen have left before its next response, so the bank's
     // FILLs leave one per cycle while the bank answers one screen per cycle. A line write takes
@@ -1845,6 +1845,7 @@ package daphne_bench_pkg;
     endfunction
 
     task automatic same_pair_stream();
+      int writes;
       int target;
       int hot;
       int others[$];
@@ -1855,6 +1856,10 @@ package daphne_bench_pkg;
       longint gaps;
       order_c streams[$];
 
+      writes = 7;
+      void'($value$plusargs("stream_writes=%d", writes));
+      if (writes < 0 || writes > 7)
+        fail($sformatf("bench: +stream_writes=%0d, at most 7", writes));
       target = $urandom_range(31, 0);
       for (int x = $urandom_range(255, 0); others.size() < 8; x = (x + 97) % 256) begin
         int candidate;
@@ -1903,7 +1908,7 @@ package daphne_bench_pkg;
 
       // Line writes to the other pairs, one at a time
       first = cadence_cycle.size() - 1;
-      foreach (others[k]) begin
+      for (int k = 0; k < writes; k++) begin
         line_write(others[k], k % 4, random_between(0, LINE_FULL));
         wait_cycles(30);
         foreach (streams[i])
