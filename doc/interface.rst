@@ -39,10 +39,36 @@ Clocks and resets
      - Bus reset, active low, asserted and released at any time. Low for at
        least 8 ``hclk`` cycles.
 
-Each reset passes through a two-flop synchronizer of its domain on both
-edges. The logic behind it is in reset from the second rising edge after the
-reset falls until the second rising edge after it rises, and runs from the
-third. The partitions follow the top by two ``clk`` cycles.
+Each reset passes through a two-flop synchronizer of its own clock on both
+edges. Counting the rising edges of that clock from a change of the reset
+pin, the first being the first edge after the change, the synchronizer
+output follows the pin at the second edge. The registers behind it therefore
+take their reset values at the third edge after the reset falls and at every
+edge up to the second after it rises, and the third edge after the rise is
+the first at which they run. A change too close to an edge may be taken at
+that edge or at the next. The partitions follow the top by two ``clk``
+cycles. With ``scan_mode`` high the synchronizers are bypassed, and the
+registers act at the first edge after a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset pin
+     - Seen at the ports
+   * - ``rst_n`` falls
+     - The core runs normally at the first two ``clk`` edges. ``ord_ready``,
+       ``bk_quote_ready``, ``bk_req_valid`` and ``fill_valid`` are low after
+       the third.
+   * - ``rst_n`` rises
+     - ``ord_ready`` and ``bk_quote_ready`` stay low after the first two
+       ``clk`` edges and are high after the third.
+   * - ``hresetn`` falls
+     - A transfer whose address phase ends at the second ``hclk`` edge is
+       served. One at the third gets ERROR.
+   * - ``hresetn`` rises
+     - Transfers at the first and second ``hclk`` edges get ERROR. One at
+       the third is served.
 
 
 Order link
