@@ -13,10 +13,9 @@ when it gives a wrong result, loses or invents credit, or misses a target,
 and minor when it costs margin or throughput. The last column names the
 bench run (by its plusarg), the protocol model or the flow run that covers
 the case. The protocol models have been run, and their results are in the
-note Protocol models. Of the flow runs, the trial synthesis of the top
-(daphne_me run r1) and the placement of the partition (credit_bank
-placement run r1) have been run, and the others are planned. One later
-finding, made while the specification was written, is listed at the end.
+note Protocol models. A flow run named by its number has been made, and its
+record is listed in Runs. The others are planned. Later findings, made
+while the specification and the bench were written, are listed at the end.
 
 
 First review
@@ -141,7 +140,11 @@ First review
      - Pads are modelled by their footprint, each rail on its own 50 um
        grid. The limit is split into 2.5% at the top and 0.5% in the
        partition.
-     - power grid and IR run (planned)
+     - credit_bank run r19 (0.13% on VDD and 0.12% on VSS against 0.5%),
+       daphne_me run r20 (1.21% on VDD and 2.68% on VSS against 2.5%,
+       ``make ir-sum`` 2.80% against 3%), daphne_me run r24 (the plan's
+       pads as sources, with each partition's current along its straps:
+       0.67% and 0.81%)
    * - 14
      - Quote buffers, order state, rate table and port registers come to
        about 9,700 flops at 16 contexts, and the crossbar to about 5,000
@@ -167,7 +170,10 @@ First review
        595 ps.
      - minor
      - Budget of 60, 170 and 300 ps, counted from the port.
-     - daphne_me placement run, through clock tree synthesis (planned)
+     - daphne_me run r7 (port to root 54.8 ps, root to partition pin
+       170.4 ps at the slow corner), credit_bank run r19 (partition pin to
+       registers 256 to 310 ps), flat run of daphne_me r20 with
+       credit_bank r19 (682.5 ps from the port against 595 ps, missed)
    * - 17
      - The halo was not stated, and the platform default of 10 um leaves no
        room for the logic columns.
@@ -241,10 +247,13 @@ Second review
      - serious
      - Both edges of each reset are synchronized by two plain flops in its
        domain, and synchronous resets are driven only from their output.
-     - The crossings check of sign-off (reset scheme) on the final netlist
-       shows the structure; it has not been run yet. ``test=core_reset``,
-       ``test=bus_reset`` and ``test=both_resets`` check the behaviour at
-       each reset, which RTL simulation cannot show for this case.
+     - The crossings check of sign-off (reset scheme) passed on the final
+       netlist of daphne_me runs r20 and r23: ``rst_n`` and ``hresetn``
+       each reach one synchronizer first stage and nothing else.
+       ``test=core_reset`` and ``test=bus_reset`` check that both resets
+       act at the third edge of their clock after each change, and
+       ``test=both_resets`` checks the behaviour at each reset. The race
+       itself cannot be shown in RTL simulation.
    * - 24
      - The intake rule needs one free entry plus one for each of three
        requests in flight. A same-pair stream keeps its SRAM read every
@@ -253,14 +262,17 @@ Second review
      - serious
      - 8 buffer entries with merging. A request whose address already has
        an entry, or is ahead in the pipeline, needs no new one.
-     - ``test=same_pair`` (correctness), ``test=banks`` (at least 0.9
+     - ``test=same_pair`` (correctness, and the rate of a same-pair
+       stream from every context on the fill link: 200 screens in 200
+       cycles alone, then one bank cycle for each of six line writes to
+       other pairs of its SRAM), ``make same-pair-seven`` (the same with
+       seven writes, fails, see finding 26), ``test=banks`` (at least 0.9
        screens per cycle on one bank, distinct pairs), ``make model``
-       (bank_pipeline). No bench check yet measures the rate of a
-       same-pair stream, which is what shows a stall; that check is missing.
+       (bank_pipeline).
 
 
-Later finding
--------------
+Later findings
+--------------
 
 .. list-table::
    :header-rows: 1
@@ -284,3 +296,18 @@ Later finding
        quote (keep = 2'b10, now reserved) is the change that would remove
        the END cost.
      - ``test=workload``, which prints the link loads
+   * - 26
+     - A same-pair stream with seven writes to other addresses of its SRAM
+       waiting in the write buffer stalls 3 cycles after the seventh
+       arrives, although the plan lets up to seven wait without a stall.
+       The intake counts one free entry for the incoming request even
+       when its address already has an entry or matches a request in B0
+       to B2, as the plan's rule is worded ("at least one plus the
+       requests in B0 to B2"). With six writes waiting the stream does not
+       stall.
+     - minor
+     - None in this RTL. Either the incoming request is counted as
+       needing no entry in those cases, or the plan's figure becomes six.
+     - ``make same-pair-seven`` fails on it (listed miss). The sign-off
+       run of ``test=same_pair`` stops at six writes, since a failing run
+       stops coverage and mutants.
