@@ -189,3 +189,58 @@ Remaining survivors
 
 Not run yet: coverage (from RTL freeze) and gate-level simulation (no final
 netlist).
+
+Same-pair stream and reset edges
+--------------------------------
+
+Two checks were added to the bench. ``test=same_pair`` ends with every
+context streaming grants on one pair, read as FILL records per cycle on the
+fill link: 200 screens in 200 cycles alone, then one bank cycle for each line
+write to another pair of the same SRAM. ``test=core_reset`` and
+``test=bus_reset`` begin with the edges at which each reset acts, at the
+ports.
+
+With seven writes waiting the stream stalls 3 cycles (design review, finding
+26), and a first function run at ed4b857 with that case in ``test=same_pair``
+stopped coverage and mutants at the top::
+
+   ERROR mutants      0 of 1 items passed, 288 s
+           error run: with no mutant on, run test=same_pair of daphne_me_tb does not pass on the RTL as Yosys reads it: ...
+
+The sign-off run therefore takes ``+stream_writes=6``, and ``make
+same-pair-seven`` runs seven as an own check, which fails. Each part was
+also seen to fail on a scratch copy of the RTL, never committed: the stream
+alone with intake held off whenever B0 to B2 all hold line requests (200
+screens in 267 cycles), six writes with the buffer limit lowered by one
+entry (3 stall cycles), and the reset edges with each synchronizer one stage
+shorter or longer on either edge.
+
+``make function-credit_bank function-daphne_me SIGNOFF_JOBS=3`` at 6c85095
+(``--out`` under ``build/signoff/LEVEL.function``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - all, before
+     - control, before
+     - all, this run
+     - control, this run
+     - lines, branches
+   * - credit_bank
+     - 28 / 30
+     - 19 / 20
+     - 28 / 30
+     - 20 / 20
+     - 100%, 100%
+   * - daphne_me
+     - 28 / 30
+     - 19 / 20
+     - 28 / 30
+     - 19 / 20
+     - 99.5%, 99.4%
+
+The before columns are those of the README (``make ci``). The survivors are
+those listed above: the two intake-rule terms in the partition, and at the
+top the fill skid load term, ``use_recent`` in bank 3 and the
+``request_quantity`` load condition. The twelve runs took 26.5 s of CPU.
