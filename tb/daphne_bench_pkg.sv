@@ -3140,7 +3140,8 @@ package daphne_bench_pkg;
       logic [31:0] data;
       ahb.finish(id, data, resp);
       if (ahb.finished_address_cycle != edge_expected)
-        fail($sformatf("bench: ID read %s landed %0d hclk edges late", when, ahb.finished_address_cycle - edge_expected));
+        fail($sformatf("bench: ID read meant for the %s landed %0d hclk edges away from it", when,
+                       ahb.finished_address_cycle - edge_expected));
       if (resp != expect_resp || (resp == RESP_OKAY && data != ID_VALUE))
         fail($sformatf("ID read at the %s answered %0d with %08h, expected %0d", when, resp, data, expect_resp));
     endtask
