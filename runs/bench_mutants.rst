@@ -215,8 +215,9 @@ screens in 267 cycles), six writes with the buffer limit lowered by one
 entry (3 stall cycles), and the reset edges with each synchronizer one stage
 shorter or longer on either edge.
 
-``make function-credit_bank function-daphne_me SIGNOFF_JOBS=3`` at 6c85095
-(``--out`` under ``build/signoff/LEVEL.function``):
+``make function-credit_bank function-daphne_me SIGNOFF_JOBS=3`` at 6c85095,
+and again at c65ee5e with the same figures and survivors (``--out`` under
+``build/signoff/LEVEL.function``, SIGNOFF PARTIAL with every item passed):
 
 .. list-table::
    :header-rows: 1
