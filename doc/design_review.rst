@@ -312,6 +312,16 @@ Later findings
      - ``make same-pair-seven`` fails on it (listed miss). The sign-off
        run of ``test=same_pair`` stops at six writes, since a failing run
        stops coverage and mutants.
+   * - 31
+     - The interface gives each bank a reset flop of its own, placed beside
+       it. Synthesis merged the eight equal flops into one, which drove the
+       reset pins of all eight banks from up to 285 um (run r23's netlist).
+     - minor
+     - Each flop is its own always block with a ``keep`` attribute (a
+       change after the freeze, listed in the plan). Synthesis then keeps
+       eight flops, ``bank_reset_n[0]`` to ``[7]``.
+     - ``make synth-daphne_me`` (eight flops); the bench, 16 of 16 runs;
+       ``make x-after-reset``. Not yet laid out.
 
 
 Review of the SRAM input registers
