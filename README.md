@@ -45,7 +45,7 @@ and 100 ps (r16 with partition r11: 768 and 279 ps).
 | partition utilization | 52% | 52.6% (`signoff` placement figure) | credit_bank r6 |
 | die outline | 2:1, channels at most 12 um | 586.1 by 293.1 um, channels 11.772 um, spine 32.5 um (`make floorplan-check` passes) | daphne_me r16 (580.4 by 290.6 um, 10 um channels up to r15) |
 | SLVT share | at most 32% | partition 16.4%, top 6.9%, overall 14.0% (final databases, `make slvt-share`) | credit_bank r19, daphne_me r20 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 at both levels | `make ci` |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20 (`make function-LEVEL` at 6c85095) | `make ci` |
 | coverage, lines and branches | 90% | partition 100%, top 99.5% and 99.4% | `make ci` |
 | partition clock tree: latency, skew, hold buffers | 300 ps, 40 ps, under 10% | latency 263.6 ps, skew 50.7 ps (`signoff` figures; skew missed; r18 without the clock routed first: 310.7 ps, 158.3 ps) | credit_bank r19 |
 | insertion delay and skew across both levels | 595 ps, 100 ps | 682.5 ps and 198.6 ps (slow), 465.5 ps and 140.7 ps (fast), missed (r16 with r11: 768.2 and 278.7 ps slow) | flat run, daphne_me r20 with credit_bank r19 |
@@ -71,6 +71,14 @@ have a typical corner only.
 
 ## What is open
 
+- Back-to-back fills against one counterparty stall 3 cycles once seven
+  line writes to other pairs of the same SRAM wait in the partition's write
+  buffer (`make same-pair-seven` fails, design review finding 30). The
+  intake keeps a free entry for the incoming request even when its address
+  already has one, as the plan's rule is worded, while the plan's next
+  sentence allows seven waiting writes without a stall. The sign-off run of
+  `test=same_pair` checks six waiting writes, since a failing bench run
+  stops coverage and mutants.
 - The top synthesizes to 44,623 cells at 12 walk contexts (run r16), within
   the sign-off bar of 60,000 (1.5 times the planned 40,000). The plan now
   takes that count as the top's planned size in place of the estimate of
@@ -300,6 +308,8 @@ Other targets:
   or every signal with `ROUTE_ECO_REWIRE=signals` in the environment (runs
   r14 and r21 on the partition, r22 on the top; not part of
   `route-LEVEL`).
+- `make same-pair-seven`: the same-pair stream with seven writes waiting,
+  which fails (a listed miss); run by `make signoff`.
 - `make model`: the Murphi models of the walk protocol and the bank pipeline
   (needs the Debian package `rumur`, which the target installs); outside CI.
 - `make runs-picture-LEVEL RUN=rN PICTURE_RESOLUTION=0.16`: the layout pictures
