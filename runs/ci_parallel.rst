@@ -27,7 +27,8 @@ Where the time went
 Trial 0 ran main's ``make ci`` at d277b6f, with the steps one after
 another. It took 2,807 s (46.8 min). The load was 3 at its start, 18 to
 20 after 20 minutes, and 28 to 35 over its last 17 minutes. A partition
-build of ours, at 4 threads, ran beside it for its first 16 minutes.
+build of ours, at 4 threads, ran beside its first 16 minutes, and trial 1
+beside its last 17.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +89,7 @@ Changes
   commit bc4cea2). At 4 threads the placement came out the same in every
   trial, so CI still checks the same partition. The flow's log gives
   3_3_place_gp.odb a sha1 that begins 0c2852baa8833a40377d in trials 0 to
-  3 and in the CI trial at 1691a28. The flow uses one core for most of its
+  5 and in the CI trial at 1691a28. The flow uses one core for most of its
   time, and the partition's function run ends at about the time the
   partition is placed.
 
@@ -130,15 +131,26 @@ Trials
      - as 2, jobs 8 and 3
      - 1,112 s
      - 35 (16 to 45)
+   * - 4
+     - bc4cea2
+     - as 3
+     - 969 s
+     - 21 (14 to 26)
+   * - 5
+     - e940b65 (main at 97b47cd merged)
+     - as 3
+     - 1,032 s
+     - 21 (11 to 29)
 
 Trial 1 let the views step start the stage chain again and skip a check
 whose stamp was newer than its database (``FLOW_RECHECK=0``). Trial 2
 replaced that with the single-stage targets, which need no stamps. In
 trial 2 the top's function run (7 jobs) ended last, at 1,254 s, while the
 flow's last step had ended at 1,033 s. Its jobs were then raised to 8 and
-the partition's lowered to 3.
+the partition's lowered to 3. Trial 4 repeated trial 3 at a lower load.
+Trial 5 is the branch's last code, with main's bench changes merged.
 
-Trial 3, step by step (seconds from the start of ``make ci``):
+Trial 5, step by step (seconds from the start of ``make ci``):
 
 .. list-table::
    :header-rows: 1
@@ -150,13 +162,13 @@ Trial 3, step by step (seconds from the start of ``make ci``):
      - in trial 0
    * - function credit_bank (3 jobs)
      - 0
-     - 630
-     - 630
+     - 469
+     - 469
      - 298 (8 jobs)
    * - function daphne_me (8 jobs)
      - 0
-     - 1,110
-     - 1,110
+     - 885
+     - 885
      - 760
    * - reference model
      - 0
@@ -165,88 +177,88 @@ Trial 3, step by step (seconds from the start of ``make ci``):
      - 2
    * - credit_bank synthesis
      - 0
-     - 109
-     - 109
+     - 117
+     - 117
      - 698 for the three stages and their checks
    * - credit_bank synthesis stage check
-     - 109
-     - 130
-     - 21
-     -
-   * - credit_bank floorplan
-     - 109
-     - 208
-     - 99
-     -
-   * - credit_bank floorplan stage check
-     - 208
-     - 231
+     - 117
+     - 140
      - 23
      -
-   * - credit_bank placement
-     - 208
-     - 555
-     - 347
+   * - credit_bank floorplan
+     - 117
+     - 225
+     - 108
      -
-   * - credit_bank placement stage check
-     - 555
-     - 582
+   * - credit_bank floorplan stage check
+     - 225
+     - 252
      - 27
      -
+   * - credit_bank placement
+     - 225
+     - 576
+     - 351
+     -
+   * - credit_bank placement stage check
+     - 576
+     - 611
+     - 35
+     -
    * - early credit_bank
-     - 555
-     - 629
-     - 74
+     - 576
+     - 657
+     - 81
      - 87
    * - floorplan check, and on a bad input
-     - 555
-     - 558
-     - 3, 2
+     - 576
+     - 579
+     - 3, 3
      - 1, 3
    * - credit_bank scan shift, and on a bad input
-     - 555
-     - 567
-     - 12, 12
+     - 576
+     - 596
+     - 20, 19
      - 13, 10
    * - credit_bank detailed placement
-     - 555
-     - 699
-     - 144
+     - 576
+     - 771
+     - 195
      - 733 for these six steps
    * - credit_bank detailed placement stage check
-     - 699
-     - 750
-     - 51
+     - 771
+     - 829
+     - 58
      -
    * - credit_bank placement timing
-     - 699
-     - 792
-     - 93
+     - 771
+     - 883
+     - 112
      -
    * - credit_bank views
-     - 699
-     - 723
+     - 771
+     - 795
      - 24
      -
    * - daphne_me synthesis
-     - 723
-     - 861
-     - 138
+     - 795
+     - 955
+     - 160
      -
    * - daphne_me synthesis stage check
-     - 861
-     - 906
-     - 45
+     - 955
+     - 1,007
+     - 52
      -
    * - early daphne_me
-     - 861
-     - 937
+     - 955
+     - 1,031
      - 76
      - 139
    * - four-state reset, and on a bad input
      - 0
-     - 22
-     - 18, 22
+     - 27
+     - 26, 27
      - 35, 28
    * - IR sum on a bad input
      - 0
@@ -254,19 +266,22 @@ Trial 3, step by step (seconds from the start of ``make ci``):
      - 1
      - 0
 
-``24 passed, 0 failed``, ``ci exit 0 after 1112 s``.
+``24 passed, 0 failed``, ``ci exit 0 after 1032 s``. The mutants of the
+top took 882 s of its function run, the partition's 467 s.
 
 What is left
 ------------
 
-The flow's chain ended at 937 s in trial 3. Of that, global placement
-(``3_3_place_gp``) alone took 4 to 6 min at 4 threads under these loads,
-against 3 min in the CI trial at 1691a28. The top's Yosys run took 2 to 3
-min on one thread. We did not try more threads for global placement,
-because we have not checked that its result stays the same at another
-thread count.
+The flow's chain is now the longest path: 1,031 s in trial 5 and 968 s in
+trial 4, against 885 s and 777 s for the top's function run. Of the
+chain, global placement (``3_3_place_gp``) alone took 4 to 6 min at 4
+threads under these loads, against 3 min in the CI trial at 1691a28. The
+top's Yosys run took 2 to 3 min on one thread. We did not try more
+threads for global placement, because we have not checked that its
+result stays the same at another thread count, and because the function
+runs hold 11 of the 15 cores while it runs.
 
-Under loads of 30 to 45 the top's function run ended last (1,110 s). Its
-mutant simulations (628 s in trial 3) and its coverage build belong to the
+Under loads of 30 to 45 (trial 3) the top's function run ended last, at
+1,110 s. Its mutant simulations and its coverage build belong to the
 sign-off command, and only their job count is ours to set. No trial ran
 with the machine to itself, where CI runs when it gates a landing.
