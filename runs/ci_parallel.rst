@@ -58,13 +58,14 @@ beside its last 17.
    * - IR sum on a bad input
      - 0 s
 
-The step ``daphne_me synthesis`` spent 378 of its 733 s on the partition.
+The step ``daphne_me synthesis`` spent 466 of its 733 s on the partition.
 The stage targets form a chain of phony targets, so the partition's views
 started the chain again from synthesis and ran the synthesis, floorplan
-and placement checks a second time (93 s). Then came the partition's
-detailed placement and its check (203 s), the 3_place timing report
-(122 s) and the three view corners one after another (61 s). The top's
-synthesis itself took 3 min 35 s, and its check 34 s.
+and placement checks a second time (87 s). Then came the partition's
+detailed placement and its check (207 s), the 3_place timing report
+(122 s) and the three view corners one after another (50 s). The top's
+synthesis itself took 3 min 53 s (Yosys 3 min 9 s), and its check 34 s.
+These times are read from the flow's log files.
 
 Changes
 -------
@@ -78,7 +79,7 @@ Changes
   ``stage-detail-place-LEVEL``). Each stage check (``check-synth-LEVEL``
   and so on) runs beside the next stage, and none runs twice.
 - ``placed-views-credit_bank`` writes the three view corners side by side
-  (24 s, was 61 s). The 3_place timing report
+  (24 s, was 50 s). The 3_place timing report
   (``placement-timing-credit_bank``) runs beside the views and the top's
   synthesis.
 - ``netlist-daphne_me`` makes only the top's Yosys netlist, which early
@@ -272,11 +273,11 @@ top took 882 s of its function run, the partition's 467 s.
 What is left
 ------------
 
-The flow's chain is now the longest path: 1,031 s in trial 5 and 968 s in
-trial 4, against 885 s and 777 s for the top's function run. Of the
-chain, global placement (``3_3_place_gp``) alone took 4 to 6 min at 4
-threads under these loads, against 3 min in the CI trial at 1691a28. The
-top's Yosys run took 2 to 3 min on one thread. We did not try more
+The flow's chain is now the longest path. It ended at 1,031 s in trial 5
+and at 968 s in trial 4, and the top's function run at 885 s and 777 s.
+Global placement (``3_3_place_gp``) alone took 4 min 7 s to 5 min 55 s at
+4 threads in trials 0 to 5, against 2 min 57 s in the CI trial at
+1691a28. The top's Yosys run took 2 min 9 s to 3 min 9 s on one thread. We did not try more
 threads for global placement, because we have not checked that its
 result stays the same at another thread count, and because the function
 runs hold 11 of the 15 cores while it runs.
