@@ -21,7 +21,7 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow_check = $(call flow_make,$(1),$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/common/check_stage.tcl \
   RUN_LOG_NAME_STEM=check_$(2) CHECK_STAGE=$(2) CHECK_DATABASE=$(3) run
 
-.PHONY: abstract-credit_bank early-credit_bank early-daphne_me floorplan-check floorplan-check-bad bump-sources
+.PHONY: abstract-credit_bank placed-views-credit_bank early-credit_bank early-daphne_me floorplan-check floorplan-check-bad bump-sources
 
 # SYNTHESIS
 synth-%:
@@ -41,11 +41,48 @@ place-%: floorplan-%
 	$(call flow_make,$*,$(FLOW_DONT_USE)) 3_3_place_gp
 	$(call flow_check,$*,place,3_3_place_gp.odb)
 
+place_timing = $(call flow_make,$(1),$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl \
+  RUN_LOG_NAME_STEM=timing_3_place TIMING_DATABASE=3_place.odb run
+
 detail-place-%: place-%
 	$(call flow_make,$*,$(FLOW_DONT_USE)) place
 	$(call flow_check,$*,detail_place,3_place.odb)
-	$(call flow_make,$*,$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl \
-	  RUN_LOG_NAME_STEM=timing_3_place TIMING_DATABASE=3_place.odb run
+	$(call place_timing,$*)
+
+# SINGLE STAGES
+# One stage, its check or its timing report, without the stages before it.
+# make ci orders them itself and runs each check beside the next stage.
+stage-synth-%:
+	$(call flow_make,$*,$(FLOW_SYNTH_DONT_USE)) synth
+	@grep -E "Chip area|cells$$" $(call flow_dir,$*)/reports/synth_stat.txt | tail -2
+
+stage-floorplan-%:
+	$(call flow_make,$*,$(FLOW_DONT_USE)) floorplan
+
+stage-place-%:
+	$(call flow_make,$*,$(FLOW_DONT_USE)) 3_3_place_gp
+
+stage-detail-place-%:
+	$(call flow_make,$*,$(FLOW_DONT_USE)) place
+
+check-synth-%:
+	$(call flow_check,$*,synth,1_synth.odb)
+
+check-floorplan-%:
+	$(call flow_check,$*,floorplan,2_floorplan.odb)
+
+check-place-%:
+	$(call flow_check,$*,place,3_3_place_gp.odb)
+
+check-detail-place-%:
+	$(call flow_check,$*,detail_place,3_place.odb)
+
+placement-timing-%:
+	$(call place_timing,$*)
+
+# The synthesized netlist, before the flow turns it into a database.
+netlist-%:
+	$(call flow_make,$*,$(FLOW_SYNTH_DONT_USE)) $(call flow_results,$*)/1_2_yosys.v
 
 # CLOCK TREE, ROUTING AND FINISH
 cts-%: detail-place-%
@@ -94,13 +131,26 @@ final-%: route-%
 # One session a corner, from an SDC without driving cells.
 ABSTRACT_STAGE ?= 3_place
 ROUTED_VIEWS_DONE := $(call flow_results,credit_bank)/views_6_final.done
+view_session = $(call flow_make,credit_bank,$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
+  RUN_LOG_NAME_STEM=views_$(1) VIEW_CORNER=$(1) VIEW_DATABASE=$(ABSTRACT_STAGE).odb SDC_DRIVERS=0 run
 abstract-credit_bank:
 	rm -f $(ROUTED_VIEWS_DONE)
 	for corner in slow typical fast; do \
-	  $(call flow_make,credit_bank,$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
-	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_DATABASE=$(ABSTRACT_STAGE).odb \
-	    SDC_DRIVERS=0 run || exit 1; \
+	  $(call view_session,$$corner) || exit 1; \
 	done
+
+# The same views with the three sessions side by side, for make ci. Each
+# session's output is printed whole once all have ended.
+placed-views-credit_bank:
+	rm -f $(ROUTED_VIEWS_DONE)
+	mkdir -p $(call flow_dir,credit_bank)/logs
+	status=0; sessions=; \
+	for corner in slow typical fast; do \
+	  $(call view_session,$$corner) > $(call flow_dir,credit_bank)/logs/views_$$corner.out 2>&1 & sessions="$$sessions $$!"; \
+	done; \
+	for session in $$sessions; do wait $$session || status=1; done; \
+	cat $(foreach corner,slow typical fast,$(call flow_dir,credit_bank)/logs/views_$(corner).out); \
+	exit $$status
 
 # The routed partition's views, for make signoff. They are written again
 # only when the routed database or the view script is newer than the views
@@ -115,9 +165,10 @@ $(ROUTED_VIEWS_DONE): $(call flow_results,credit_bank)/6_final.odb flow/common/w
 	touch $@
 
 # The top reads the partition through these views, so they come first.
-synth-daphne_me: $(call flow_results,credit_bank)/credit_bank.lef
+PARTITION_VIEWS := $(call flow_results,credit_bank)/credit_bank.lef
+synth-daphne_me netlist-daphne_me: $(PARTITION_VIEWS)
 
-$(call flow_results,credit_bank)/credit_bank.lef:
+$(PARTITION_VIEWS):
 	$(MAKE) detail-place-credit_bank abstract-credit_bank
 
 # LAYOUT PICTURES
