@@ -222,17 +222,19 @@ have a typical corner only.
 
 The test command is `make ci`. It runs what CI runs (`.ci/run` installs what it
 needs first): the function checks of `signoff` with coverage and mutants on both
-levels, the reference model's self-test, the partition through global placement,
-the early sign-off of both levels, the floorplan check on the placed partition,
-the four-state reset check, the partition's scan shift, and our own checks on
-bad inputs. A run on a clean clone with an empty HOME took 35 minutes on 8
-cores (commit c4871cf), 46 minutes on 3 cores (commit 129bd7a) and 44
-minutes on 4 cores (commit a4f0611) and 46 minutes on 4 cores shared
-with other runs (commit 6d89729) and 43 minutes on 4 cores (commit
-c4ad5d7) and 35 minutes on 4 cores beside other runs (commit 1691a28;
-after it only records, the README, pending rows and the hold-buffer bad
-input of `make signoff`, which CI does not run, changed), 14 of 14 steps
-each.
+levels, the reference model's self-test, the partition through global placement
+with each stage's check, the early sign-off of both levels, the floorplan check
+on the placed partition, the four-state reset check, the partition's scan shift,
+and our own checks on bad inputs. A step starts as soon as the steps whose
+results it reads have passed (`scripts/run_graph.py`), so the function runs go
+beside the flow and each stage check beside the next stage. Each step has its
+own log in `build/ci/`, printed whole when it ends, and the run closes with a
+table of step times. The top's function run takes 8 sign-off jobs and the
+partition's 3 (`CI_TOP_JOBS`, `CI_PARTITION_JOBS`), and the flow takes
+`NUM_CORES` (4). A run on a clean clone with an empty HOME took 17 minutes
+(1,032 s, commit e940b65), 24 of 24 steps, beside other runs at a load of about
+21 on 15 cores. The same checks one after another took 47 minutes at commit
+d277b6f (run record `runs/ci_parallel.rst`).
 
 `make signoff` builds both levels to GDS, writes the partition views from its
 routed database, runs `signoff` on both levels and then our own checks: scan
@@ -299,6 +301,9 @@ seconds and its bad input 71 seconds.
 
 Other targets:
 
+- `make stage-STAGE-LEVEL` and `make check-STAGE-LEVEL` (STAGE one of
+  synth, floorplan, place, detail-place): one flow stage, or its check, alone;
+  `make netlist-daphne_me`: the top's netlist only. CI runs these side by side.
 - `make detail-place-credit_bank`, `make detail-place-daphne_me`: each level
   through detailed placement, with databases per stage under `build/LEVEL/`.
 - `make clock-report-daphne_me`: the top's clock arrivals and slack on its
