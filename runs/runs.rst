@@ -341,6 +341,17 @@ placement timing uses). Area is standard cells and taps.
      - not run
      - 855 buffers and 110 resized by repair_design
      - not recorded
+   * - r26
+     - daphne_me
+     - 12
+     - failing setup endpoints of r23's databases classed at placement, tree, global route and routed (``setup_classes.tcl``, no flow run)
+     - +16.1, -46.1, -464.7, -528.3
+     - 0, -0.06, -75.1, -110.7
+     - not judged
+     - as r20
+     - as r20
+     - as r20
+     - as r20
 
 Records:
 
@@ -371,4 +382,5 @@ Records:
 * ``r23_make_signoff.rst``: ``make signoff`` from a clean checkout at 3a15e2f in one go, with its step times.
 * ``r24_daphne_me_ir_spread.rst``: why r20's top dropped 2.68% on VSS at the partitions' centres, and the own IR check with each partition's current along its straps.
 * ``r25_daphne_me_grt_repair.rst``: the top's global-route step with its repair on, past RSZ-3006 and the incremental reroute.
+* ``r26_daphne_me_setup_classes.rst``: the top's failing setup endpoints by class at placement, tree, global route and after routing, and the nets that the global route took round.
 * ``bench_mutants.rst``: the mutant runs of both sign-off configurations, the bench cases added for survivors, and the reasons for those left.
