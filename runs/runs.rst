@@ -352,6 +352,17 @@ placement timing uses). Area is standard cells and taps.
      - as r20
      - as r20
      - as r20
+   * - r28
+     - daphne_me
+     - 12
+     - global route from r23's tree with the M2 and M3 reserve in a 50 um window at the spine's centre alone (5 threads), read before the repair of r27; not in the flow (the region adjustment gave M3 3.3 times its resources)
+     - -350.3
+     - -30.2
+     - not judged
+     - 152
+     - not run
+     - not recorded
+     - not recorded
 
 Records:
 
@@ -383,4 +394,5 @@ Records:
 * ``r24_daphne_me_ir_spread.rst``: why r20's top dropped 2.68% on VSS at the partitions' centres, and the own IR check with each partition's current along its straps.
 * ``r25_daphne_me_grt_repair.rst``: the top's global-route step with its repair on, past RSZ-3006 and the incremental reroute.
 * ``r26_daphne_me_setup_classes.rst``: the top's failing setup endpoints by class at placement, tree, global route and after routing, and the nets that the global route took round.
+* ``r28_daphne_me_centre_reserve.rst``: the top's M2 and M3 reserve at the spine's centre alone, against the reserve over the whole die.
 * ``bench_mutants.rst``: the mutant runs of both sign-off configurations, the bench cases added for survivors, and the reasons for those left.

@@ -131,9 +131,16 @@ have a typical corner only.
   then ended with no marker after 9 iterations in 1 hour 16 minutes at 10
   threads. Setup at the slow corner fell from -258.9 ps (r16) to -528.3 ps,
   on nets that the global route took round (the worst, a flop output of
-  66 fF over a 60 um pin span); the top has no repair after global route,
-  and whether the reserve or the new placement made the detours was not
-  separated.
+  66 fF over a 60 um pin span). Run r26 classed the failing endpoints by
+  stage: placement meets setup, the tree leaves two clock-gate enables at
+  -46.1 ps, and every class is lost at global route (754 endpoints,
+  -464.7 ps), on nets routed round mostly at x = 150 to 300 um, west of
+  the marker window. The reserve over the whole die is a large part of
+  that: run r28, with the die-wide values of `setup.tcl` and the reserve
+  in a 50 um window at the centre alone, read -350.3 ps and 30.2 ns
+  summed before repair (r23: -464.7 ps, 75.1 ns), but the region
+  adjustment gave M3 3.3 times its resources and the route left an
+  overflow of 152 at the centre, so the flow keeps the die-wide reserve.
 - The route ECO stopped at the top with GRT-0228 (an edge usage below zero
   in the incremental global route, run r15). Run r22 runs it on r20's
   routed top, with the clock drivers' dont_touch lifted for its repair
