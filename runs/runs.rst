@@ -352,6 +352,17 @@ placement timing uses). Area is standard cells and taps.
      - as r20
      - as r20
      - as r20
+   * - r27
+     - daphne_me
+     - 12
+     - global-route step from r23's tree with its repair on, only the clock gates freed, with r28's reserve (5 threads); ``repair_timing`` crashed after 940 rows (signal 11 in the router's pin-access code), no database after repair; not in the flow
+     - -109.9 (step's estimate, clock without parasitics; -257.0 before repair)
+     - -27.5
+     - not judged
+     - 152 before the repair
+     - not run
+     - 577 buffers and 62 resized by repair_design
+     - not recorded
    * - r28
      - daphne_me
      - 12
@@ -394,5 +405,6 @@ Records:
 * ``r24_daphne_me_ir_spread.rst``: why r20's top dropped 2.68% on VSS at the partitions' centres, and the own IR check with each partition's current along its straps.
 * ``r25_daphne_me_grt_repair.rst``: the top's global-route step with its repair on, past RSZ-3006 and the incremental reroute.
 * ``r26_daphne_me_setup_classes.rst``: the top's failing setup endpoints by class at placement, tree, global route and after routing, and the nets that the global route took round.
+* ``r27_daphne_me_grt_repair.rst``: the top's global-route repair with only the clock gates freed, and the crashes in the router's pin-access code.
 * ``r28_daphne_me_centre_reserve.rst``: the top's M2 and M3 reserve at the spine's centre alone, against the reserve over the whole die.
 * ``bench_mutants.rst``: the mutant runs of both sign-off configurations, the bench cases added for survivors, and the reasons for those left.

@@ -156,7 +156,13 @@ have a typical corner only.
   clock cells freed: the reroute after `repair_design` passed, and
   `repair_timing` took setup from -408.6 to -214.0 ps on the estimate, but
   crashed after 1,570 passes (signal 11 in the router's pin-access update).
-  Not in the flow.
+  Run r27 freed the clock gates alone: `repair_design` inserted 577
+  buffers, and `repair_timing` took the step's estimate from -257.0 to
+  -109.9 ps, then crashed after 940 rows, again in the router's pin-access
+  code (`findPinAccessPointPositions`). The step never runs `pin_access`,
+  which `clock_first.tcl` skips, so the changed nets' pins lack access
+  points. Not in the flow; `pin_access` before the clock nets are made
+  special was not tried.
 - The top's IR drop read 4.24% on VDD in run r16 against 2.5%: the spine's
   top rail lay 0.048 um under the end of the M5 straps, which stop at the
   partitions' halo, and took 8 via stacks where the rails below it take 109.
