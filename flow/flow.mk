@@ -21,7 +21,8 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow_check = $(call flow_make,$(1),$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/common/check_stage.tcl \
   RUN_LOG_NAME_STEM=check_$(2) CHECK_STAGE=$(2) CHECK_DATABASE=$(3) run
 
-.PHONY: abstract-credit_bank early-credit_bank early-daphne_me floorplan-check floorplan-check-bad bump-sources
+.PHONY: abstract-credit_bank early-credit_bank early-daphne_me floorplan-check floorplan-check-bad bump-sources \
+  setup-classes-daphne_me
 
 # SYNTHESIS
 synth-%:
@@ -78,6 +79,16 @@ route-eco-%:
 clock-report-daphne_me:
 	$(call flow_make,daphne_me,$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/daphne_me/report_clock.tcl \
 	  RUN_LOG_NAME_STEM=clock_grt_alone CLOCK_DATABASE=5_1_grt.odb run
+
+# SETUP CLASSES
+# The top's failing setup endpoints by class at the slow corner, on one
+# database (CLASS_DATABASE, with CLASS_SPEF for a routed one).
+CLASS_DATABASE ?= 5_1_grt.odb
+CLASS_SPEF ?=
+setup-classes-daphne_me:
+	$(call flow_make,daphne_me,$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/daphne_me/setup_classes.tcl \
+	  RUN_LOG_NAME_STEM=classes_$(basename $(CLASS_DATABASE)) CLASS_DATABASE=$(CLASS_DATABASE) \
+	  CLASS_SPEF=$(CLASS_SPEF) run
 
 # NET NAMES
 # Renames, in the routed database, the nets that share a name with an

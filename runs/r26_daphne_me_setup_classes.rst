@@ -29,13 +29,12 @@ hold about 0.17 fF/um. It also counts the nets of all failing paths whose
 wire capacitance stands for more than 50 um of wire beyond their span,
 by where they lie.
 
-Usage (in the worktree's build, one database a run)::
+It runs on one database of the build at a time::
 
-  make -f $FLOW_HOME/Makefile ... RUN_SCRIPT=flow/daphne_me/setup_classes.tcl \
-    RUN_LOG_NAME_STEM=classes_5_1_grt CLASS_DATABASE=5_1_grt.odb run
+  make setup-classes-daphne_me CLASS_DATABASE=6_final.odb CLASS_SPEF=6_final.spef
 
-``CLASS_SPEF`` names an extraction to read; the table goes to
-``reports/<stage>_setup_classes.txt`` and every failing endpoint to
+The table goes to ``reports/<stage>_setup_classes.txt`` with the worst
+path of each class, and every failing endpoint to
 ``reports/<stage>_setup_endpoints.txt``.
 
 Classes by stage
