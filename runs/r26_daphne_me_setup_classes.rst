@@ -148,11 +148,12 @@ Reading
   to 150 um, 93 at 150 to 200 um, 96 at 200 to 250 um, 57 at 250 to
   300 um and 13 further east. Most of them lie west of the 40 by 40 um
   window at the spine's centre (x = 260 to 300 um) where run r18's
-  markers were. Routed, 573 of 3,747 such nets carry more than 50 um
+  markers were. Routed, 573 of the 3,747 path nets carry more than 50 um
   beyond their span, 229 of them at x = 200 to 250 um.
 - The reserve of half of M2 and 30% of M3 over the whole die (run r20)
   cuts the horizontal tracks of the whole spine, not just the centre, and
-  the router then takes nets up to M6 and round over the partitions.
+  the router then takes nets round. Which layers the detours use was not
+  read.
   Runs r27 and r28 test the repair after global route and a reserve at
   the centre alone.
 - No path from the crossbar into a partition port fails at any stage. The
