@@ -341,6 +341,39 @@ placement timing uses). Area is standard cells and taps.
      - not run
      - 855 buffers and 110 resized by repair_design
      - not recorded
+   * - r26
+     - daphne_me
+     - 12
+     - failing setup endpoints of r23's databases classed at placement, tree, global route and routed (``setup_classes.tcl``, no flow run)
+     - +16.1, -46.1, -464.7, -528.3
+     - 0, -0.06, -75.1, -110.7
+     - not judged
+     - as r20
+     - as r20
+     - as r20
+     - as r20
+   * - r27
+     - daphne_me
+     - 12
+     - global-route step from r23's tree with its repair on, only the clock gates freed, with r28's reserve (5 threads); ``repair_timing`` crashed after 940 rows (signal 11 in the router's pin-access code), no database after repair; not in the flow
+     - -109.9 (step's estimate, clock without parasitics; -257.0 before repair)
+     - -27.5
+     - not judged
+     - 152 before the repair
+     - not run
+     - 577 buffers and 62 resized by repair_design
+     - not recorded
+   * - r28
+     - daphne_me
+     - 12
+     - global route from r23's tree with the M2 and M3 reserve in a 50 um window at the spine's centre alone (5 threads), read before the repair of r27; not in the flow (the region adjustment gave M3 3.3 times its resources)
+     - -350.3
+     - -30.2
+     - not judged
+     - 152
+     - not run
+     - not recorded
+     - not recorded
 
 Records:
 
@@ -371,5 +404,8 @@ Records:
 * ``r23_make_signoff.rst``: ``make signoff`` from a clean checkout at 3a15e2f in one go, with its step times.
 * ``r24_daphne_me_ir_spread.rst``: why r20's top dropped 2.68% on VSS at the partitions' centres, and the own IR check with each partition's current along its straps.
 * ``r25_daphne_me_grt_repair.rst``: the top's global-route step with its repair on, past RSZ-3006 and the incremental reroute.
+* ``r26_daphne_me_setup_classes.rst``: the top's failing setup endpoints by class at placement, tree, global route and after routing, and the nets that the global route took round.
+* ``r27_daphne_me_grt_repair.rst``: the top's global-route repair with only the clock gates freed, and the crashes in the router's pin-access code.
+* ``r28_daphne_me_centre_reserve.rst``: the top's M2 and M3 reserve at the spine's centre alone, against the reserve over the whole die.
 * ``ci_parallel.rst``: ``make ci`` with its steps side by side, and its step times before and after.
 * ``bench_mutants.rst``: the mutant runs of both sign-off configurations, the bench cases added for survivors, and the reasons for those left.
