@@ -10,6 +10,7 @@
     "rtl/bank_carry_save.sv",
     "rtl/bank_multiplier.sv",
     "rtl/bank_read_path.sv",
+    "rtl/bank_sram_column.sv",
     "rtl/bank_check.sv",
     "rtl/bank_write_buffer.sv",
     "rtl/bank_counters.sv",

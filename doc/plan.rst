@@ -444,11 +444,11 @@ it through three stages.
    * - Stage
      - Work
    * - B0
-     - The request register drives the SRAM address. Forwarding lookup in
-       the write buffer. Multiplier stage 1.
+     - The SRAM input registers in the request's column drive the SRAM.
+       Forwarding lookup in the write buffer. Multiplier stage 1.
    * - B1
-     - SRAM read, 4:1 read mux, ECC decode of both halves, forwarding
-       select, multiplier stage 2.
+     - SRAM read, read select in the columns and the band, ECC decode of
+       both halves, forwarding select, multiplier stage 2.
    * - B2
      - Check and decrement of the four lines, or the line operation. The
        result loads the response register and, when the word changes, the
@@ -457,6 +457,12 @@ it through three stages.
 The request reaches B0 through the partition input register and the input
 queue, which is bypassed when it is empty. A request at the partition port
 in cycle n therefore gives its response at the port in cycle n+5.
+
+Every SRAM input is driven by a register in the logic column beside the
+SRAM, loaded in the cycle before the access from the request entering B0,
+the write chosen in the buffer or a raw write in B2. Each column masks the
+read data of its two SRAMs with its own read registers, and the band ORs the
+two column words (note Credit bank SRAM input registers).
 
 The forwarding select in B1 takes the newest of four sources: the result
 leaving B2 in the same cycle, the previous B2 result (held in a register),
@@ -488,11 +494,13 @@ Reads have priority at the SRAM port, so writes wait in a write buffer.
   into an entry in the cycle in which that entry drains keeps the entry
   valid with the merged lines.
 - The buffer forwards to the B1 select.
-- At most one entry drains per cycle, over one write-data bus shared by the
-  four SRAMs, and only into an SRAM that B0 does not read in that cycle.
-- An entry does not drain while a request in B0 or B1 holds its address.
-  That request read the SRAM before the write, and it must get the new
-  value from the buffer.
+- At most one entry is chosen per cycle, from registered state, and the
+  SRAM input registers of its column write it in the next cycle. The write
+  never goes to the SRAM that the request entering B0 reads. The head's
+  intake cancels a write that would.
+- An entry is not chosen while the request in B0 holds its address, or in
+  the cycle after it is loaded. The request in B0 reads the SRAM before the
+  write and must get the new value from the buffer in B1.
 
 The bank takes a request from its queue into B0 only while the free entries
 of the buffer number at least one plus the requests in B0 to B2. A request
@@ -1686,9 +1694,21 @@ Changes after the freeze:
   16 of 16 items), and so do the ``rtl`` check on that synthesized
   netlist (6 of 6 items) and ``make x-after-reset``. No layout has been
   built from it yet.
+- ``credit_bank``: SRAM input registers in the logic columns
+  (``bank_sram_column``), with the read select split between the columns
+  and the band, as the note Credit bank SRAM input registers gives it with
+  its changes after review. From run r1 to run r23 the write data, the
+  addresses and the enables of all four SRAMs were formed in the band and
+  the read data of every SRAM was pulled up to it, so the 128-bit buses
+  crossed between the columns through the band and ran down each column to
+  the pins. The partition's worst setup paths ended there in every run
+  (r23: -272.4 ps at SS into ``wd_in[0]`` of S2, five worst paths all on
+  SRAM inputs), and the router's last markers stood at S2's pin edge. The
+  bank's responses, credits and latencies at its ports do not change.
 
-The runs on this RTL called for no further change, because their misses lie
-in wiring and clock distribution rather than in logic depth:
+Before that change, the runs on this RTL were taken to call for no change
+of logic, because their misses lie in wiring and clock distribution rather
+than in logic depth:
 
 - The partition placed at -50.2 ps with the band moves (run r3) and ended
   its global-route repair at -70.2 ps (run r11). Its routed misses run into

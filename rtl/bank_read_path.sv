@@ -1,9 +1,8 @@
-// Read stage of the bank: picks the SRAM word, corrects it and replaces it with newer lines in flight.
+// Read stage of the bank: joins the column words, corrects the word and replaces it with newer lines in flight.
 module bank_read_path
   import daphne_pkg::*;
 (
-  input  logic [127:0]           sram_data [4],
-  input  logic [3:0]             sram_select,     // one-hot, the SRAM that B0 read
+  input  logic [127:0]           column_word [2], // zero from a column that B0 did not read
   input  logic                   correct,
   input  logic                   use_result,
   input  logic [4*LINE_BITS-1:0] result_lines,
@@ -24,12 +23,7 @@ module bank_read_path
   logic                   forwarded;
   logic [3:0]             source;
 
-  always_comb begin
-    word = '0;
-    for (int index = 0; index < 4; index++) begin
-      word |= sram_data[index] & {128{sram_select[index]}};
-    end
-  end
+  assign word = column_word[0] | column_word[1];
 
   // ECC
   secded_decode u_decode_low (

@@ -9,9 +9,9 @@ module bank_write_buffer
   input  logic                    clear,
   input  logic                    scan_en,
 
-  // B0 lookup
+  // B0 lookup, compared with the queue head a cycle early
+  input  logic [ADDRESS_BITS-1:0] next_address,
   input  logic                    lookup_valid,
-  input  logic [ADDRESS_BITS-1:0] lookup_address,
   output logic [ENTRIES-1:0]      lookup_hit,
 
   // B1 forwarding and hold
@@ -30,8 +30,10 @@ module bank_write_buffer
   input  logic [4*LINE_BITS-1:0]  last_lines,     // update_lines of the previous cycle
 
   // Drain
-  input  logic [3:0]              sram_busy,
+  input  logic                    next_read,      // the queue head reads an SRAM
+  input  logic                    next_taken,     // the queue head enters B0
   output logic                    drain_valid,
+  output logic [1:0]              drain_column,
   output logic [ADDRESS_BITS-1:0] drain_address,
   output logic [4*LINE_BITS-1:0]  drain_lines,
   output logic [15:0]             drain_checks,
@@ -47,16 +49,30 @@ module bank_write_buffer
   logic [15:0]             checks [ENTRIES];
   logic [ENTRIES-1:0]      last_load;
   logic [15:0]             last_checks;
+  logic [ENTRIES-1:0]      lookup_match;
   logic [ENTRIES-1:0]      hold_match;
   logic [ENTRIES-1:0]      update_match;
   logic [ENTRIES-1:0]      eligible;
+  logic [ENTRIES-1:0]      other_sram;
+  logic [ENTRIES-1:0]      first_pick;
+  logic [ENTRIES-1:0]      second_pick;
   logic [ENTRIES-1:0]      drain_pick;
+  logic [ENTRIES-1:0]      drain_clear;
+  logic                    use_second;
+  logic                    conflict;
+  logic                    drain_cancel;
   logic [ENTRIES-1:0]      free_pick;
   logic [ENTRIES-1:0]      load;
 
   // ADDRESS MATCHES
+  // B0's match is registered from the queue head, against the address that each entry holds in
+  // the next cycle, so B0 only masks it with the valid bits.
   for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_match
-    assign lookup_hit[slot] = lookup_valid & valid[slot] & (address[slot] == lookup_address);
+    always_ff @(posedge clk) begin
+      lookup_match[slot] <= load[slot] ? update_address == next_address : address[slot] == next_address;
+    end
+
+    assign lookup_hit[slot] = lookup_valid & valid[slot] & lookup_match[slot];
     assign hold_match[slot] = hold_valid & valid[slot] & (address[slot] == hold_address);
     assign update_match[slot] = valid[slot] & (address[slot] == update_address);
   end
@@ -65,14 +81,36 @@ module bank_write_buffer
   assign update_hit = |update_match;
 
   // DRAIN CHOICE
-  // An entry whose address a request in B0 or B1 holds must stay: that request read the SRAM
-  // before this write and takes its lines from the buffer instead.
+  // The chosen entry is written from the SRAM input registers in the next cycle. An entry that
+  // B0 holds must stay, because that request reads the SRAM now and takes the entry's lines in
+  // B1. An entry loaded in the previous cycle waits for its check bits.
   for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_eligible
-    assign eligible[slot] = valid[slot] & ~lookup_hit[slot] & ~hold_match[slot] & ~sram_busy[address[slot][1:0]];
+    assign eligible[slot] = valid[slot] & ~lookup_hit[slot] & ~last_load[slot];
+    assign other_sram[slot] = eligible[slot] & address[slot][1:0] != next_address[1:0];
   end
 
-  assign drain_pick = eligible & (~eligible + 1'b1);
-  assign drain_valid = |eligible;
+  assign first_pick = eligible & (~eligible + 1'b1);
+  assign second_pick = other_sram & (~other_sram + 1'b1);
+
+  // The choice comes from registered state alone. When the head would read the SRAM of the only
+  // candidates, its intake cancels the write instead, which keeps intake off the word select.
+  assign use_second = next_read & |other_sram;
+  assign drain_pick = use_second ? second_pick : first_pick;
+  assign conflict = next_read & |eligible & ~|other_sram;
+  assign drain_cancel = next_taken & conflict;
+  assign drain_clear = drain_pick & {ENTRIES{~drain_cancel}};
+  assign drain_valid = |eligible & ~drain_cancel;
+
+  // Columns of the candidates, for the write data clock gates
+  for (genvar column = 0; column < 2; column++) begin : g_column
+    logic [ENTRIES-1:0] in_column;
+
+    for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_slot
+      assign in_column[slot] = address[slot][1] == 1'(column);
+    end
+
+    assign drain_column[column] = |((first_pick | second_pick) & in_column);
+  end
 
   // UPDATE TARGET
   // Lines are written even when the result is not stored: a merge then rewrites the same
@@ -84,7 +122,7 @@ module bank_write_buffer
     if (clear) begin
       valid <= '0;
     end else begin
-      valid <= (valid & ~drain_pick) | (load & {ENTRIES{update_store}});
+      valid <= (valid & ~drain_clear) | (load & {ENTRIES{update_store}});
     end
   end
 
@@ -120,13 +158,12 @@ module bank_write_buffer
 
     assign address[slot] = stored_address;
     assign lines[slot] = stored_lines;
-    assign checks[slot] = last_load[slot] ? last_checks : stored_checks;
+    assign checks[slot] = stored_checks;
   end
 
   // CHECK BITS
   // Check bits are encoded one cycle after their lines are loaded, which keeps the encoder out
-  // of both the B2 loop and the drain path. An entry loaded in the previous cycle drains with
-  // the check bits still on the encoder output.
+  // of both the B2 loop and the drain path.
   always_ff @(posedge clk) begin
     last_load <= load;
   end

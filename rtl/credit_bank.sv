@@ -25,7 +25,7 @@ module credit_bank
   localparam int REQUEST_BITS = 3 + CTX_BITS + 10 + 3 + 32 + 32;
   localparam int ENTRY_BITS = 4 * LINE_BITS;
   localparam int BUFFER_ENTRIES = 8;
-  localparam int DRAIN_CYCLES = 12;   // pipeline and write buffer are empty 11 cycles into a reset
+  localparam int DRAIN_CYCLES = 12;   // the last buffered write reaches its SRAM 12 cycles into a reset
 
   // SCAN
   // Chains are stitched after synthesis.
@@ -59,6 +59,9 @@ module credit_bank
   logic                    head_valid;
   logic [REQUEST_BITS-1:0] head_request;
   logic [2:0]              head_kind;
+  logic [9:0]              head_addr;
+  logic                    head_raw;
+  logic                    head_read;
 
   bank_input_queue #(
     .WIDTH(REQUEST_BITS),
@@ -75,6 +78,9 @@ module credit_bank
   );
 
   assign head_kind = head_request[REQUEST_BITS-1 -: 3];
+  assign head_addr = head_request[REQUEST_BITS-4-CTX_BITS -: 10];
+  assign head_raw = head_kind == REQ_RAW_WRITE | head_kind == REQ_RAW_READ;
+  assign head_read = head_valid & (~head_kind[2] | head_raw);
 
   // B0 REGISTER
   logic                    b0_clk;
@@ -124,7 +130,6 @@ module credit_bank
   logic                      b1_clk;
   logic                      b1_valid;
   logic [BUFFER_ENTRIES-1:0] b1_hit;
-  logic [3:0]                b1_sram;
   logic [2:0]                b1_kind;
   logic [CTX_BITS-1:0]       b1_tag;
   logic [9:0]                b1_addr;
@@ -134,7 +139,6 @@ module credit_bank
   logic                      b1_line;
   logic                      b1_raw;
   logic [BUFFER_ENTRIES-1:0] lookup_hit;
-  logic [3:0]                sram_read;
 
   clock_gate u_b1_gate (
     .clk        (clk),
@@ -155,14 +159,13 @@ module credit_bank
     b1_quantity <= b0_quantity;
     b1_rate <= b0_rate;
     b1_hit <= lookup_hit;
-    b1_sram <= sram_read;
   end
 
   assign b1_line = b1_valid & ~b1_kind[2];
   assign b1_raw = b1_valid & (b1_kind == REQ_RAW_WRITE | b1_kind == REQ_RAW_READ);
 
   // B1 READ AND FORWARDING
-  logic [127:0]          sram_data [4];
+  logic [127:0]          column_word [2];
   logic                  bypass;
   logic [ENTRY_BITS-1:0] result_lines;
   logic                  recent_valid;
@@ -175,8 +178,7 @@ module credit_bank
   logic [1:0]            read_uncorrectable;
 
   bank_read_path u_read_path (
-    .sram_data    (sram_data),
-    .sram_select  (b1_sram),
+    .column_word  (column_word),
     .correct      (b1_line),
     .use_result   (bypass),
     .result_lines (result_lines),
@@ -314,6 +316,7 @@ module credit_bank
   logic                  hold_hit;
   logic                  update_hit;
   logic                  drain_valid;
+  logic [1:0]            drain_column;
   logic [9:0]            drain_address;
   logic [ENTRY_BITS-1:0] drain_lines;
   logic [15:0]           drain_checks;
@@ -326,8 +329,8 @@ module credit_bank
     .clk           (clk),
     .clear         (clear),
     .scan_en       (scan_en),
+    .next_address  (head_addr),
     .lookup_valid  (b0_line),
-    .lookup_address(b0_addr),
     .lookup_hit    (lookup_hit),
     .forward_hit   (b1_hit),
     .forward_lines (buffer_lines),
@@ -340,8 +343,10 @@ module credit_bank
     .update_lines  (result_lines),
     .update_hit    (update_hit),
     .last_lines    (recent_lines),
-    .sram_busy     (sram_read),
+    .next_read     (head_read),
+    .next_taken    (intake),
     .drain_valid   (drain_valid),
+    .drain_column  (drain_column),
     .drain_address (drain_address),
     .drain_lines   (drain_lines),
     .drain_checks  (drain_checks),
@@ -357,7 +362,6 @@ module credit_bank
   logic need_1;
   logic need_2;
   logic buffer_room;
-  logic head_raw;
   logic raw_busy;
   logic raw_ready;
   logic line_ready;
@@ -369,65 +373,95 @@ module credit_bank
 
   // Raw accesses bypass the buffer and are never forwarded, so one enters only an empty bank
   // and nothing follows it until it has left B2.
-  assign head_raw = head_kind == REQ_RAW_WRITE | head_kind == REQ_RAW_READ;
   assign raw_busy = b0_raw | b1_raw | b2_raw;
   assign raw_ready = ~b0_valid & ~b1_valid & ~b2_valid & buffer_empty;
   assign line_ready = head_kind[2] | buffer_room;
   assign intake = head_valid & ~reset_active & ~raw_busy & (head_raw ? raw_ready : line_ready);
 
   // SRAM PORTS
-  // B0 reads have the port, and the buffer drains into any SRAM that B0 leaves idle.
-  logic [9:0]   write_address;
-  logic [63:0]  raw_half;
-  logic [127:0] raw_word;
-  logic [127:0] write_word;
-  logic [3:0]   sram_write;
-  logic [7:0]   sram_address [4];
+  // Every SRAM input comes from a register in its column, loaded in the cycle before the access:
+  // the read of the request entering B0, else the buffer write chosen now, else the raw write
+  // in B2. The chosen write never goes to the SRAM that the entering request reads.
+  logic [3:0]        take_read;
+  logic [3:0]        sram_write;
+  logic [9:0]        write_address;
+  logic [63:0]       raw_half;
+  logic [127:0]      raw_word;
+  logic [127:0]      write_word;
+  logic [3:0][127:0] sram_data;
+  logic [3:0][7:0]   sram_address;
+  logic [3:0]        sram_enable;
+  logic [3:0]        sram_write_enable;
+  logic [127:0]      sram_write_data [2];
 
   assign raw_half = {b2_operand_b, b2_operand_a};
   assign raw_word = b2_sel[0] ? {raw_half, b2_checks[7:0], b2_lines[55:0]} : {b2_checks[15:8], b2_lines[111:56], raw_half};
-  assign write_word = raw_write ? raw_word : {drain_checks[15:8], drain_lines[111:56], drain_checks[7:0], drain_lines[55:0]};
-  assign write_address = raw_write ? b2_addr : drain_address;
+
+  // The drain word is zero when nothing is chosen, and nothing is while a raw write is in B2.
+  assign write_word = {drain_checks[15:8], drain_lines[111:56], drain_checks[7:0], drain_lines[55:0]} | (raw_word & {128{raw_write}});
+  assign write_address = drain_address | (b2_addr & {10{raw_write}});
 
   for (genvar index = 0; index < 4; index++) begin : g_sram_port
-    assign sram_read[index] = (b0_line | b0_raw) & b0_addr[1:0] == 2'(index);
+    assign take_read[index] = intake & head_read & head_addr[1:0] == 2'(index);
     assign sram_write[index] = (raw_write | drain_valid) & write_address[1:0] == 2'(index);
-    assign sram_address[index] = sram_read[index] ? b0_addr[9:2] : write_address[9:2];
   end
 
+  // COLUMNS
+  for (genvar column = 0; column < 2; column++) begin : g_column
+    bank_sram_column u_column (
+      .clk          (clk),
+      .clear        (clear),
+      .scan_en      (scan_en),
+      .read         (take_read[2 * column +: 2]),
+      .read_address (head_addr[9:2]),
+      .write        (sram_write[2 * column +: 2]),
+      .write_address(write_address[9:2]),
+      .data_load    (drain_column[column] | raw_write),
+      .write_word   (write_word),
+      .chip_enable  (sram_enable[2 * column +: 2]),
+      .write_enable (sram_write_enable[2 * column +: 2]),
+      .address      (sram_address[2 * column +: 2]),
+      .write_data   (sram_write_data[column]),
+      .read_data    (sram_data[2 * column +: 2]),
+      .column_word  (column_word[column])
+    );
+  end
+
+  // SRAMS
+  // The instances keep their names, which the floorplan and the band moves look for.
   sram_256x128 u_sram_0 (
     .clk         (clk),
-    .chip_enable (sram_read[0] | sram_write[0]),
-    .write_enable(sram_write[0]),
+    .chip_enable (sram_enable[0]),
+    .write_enable(sram_write_enable[0]),
     .address     (sram_address[0]),
-    .write_data  (write_word),
+    .write_data  (sram_write_data[0]),
     .read_data   (sram_data[0])
   );
 
   sram_256x128 u_sram_1 (
     .clk         (clk),
-    .chip_enable (sram_read[1] | sram_write[1]),
-    .write_enable(sram_write[1]),
+    .chip_enable (sram_enable[1]),
+    .write_enable(sram_write_enable[1]),
     .address     (sram_address[1]),
-    .write_data  (write_word),
+    .write_data  (sram_write_data[0]),
     .read_data   (sram_data[1])
   );
 
   sram_256x128 u_sram_2 (
     .clk         (clk),
-    .chip_enable (sram_read[2] | sram_write[2]),
-    .write_enable(sram_write[2]),
+    .chip_enable (sram_enable[2]),
+    .write_enable(sram_write_enable[2]),
     .address     (sram_address[2]),
-    .write_data  (write_word),
+    .write_data  (sram_write_data[1]),
     .read_data   (sram_data[2])
   );
 
   sram_256x128 u_sram_3 (
     .clk         (clk),
-    .chip_enable (sram_read[3] | sram_write[3]),
-    .write_enable(sram_write[3]),
+    .chip_enable (sram_enable[3]),
+    .write_enable(sram_write_enable[3]),
     .address     (sram_address[3]),
-    .write_data  (write_word),
+    .write_data  (sram_write_data[1]),
     .read_data   (sram_data[3])
   );
 
