@@ -3614,6 +3614,7 @@ package daphne_bench_pkg;
     task automatic test_banks();
       int loaded[$];
       longint value;
+      logic [63:0] value_bits;
       if (!$test$plusargs("watchdog="))
         watchdog_cycles = 600_000;
 
@@ -3681,6 +3682,17 @@ package daphne_bench_pkg;
         end
         check_counters();
       end
+
+      // SRAM ADDRESS BITS
+      // Word 0 and the eight one-hot words of every SRAM get words of their own, so that an address
+      // bit stuck at either level reads another word.
+      for (int b = 0; b < BANKS; b++)
+        for (int k = 0; k < 4; k++) begin
+          for (int i = -1; i < 8; i++)
+            raw_write(b + 8 * (k + 4 * (i < 0 ? 0 : 1 << i)), 0, encode_half(longint'(i + 2), longint'(b * 4 + k)));
+          for (int i = -1; i < 8; i++)
+            raw_read(b + 8 * (k + 4 * (i < 0 ? 0 : 1 << i)), 0, value_bits);
+        end
     endtask
 
     // Orders wait through a core reset and are offered a set number of cycles after the core is
