@@ -1642,8 +1642,9 @@ taken from the counterexamples are in the note Protocol models.
   slots, a book engine with credits, one bank and the configuration engine.
   A message that a state does not expect is an error.
 - ``bank_pipeline`` models one bank cycle by cycle with two words, two write
-  buffer entries, the forwarding select and only the stalls and bypasses
-  given above. It leaves out ECC, so the rules for corrected and
+  buffer entries, the SRAM input registers, the forwarding select and only
+  the stalls and bypasses given above. Its variant ``bank_two_srams`` puts
+  the two words in two SRAMs. It leaves out ECC, so the rules for corrected and
   uncorrectable words are covered by the bench alone.
 
 In the ``make model`` run recorded there (section Results), both models

@@ -101,8 +101,10 @@ cycle, and its parameters are the request that arrives in that cycle and the
 entry chosen to drain. Every register is computed from the state at the start
 of the cycle, as in the RTL.
 
-The model has two words of one SRAM, each with one line of 0 to 3, because all
-four lines of an entry change together. Requests are a screen of notional 1, a
+The model has two words, each with one line of 0 to 3, because all four lines
+of an entry change together. Word *a* lies in SRAM *a* mod ``SRAMS``, so the
+base model has both words in one SRAM and ``bank_two_srams`` one word in each
+of two. Requests are a screen of notional 1, a
 line adjust of -2 or +2 clamped to 0 and 3, a line write of 3, a raw write of
 1 and a raw read. A skipped screen stands for every request that writes
 nothing.
@@ -118,9 +120,9 @@ nothing.
        the 6-entry queue with credits in hand, so a request can enter B0 in
        every cycle.
    * - B0
-     - The request drives the SRAM address (the SRAM is read in every cycle
-       with B0 valid). The buffer is searched for the address, and the hit is
-       registered with its entry number.
+     - The SRAM is read in every cycle with B0 valid, from the SRAM input
+       registers loaded in the cycle before. The buffer is searched for the
+       address, and the hit is registered with its entry number.
    * - B1
      - Forwarding select, newest first: the result leaving B2 in this cycle,
        the result B2 produced in the previous cycle, the current value of the
@@ -130,10 +132,18 @@ nothing.
      - Check, decrement, adjust with clamping or write. A changed word goes
        to the write buffer.
    * - Write buffer
-     - Two entries (8 in the design). Merges by address and drains in a
-       cycle in which the SRAM is not read. No entry drains while B0 or B1
-       holds its address. A write that merges into an entry in the cycle in
-       which it drains keeps the entry valid with the merged word.
+     - Two entries (8 in the design), merged by address. The choice is made
+       from the state at the start of the cycle, among the entries that are
+       valid, were not loaded in the previous cycle and whose address B0 does
+       not hold. With the queue head valid, an entry of another SRAM goes
+       first where there is one. Otherwise the head's intake in the same
+       cycle cancels the write and the entry stays. The model takes any
+       candidate, the design the lowest. A write that merges into the chosen
+       entry in that cycle keeps the entry valid with the merged word.
+   * - SRAM input registers
+     - One write register. The chosen entry leaves the buffer into it, and
+       it writes the SRAM at the end of the next cycle. A raw write loads it
+       at the end of its B2 cycle.
    * - Intake
      - A request enters B0 only while the free entries are at least one
        for the new request plus one for each request in B0 to B2 that needs
@@ -141,8 +151,7 @@ nothing.
        matches an older request in B0 to B2.
    * - Raw barrier
      - A raw request enters B0 only when B0 to B2 and the buffer are empty,
-       and nothing follows it until it leaves B2. A raw write goes straight
-       to the SRAM in B2.
+       and nothing follows it until it leaves B2.
 
 With two words and merging, the intake rule can hold a request back only
 with one or two entries. With one entry no two requests are ever in flight
@@ -167,8 +176,11 @@ A ghost copy of both lines applies each request in order as it leaves B2.
      - every request in B2 sees the reference value, so no decrement is lost
    * - every line matches the reference
      - invariant
-     - the buffer entry, or the SRAM word when there is none, equals the
-       reference
+     - the buffer entry, else the write register when it holds the word,
+       else the SRAM word, equals the reference
+   * - pin write and B0 read on one SRAM
+     - assertion
+     - the write register never writes the SRAM that B0 reads in that cycle
    * - raw read returns the reference value
      - assertion
      - a raw read sees every earlier write
@@ -183,16 +195,24 @@ A ghost copy of both lines applies each request in order as it leaves B2.
      - from every reachable state the queue, B0 to B2 and the buffer can
        empty
 
-Covers confirm every B1 source, merges, a merge into a draining entry, a
-drain held by the guard, intake held by the buffer rule, a raw request
-waiting for the drain, a skipped screen and clamping at both ends.
+Covers confirm every B1 source, merges, a merge into a chosen entry, a
+choice held by the lookup, a write cancelled by intake, a pin write while
+B2 holds its address, intake held by the buffer rule, a raw request waiting
+for the drain, a skipped screen and clamping at both ends.
+
+With two entries, no run reaches a choice that passes over an entry in the
+head's SRAM for one in another SRAM. An entry is chosen in the first cycle
+in which it may be, unless B0 holds its address, and while the head waits
+the intake rule never lets a second entry become a candidate beside it. That
+branch of the choice is checked only by the assertions on the chosen entry
+and on the SRAM port, and by the bench.
 
 What the model leaves out:
 
 - ECC. Words are always clean, so the rules for corrected words and raw
   writes with flipped bits are not checked here.
-- The other three SRAMs of the bank. A drain only needs its own SRAM idle,
-  and one SRAM is the worst case.
+- The other SRAMs of the bank beyond two, and the read select in the
+  columns.
 - The multiplier, line and counter reads, response fields and counters.
 - The credit loop to the top. The walk protocol model has it.
 - Core reset with its write-buffer drain.
@@ -202,8 +222,11 @@ Results
 -------
 
 All figures are from one ``make model`` run with rumur 2025.02.02 and gcc at
-``-O2 -mcx16``. The models ran on 2 threads and the variants on 1. Time is
-the verifier's wall-clock time, and most of it is the liveness check.
+``-O2 -mcx16``, after the SRAM input registers were added to the bank
+model. The models ran on 2 threads and the variants on 1. Time is the
+verifier's wall-clock time, and most of it is the liveness check. The machine
+was shared with layout runs, so the times are longer than on an idle one
+(``walk_protocol`` took 37 s before).
 
 .. list-table::
    :header-rows: 1
@@ -217,12 +240,17 @@ the verifier's wall-clock time, and most of it is the liveness check.
    * - ``walk_protocol``
      - 2 slots, 2 walk bits, 3 quotes per walk, 2 bank credits
      - 2,550,064
-     - 37 s
+     - 106 s
      - no error
    * - ``bank_pipeline``
-     - 2 words, 2 buffer entries, lines 0 to 3
-     - 545,794
-     - 74 s
+     - 2 words in one SRAM, 2 buffer entries, lines 0 to 3
+     - 2,305,264
+     - 831 s
+     - no error
+   * - ``bank_two_srams``
+     - as ``bank_pipeline``, one word in each of two SRAMs
+     - 2,521,584
+     - 615 s
      - no error
 
 The walk protocol model at the design's 4 slots was run once by hand on 2
@@ -265,15 +293,19 @@ the property named.
    * - ``bank_drain_race``
      - no drain guard, self-bypass and buffer read in B2 (as first planned)
      - B2 works on the latest value
-     - 7
+     - 8
    * - ``bank_merge_drain``
-     - a merge into a draining entry leaves it invalid
+     - a merge into a chosen entry leaves it invalid
      - every line matches the reference
-     - 6
+     - 7
    * - ``bank_stop_when_full``
      - 4 entries, 5 words, screens only, intake stops when the buffer is full
      - write buffer overflow
      - 9
+   * - ``bank_choice_ignores_head``
+     - the choice takes any eligible entry, and intake cancels nothing
+     - pin write and B0 read on one SRAM
+     - 8
 
 The old-rule variant reports up to 50 errors, because its first error is
 another symptom of the same fault (case W1 below).

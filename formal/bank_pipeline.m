@@ -1,5 +1,6 @@
 const
-  ADDRESSES: 2;                  -- two words of one SRAM
+  ADDRESSES: 2;
+  SRAMS: 1;                      -- address a lies in SRAM a mod SRAMS
   BUFFER_ENTRIES: 2;             -- 8 in the design, 2 is the smallest size where requests overlap and intake can stall
   LINE_MAX: 3;
   NOTIONAL: 1;
@@ -13,9 +14,10 @@ const
   MERGE_KEEPS_ENTRY: true;
   FORWARD_IN_B1: true;
   SCREENS_ONLY: false;
+  CHOICE_SEES_HEAD: true;        -- the choice avoids the head's SRAM, and intake cancels a write into it
 
 type
-  address: scalarset(ADDRESSES);
+  address: 0 .. ADDRESSES - 1;
   entry_index: 0 .. BUFFER_ENTRIES - 1;
   line: 0 .. LINE_MAX;
   op_kind: enum { SCREEN, ADJUST_DOWN, ADJUST_UP, LINE_WRITE, RAW_WRITE, RAW_READ };
@@ -59,11 +61,18 @@ var
   last_write: written_line;      -- B2 result of the previous cycle
 
   buffer: array [entry_index] of written_line;
+  fresh: array [entry_index] of boolean;   -- loaded at the end of the previous cycle
+  pin: written_line;                        -- SRAM input registers, written at the end of this cycle
   sram: array [address] of line;
 
   reference: array [address] of line;   -- ghost, operations applied in order as they leave B2
 
 -- OPERATIONS
+function sram_of(a: address): 0 .. SRAMS - 1;
+begin
+  return a % SRAMS;
+end;
+
 function is_raw(kind: op_kind): boolean;
 begin
   return kind = RAW_WRITE | kind = RAW_READ;
@@ -123,24 +132,38 @@ begin
   return forall e: entry_index do !buffer[e].valid end;
 end;
 
-function sram_read(): boolean;
+-- DRAIN CHOICE
+-- Made from registered state a cycle before the write. Every request of the model reads an SRAM,
+-- so the queue head does whenever it is valid.
+function eligible(e: entry_index): boolean;
 begin
-  return b0.valid;
-end;
-
-function may_drain(e: entry_index): boolean;
-begin
-  if !buffer[e].valid then return false; end;
-  if DRAIN_GUARD then
-    if b0.valid & b0.req.addr = buffer[e].addr then return false; end;
-    if b1.valid & b1.req.addr = buffer[e].addr then return false; end;
-  end;
+  if !buffer[e].valid | fresh[e] then return false; end;
+  if DRAIN_GUARD & b0.valid & !is_raw(b0.req.kind) & b0.req.addr = buffer[e].addr then return false; end;
   return true;
 end;
 
-function drain_possible(): boolean;
+function other_sram(e: entry_index): boolean;
 begin
-  return !sram_read() & exists e: entry_index do may_drain(e) end;
+  return eligible(e) & queued & sram_of(buffer[e].addr) != sram_of(queue.addr);
+end;
+
+function candidate(e: entry_index): boolean;
+begin
+  if CHOICE_SEES_HEAD & exists f: entry_index do other_sram(f) end then
+    return other_sram(e);
+  end;
+  return eligible(e);
+end;
+
+function choice_made(): boolean;
+begin
+  return exists e: entry_index do candidate(e) end;
+end;
+
+-- The head's intake cancels a choice that it left in the head's SRAM.
+function cancelled(taking: boolean): boolean;
+begin
+  return CHOICE_SEES_HEAD & taking & !exists e: entry_index do other_sram(e) end;
 end;
 
 -- INTAKE
@@ -204,8 +227,26 @@ var
   raw_write: boolean;
   intake: boolean;
   head: request;
+  next_fresh: array [entry_index] of boolean;
+  next_pin: written_line;
 begin
-  drain := drain_possible();
+  -- INTAKE, from registered state
+  intake := false;
+  if queued then
+    head := queue;
+    intake := intake_allowed(head);
+    cover "intake held by the buffer rule" !intake & !raw_in_flight() & !is_raw(head.kind);
+    cover "raw request waits for the drain" !intake & is_raw(head.kind) & pipeline_empty();
+  end;
+  drain := choice_made() & !cancelled(intake);
+  cover "intake cancels the chosen write" choice_made() & cancelled(intake);
+
+  -- PIN WRITE of the choice made in the previous cycle
+  if pin.valid then
+    assert !(b0.valid & sram_of(b0.req.addr) = sram_of(pin.addr)) "pin write and B0 read on one SRAM";
+    sram[pin.addr] := pin.value;
+  end;
+
   undefine next_write;
   next_write.valid := false;
   writes := false;
@@ -284,14 +325,19 @@ begin
     end;
   end;
 
-  -- WRITE BUFFER drain, merge and allocation
-  cover "drain held by the guard"
-    !sram_read() & exists e: entry_index do buffer[e].valid & !may_drain(e) end;
+  -- WRITE BUFFER choice, merge and allocation
+  cover "choice held by the lookup"
+    exists e: entry_index do buffer[e].valid & !fresh[e] & !eligible(e) end;
   next_buffer := buffer;
+  undefine next_pin;
+  next_pin.valid := false;
+  for e: entry_index do next_fresh[e] := false; end;
   if drain then
-    sram[buffer[pick].addr] := buffer[pick].value;
+    assert candidate(pick) "chosen entry not a candidate";
+    next_pin := buffer[pick];
     undefine next_buffer[pick];
     next_buffer[pick].valid := false;
+    cover "pin write meets a request in B2 on its address" b1.valid & b1.req.addr = buffer[pick].addr;
   end;
   if writes then
     merged := false;
@@ -303,6 +349,7 @@ begin
     end;
     if merged then
       cover "write merged" true;
+      next_fresh[merge_entry] := true;
       if !(drain & pick = merge_entry) then
         next_buffer[merge_entry].value := next_write.value;
       elsif MERGE_KEEPS_ENTRY then
@@ -315,24 +362,19 @@ begin
       for e: entry_index do
         if !allocated & !buffer[e].valid then
           allocated := true;
+          next_fresh[e] := true;
           next_buffer[e] := next_write;
         end;
       end;
       assert allocated "write buffer overflow";
     end;
   end;
+  -- A raw write loads the pin registers at the end of its B2 cycle.
   if raw_write then
-    assert !drain & !sram_read() "SRAM port taken by a raw write";
-    sram[b2.req.addr] := RAW_VALUE;
-  end;
-
-  -- INTAKE
-  intake := false;
-  if queued then
-    head := queue;
-    intake := intake_allowed(head);
-    cover "intake held by the buffer rule" !intake & !raw_in_flight() & !is_raw(head.kind);
-    cover "raw request waits for the drain" !intake & is_raw(head.kind) & pipeline_empty();
+    assert !drain & !intake "SRAM port taken by a raw write";
+    next_pin.valid := true;
+    next_pin.addr := b2.req.addr;
+    next_pin.value := RAW_VALUE;
   end;
 
   -- ADVANCE
@@ -367,6 +409,8 @@ begin
   end;
 
   buffer := next_buffer;
+  fresh := next_fresh;
+  pin := next_pin;
   last_write := next_write;
 
   -- INPUT QUEUE
@@ -392,7 +436,10 @@ begin
   for e: entry_index do
     undefine buffer[e];
     buffer[e].valid := false;
+    fresh[e] := false;
   end;
+  undefine pin;
+  pin.valid := false;
   for a: address do
     sram[a] := LINE_MAX;
     reference[a] := LINE_MAX;
@@ -405,10 +452,11 @@ begin
   return queued & intake_allowed(queue);
 end;
 
+-- The design takes the lowest candidate, and the model any of them.
 function drain_choice(pick: entry_index): boolean;
 begin
-  if drain_possible() then
-    return may_drain(pick);
+  if choice_made() then
+    return candidate(pick);
   end;
   return pick = 0;
 end;
@@ -443,7 +491,8 @@ invariant "every line matches the reference"
   forall a: address do
     (buffered(a) -> exists e: entry_index do
        buffer[e].valid & buffer[e].addr = a & buffer[e].value = reference[a] end) &
-    (!buffered(a) -> sram[a] = reference[a])
+    (!buffered(a) & pin.valid & pin.addr = a -> pin.value = reference[a]) &
+    (!buffered(a) & !(pin.valid & pin.addr = a) -> sram[a] = reference[a])
   end;
 
 invariant "one entry per address"
@@ -452,4 +501,4 @@ invariant "one entry per address"
   end end;
 
 liveness "pipeline empties"
-  !queued & pipeline_empty() & buffer_empty();
+  !queued & pipeline_empty() & buffer_empty() & !pin.valid;

@@ -4,9 +4,9 @@ MODEL_THREADS ?= 2
 MODEL_CC ?= gcc
 MODEL_CFLAGS := -O2 -mcx16
 
-MODEL_PASS := walk_protocol bank_pipeline
+MODEL_PASS := walk_protocol bank_pipeline bank_two_srams
 MODEL_FAIL := walk_reuse_at_once walk_reuse_after_end walk_shared_fifo walk_late_credit \
-  walk_credits_at_reset bank_drain_race bank_merge_drain bank_stop_when_full
+  walk_credits_at_reset bank_drain_race bank_merge_drain bank_stop_when_full bank_choice_ignores_head
 
 .PHONY: model
 
@@ -39,9 +39,11 @@ $(eval $(call model_variant,walk_shared_fifo,walk_protocol,SHARED_FIFO=true))
 $(eval $(call model_variant,walk_late_credit,walk_protocol,BOOK_DROPS_LATE_CREDIT=false))
 $(eval $(call model_variant,walk_credits_at_reset,walk_protocol,CREDITS_AT_RESET=BANK_CREDITS))
 $(eval $(call model_variant,bank_pipeline,bank_pipeline,))
+$(eval $(call model_variant,bank_two_srams,bank_pipeline,SRAMS=2))
 $(eval $(call model_variant,bank_drain_race,bank_pipeline,DRAIN_GUARD=false FORWARD_IN_B1=false))
 $(eval $(call model_variant,bank_merge_drain,bank_pipeline,MERGE_KEEPS_ENTRY=false))
 $(eval $(call model_variant,bank_stop_when_full,bank_pipeline,INTAKE_RULE=STOP_WHEN_FULL BUFFER_ENTRIES=4 ADDRESSES=5 SCREENS_ONLY=true))
+$(eval $(call model_variant,bank_choice_ignores_head,bank_pipeline,CHOICE_SEES_HEAD=false))
 
 # EXPECTED FAILURES
 MODEL_EXPECT_walk_reuse_at_once := quote screened for another order
@@ -52,6 +54,7 @@ MODEL_EXPECT_walk_credits_at_reset := invariant "bank credits conserved" failed
 MODEL_EXPECT_bank_drain_race := B2 works on the latest value
 MODEL_EXPECT_bank_merge_drain := invariant "every line matches the reference" failed
 MODEL_EXPECT_bank_stop_when_full := write buffer overflow
+MODEL_EXPECT_bank_choice_ignores_head := pin write and B0 read on one SRAM
 
 # The first error of the old walk rule is an END taken for the new walk, so that run goes on to the stale quote.
 MODEL_RUMUR_walk_reuse_at_once := --max-errors 50
