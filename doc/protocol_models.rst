@@ -205,7 +205,10 @@ head's SRAM for one in another SRAM. An entry is chosen in the first cycle
 in which it may be, unless B0 holds its address, and while the head waits
 the intake rule never lets a second entry become a candidate beside it. That
 branch of the choice is checked only by the assertions on the chosen entry
-and on the SRAM port, and by the bench.
+and on the SRAM port, and by the bench. A run by hand with three entries and
+two SRAMs, on one thread, was stopped after 64 minutes with 18,110,000 states
+explored, 9,519,933 still queued and no error found. It did not finish, so it
+shows nothing about that branch.
 
 What the model leaves out:
 
