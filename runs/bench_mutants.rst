@@ -189,3 +189,49 @@ Remaining survivors
 
 Not run yet: coverage (from RTL freeze) and gate-level simulation (no final
 netlist).
+
+SRAM input registers
+--------------------
+
+With the partition's SRAM input registers in the RTL (run r35's RTL), the
+first partition run of ``make function-credit_bank SIGNOFF_JOBS=3`` caught
+27 of 30 and 20 of 20 in control. The new survivor was bit 7 of S0's
+address, stuck at 0 at the macro pin (``g_column[0].u_column.address[7]``).
+No run wrote two words of one SRAM that differ in that bit alone and read
+them back from the SRAM.
+
+``test=banks`` now ends with every SRAM of every bank getting word 0 and its
+eight one-hot words by raw write, each with a value of its own, and reading
+all nine back. A stuck address bit then returns another word. Hand-applied
+to a scratch copy of the RTL, the mutant fails with::
+
+   BENCH FAIL banks: raw read of entry 0 half 0 returned 0900000000000009, expected 0700000000000001
+
+The case adds 27 us of simulated time to the run (333 us in all).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 18 18
+
+   * - configuration
+     - all
+     - control
+     - lines
+     - branches
+   * - credit_bank
+     - 28 / 30
+     - 20 / 20
+     - 200 / 200
+     - 77 / 77
+   * - daphne_me
+     - 28 / 30
+     - 19 / 20
+     - 844 / 848
+     - 323 / 325
+
+The survivors are those listed above: the two intake-rule terms in the
+partition, and the fill skid load term, ``use_recent`` of bank 3 and the
+``request_quantity`` load condition at the top. Every bench run passed in
+both configurations (15 and 16 items). The lines that the top's coverage
+misses are ``rtl/cfg_ahb.sv`` lines 236 to 239, and the branches that case
+item and the ``else`` of ``rtl/cfg_sync.sv`` line 66.

@@ -341,6 +341,28 @@ placement timing uses). Area is standard cells and taps.
      - not run
      - 855 buffers and 110 resized by repair_design
      - not recorded
+   * - r35
+     - credit_bank
+     - n/a
+     - global route with its repair, RTL with SRAM input registers, flow as in r23 (3 threads)
+     - -86.0 (SS, global-route estimate, clock without parasitics)
+     - -2.8
+     - +10.0 ps (FF)
+     - 0 after 10 extra rounds
+     - not run
+     - 19,329 (synthesis)
+     - 2,993 placed
+   * - r36
+     - credit_bank
+     - n/a
+     - as r35 from the floorplan, no column blockage and no raise of gates on SRAM pins (3 threads); stopped in the global-route step's repair
+     - -239.3 (SS, after placement)
+     - -11.9
+     - not judged
+     - 10,344 after 40 extra rounds
+     - not run
+     - as r35
+     - 2,990 placed
 
 Records:
 
@@ -371,4 +393,5 @@ Records:
 * ``r23_make_signoff.rst``: ``make signoff`` from a clean checkout at 3a15e2f in one go, with its step times.
 * ``r24_daphne_me_ir_spread.rst``: why r20's top dropped 2.68% on VSS at the partitions' centres, and the own IR check with each partition's current along its straps.
 * ``r25_daphne_me_grt_repair.rst``: the top's global-route step with its repair on, past RSZ-3006 and the incremental reroute.
+* ``r35_credit_bank_sram_inputs.rst``: the partition with SRAM input registers in its logic columns, through global route, and the trial without the column blockage (r36).
 * ``bench_mutants.rst``: the mutant runs of both sign-off configurations, the bench cases added for survivors, and the reasons for those left.
