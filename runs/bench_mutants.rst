@@ -232,6 +232,6 @@ The case adds 27 us of simulated time to the run (333 us in all).
 The survivors are those listed above: the two intake-rule terms in the
 partition, and the fill skid load term, ``use_recent`` of bank 3 and the
 ``request_quantity`` load condition at the top. Every bench run passed in
-both configurations (15 and 16 items). The lines that the top's coverage
-misses are ``rtl/cfg_ahb.sv`` lines 236 to 239, and the branches that case
-item and the ``else`` of ``rtl/cfg_sync.sv`` line 66.
+both configurations (15 and 16 items). The top's coverage misses
+``rtl/cfg_ahb.sv`` lines 236 to 239, and as branches the case item on line
+236 and the ``else`` of ``rtl/cfg_sync.sv`` line 66.
