@@ -11,9 +11,11 @@ data of its own two SRAMs before anything leaves the column, so one 128-bit
 bus per column goes up to the band instead of two.
 
 This is a change after RTL freeze (design plan, section RTL freeze), and it
-is described here for review before any RTL is written. Nothing in this note
-has been built or simulated. The port behaviour, the same-pair loop and the
-screen round trip stay as they are.
+was described here for review before any RTL was written. The port
+behaviour, the same-pair loop and the screen round trip stay as they are.
+The RTL now follows the note with its changes after review, and the section
+As built at the end gives where it differs and what the first layout run
+showed.
 
 
 Problem
@@ -780,3 +782,30 @@ Open questions
   the top of the floorplan check's range, with hold buffers not counted.
 - Should ``ce_in`` and ``we_in`` be gated by ``scan_en``, so that shift
   leaves the SRAM contents alone? Today they are not.
+
+
+As built
+--------
+
+The RTL takes the design with the changes after review. It differs from the
+text in three details, none of them visible at the ports.
+
+- The choice is one one-hot pick, ``drain_second`` or ``drain_first`` by the
+  registered select, that drives a single AND-OR multiplexer over the eight
+  entries. Two candidate multiplexers and a final 2:1 select would give the
+  same word, and they were not built, to save area.
+- ``pin_data[c]`` loads when ``drain_first`` or ``drain_second`` lies in
+  column c, or a raw write is in B2.
+- Synthesis names the ``pin_data`` registers after the column's
+  ``write_data`` port (``g_column[c].u_column.write_data``), and the enables
+  after ``chip_enable`` and ``write_enable``.
+
+Synthesis gives 2,968 registers against 2,664, the 296 of this note and the
+8 flops of B0's match vector, and each scan chain holds 742 flops. Run r35
+took the partition through global route with the flow unchanged. Its setup
+at the slow corner is -86.0 ps on 63 endpoints (r23: -232.2 ps on 340 at the
+same stage), and every failing endpoint is on the read select into B2. The
+SRAM inputs, the SRAM read data, B2 into the write buffer and B2 into
+``recent_lines`` meet there, and the path from the queue head through the
+second candidate into ``pin_data`` ends at +2.6 ps. The placed utilization
+is 52.6%. Detailed routing and sign-off have not been run on the new RTL.
