@@ -514,7 +514,9 @@ Raw barriers
 
 A raw write or raw read is a barrier. The bank stops taking requests,
 waits until B0 to B2 and the write buffer are empty, accesses the SRAM
-directly and then resumes. Raw data is never forwarded. A raw write writes
+without the buffer and then resumes. A raw write loads the SRAM input
+registers at the end of its B2 cycle and writes in the next cycle, which the
+barrier leaves idle. Raw data is never forwarded. A raw write writes
 back the whole 128-bit word, with the other half as it was stored.
 
 Configuration operations
@@ -973,7 +975,9 @@ domain holds a few hundred. As built (run r23, ``make
 scan-shift-daphne_me``) a partition has 2,664 flops in four chains of 666,
 the top 10,965 flops on ``clk`` in chains 32 to 38 of about 1,567 and 291
 on ``hclk`` in chain 39, 32,568 scan flops in all. The longest chain is
-therefore 63% of the limit.
+therefore 63% of the limit. With the SRAM input registers the partition has
+2,968 flops in four chains of 742 (run r35's placed partition, ``make
+scan-shift-credit_bank``), and the top was not built on it.
 No chain ends on the first stage of a synchronizer.
 
 In ``shift`` mode ``scan_en`` and ``scan_mode`` are held at 1 by case
