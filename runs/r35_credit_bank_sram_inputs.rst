@@ -19,6 +19,13 @@ Synthesis gives 19,329 cells against r23's 18,676, 2,968 registers against
 2,664 (the note's 296 and the 8 match flops) and 30 clock gates against 28.
 The synthesized area grows by 145 um2.
 
+On r35's synthesized netlist, ``signoff run signoff/credit_bank.toml --only
+gatesim -j 3`` passed all 12 bench runs from each of its four starts. Its
+item for the final netlist fails, because no final layout exists. ``make
+scan-shift-credit_bank`` on r35's placed partition shifts four chains of 742
+flops, and the early sign-off run on it (``--early``) passes the constraint,
+exception and SDC checks.
+
 Both runs were made in a worktree at 3 threads, from synthesis through the
 clock tree with ``make cts-credit_bank`` and then the flow's global-route
 step (``do-5_1_grt``), on a machine shared with other runs, this change's
