@@ -77,6 +77,54 @@ path that the review expected near zero slack. The column register is
 clocked 149.4 ps after the edge against 212.1 ps for the queue, and it
 needs 58.2 ps of setup at the 339 ps slew of its input wire.
 
+Detailed routing of r35 was started afterwards (``do-5_2_route`` at 3
+threads) and stopped at the deadline, 1 hour 29 minutes in, during its 10th
+iteration, so r35 has no routed database. Its markers after each iteration
+against r23's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - r23
+     - 13,234
+     - 3,018
+     - 2,021
+     - 786
+     - 522
+     - 348
+     - 272
+     - 140
+     - 110
+     - 66
+   * - r35
+     - 14,493
+     - 3,559
+     - 2,566
+     - 1,050
+     - 844
+     - 738
+     - 702
+     - 625
+     - 620
+     - 582
+
+The router's report after iteration 5 puts 586 of its 738 markers in the
+band above column 0, at x = 43 to 49 um and y = 88 to 96 um, beside S1's
+pin edge, where the raised gates on ``rd_out`` stand. Most are end-of-line
+keep-outs (308), shorts (159) and metal spacing (146). At this rate the 15
+iterations of the flow would not have cleared them.
+
 Run r36
 -------
 
@@ -218,9 +266,10 @@ clock nets, which the step routes before the signals.
 Not run
 -------
 
-- Detailed routing, the route ECO, fill, the final report and GDS. The
-  router's markers at S2's pin edge, the routed setup (r23: -272.4 ps), the
-  slew limit and the clock skew are not known for the new RTL.
+- The end of detailed routing (stopped in iteration 10 with 582 markers),
+  the route ECO, fill, the final report and GDS. The routed setup (r23:
+  -272.4 ps), the slew limit and the clock skew are not known for the new
+  RTL.
 - Sign-off, the partition's views and the top on them.
 - Hold of the 552 SRAM inputs after routing. At global route the step
   repaired hold to its 10 ps margin, with S2's write-data pins among the

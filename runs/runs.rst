@@ -344,12 +344,12 @@ placement timing uses). Area is standard cells and taps.
    * - r35
      - credit_bank
      - n/a
-     - global route with its repair, RTL with SRAM input registers, flow as in r23 (3 threads)
+     - global route with its repair, RTL with SRAM input registers, flow as in r23 (3 threads); detailed route stopped in its 10th iteration
      - -86.0 (SS, global-route estimate, clock without parasitics)
      - -2.8
      - +10.0 ps (FF)
      - 0 after 10 extra rounds
-     - not run
+     - 582 after 9 iterations (router's count; r23: 66), not finished
      - 19,329 (synthesis)
      - 2,993 placed
    * - r36
