@@ -808,4 +808,7 @@ same stage), and every failing endpoint is on the read select into B2. The
 SRAM inputs, the SRAM read data, B2 into the write buffer and B2 into
 ``recent_lines`` meet there, and the path from the queue head through the
 second candidate into ``pin_data`` ends at +2.6 ps. The placed utilization
-is 52.6%. Detailed routing and sign-off have not been run on the new RTL.
+is 52.6%. Its detailed route was stopped in the 10th iteration with 582
+markers (r23: 66 after as many), most of them in the band above column 0
+beside S1's pins, where the band moves raise the gates on ``rd_out``.
+Sign-off has not been run on the new RTL.

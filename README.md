@@ -24,8 +24,9 @@ clock latency is 264 ps and its skew 51 ps (run r18 without that change:
 311 ps and 158 ps). These layout figures are of the RTL before the
 partition's SRAM inputs moved into registers in its logic columns (note
 Credit bank SRAM input registers). Run r35 has taken the new RTL through
-global route only, at -86.0 ps on the read select into B2 against r23's
--232.2 ps at that stage. The top (run r20, built on r19's views, with a larger
+global route, at -86.0 ps on the read select into B2 against r23's
+-232.2 ps at that stage, and its detailed route was stopped after 9
+iterations with 582 markers (r23: 66). The top (run r20, built on r19's views, with a larger
 reserve on M2 and M3 at global route) routes without a marker in 9
 iterations, has no LVS short or deck marker, and drops 1.21% on VDD (r16:
 254 markers, 40 LVS shorts, 4.24% on VDD) and 2.68% on VSS against 2.5%
