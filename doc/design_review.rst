@@ -309,7 +309,8 @@ Later findings
      - minor
      - None in this RTL. Either the incoming request is counted as
        needing no entry in those cases, or the plan's figure becomes six.
-     - ``make same-pair-seven`` fails on it (listed miss). The sign-off
+     - ``make same-pair-seven`` fails on it (listed miss), with 1 stall
+       cycle once the SRAM input registers are in the RTL (commit b64a006). The sign-off
        run of ``test=same_pair`` stops at six writes, since a failing run
        stops coverage and mutants.
    * - 31

@@ -76,8 +76,8 @@ have a typical corner only.
 
 ## What is open
 
-- Back-to-back fills against one counterparty stall 3 cycles once seven
-  line writes to other pairs of the same SRAM wait in the partition's write
+- Back-to-back fills against one counterparty stall 1 cycle (3 before the
+  partition's SRAM input registers) once seven line writes to other pairs of the same SRAM wait in the partition's write
   buffer (`make same-pair-seven` fails, design review finding 30). The
   intake keeps a free entry for the incoming request even when its address
   already has one, as the plan's rule is worded, while the plan's next
