@@ -342,6 +342,18 @@ placement timing uses). Area is standard cells and taps.
      - 855 buffers and 110 resized by repair_design
      - not recorded
 
+   * - r29
+     - both
+     - 12
+     - clock segments on r23's routed databases (flat, both corners), no flow run
+     - as r23
+     - as r23
+     - as r23
+     - as r23
+     - as r23
+     - as r23
+     - as r23
+
 Records:
 
 * ``r1_trial_synthesis.rst``: cell counts of the first synthesis and the choice of
@@ -371,4 +383,5 @@ Records:
 * ``r23_make_signoff.rst``: ``make signoff`` from a clean checkout at 3a15e2f in one go, with its step times.
 * ``r24_daphne_me_ir_spread.rst``: why r20's top dropped 2.68% on VSS at the partitions' centres, and the own IR check with each partition's current along its straps.
 * ``r25_daphne_me_grt_repair.rst``: the top's global-route step with its repair on, past RSZ-3006 and the incremental reroute.
+* ``r29_daphne_me_clock_segments.rst``: the clock across both levels by the plan's segments on r23, and where the partitions' 136 ps of spread comes from.
 * ``bench_mutants.rst``: the mutant runs of both sign-off configurations, the bench cases added for survivors, and the reasons for those left.
