@@ -36,6 +36,35 @@ proc clock_first_route_args {} {
   return $args
 }
 
+proc clock_first_guides {net} {
+  set rows {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    lappend rows [list [$net getName] [[$guide getLayer] getName] \
+      [expr {$via eq "NULL" ? "" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm]]
+  }
+  return $rows
+}
+
+proc clock_first_add_guides {block rows} {
+  set tech [[ord::get_db] getTech]
+  foreach row $rows {
+    lassign $row name layer via x0 y0 x1 y1 congested connected
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "clock_first: guide of unknown net $name"
+    }
+    set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer \
+      [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $guide setIsConnectedToTerm $connected
+  }
+  return [llength $rows]
+}
+
 # One special box per routed segment and via of the net's wire. A path's
 # points carry the layer's width and half of it as extension, unless given.
 proc clock_first_copy {net} {
@@ -54,6 +83,8 @@ proc clock_first_copy {net} {
       incr index 3
     }
   }
+  # A net with a non-default rule (the top's trunk) is copied at its width.
+  set rule [$net getNonDefaultRule]
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   set layer NULL
@@ -80,6 +111,9 @@ proc clock_first_copy {net} {
           lassign [$decoder getPoint_ext] x y extension
         }
         set width [$layer getWidth]
+        if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
+          set width [[$rule getLayerRule $layer] getWidth]
+        }
         if {$extension eq ""} {
           set extension [expr {$width / 2}]
         }
@@ -174,12 +208,55 @@ if {!$clock_first_routed} {
   # The clock nets take the stock command, which both levels wrap (the top
   # in setup.tcl, the partition in global_route.tcl).
   set route_command [expr {[info commands ::global_route_stock] ne "" ? "::global_route_stock" : "::global_route"}]
+  set totals [dict create segment 0 via 0 rect 0]
+
+  # TRUNK
+  # Nets that the tree step marked clock_trunk are routed globally first,
+  # alone, on CLOCK_TRUNK_LAYERS; the other clock nets are then routed
+  # globally on the clock layers, and all of them in detail in one call. The
+  # detailed router keeps the design that it read in its first call, so a
+  # second call on the same session found the other clock nets still special
+  # and stopped on DRT-0218 (run r30).
+  set trunks {}
+  foreach net $clocks {
+    if {[odb::dbBoolProperty_find $net clock_trunk] ne "NULL"} {
+      lappend trunks $net
+    }
+  }
+  set trunk_guides {}
+  if {[llength $trunks]} {
+    foreach net $clocks {
+      if {$net ni $trunks} {
+        $net setSpecial
+      }
+    }
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
+    $route_command {*}$::env(GLOBAL_ROUTE_ARGS) \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_trunk.rpt
+    foreach net $clocks {
+      if {$net in $trunks} {
+        lappend trunk_guides {*}[clock_first_guides $net]
+        $net setSpecial
+      } else {
+        $net clearSpecial
+      }
+    }
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  }
   $route_command {*}$::env(GLOBAL_ROUTE_ARGS) \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_clock.rpt
+  if {[llength $trunks]} {
+    foreach net $trunks {
+      $net clearSpecial
+      $net clearGuides
+    }
+    clock_first_add_guides $block $trunk_guides
+    puts "clock_first: [llength $trunks] trunk nets routed globally on $::env(CLOCK_TRUNK_LAYERS) first"
+  }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_0_clock_drc.rpt \
     -droute_end_iter $::env(CLOCK_ROUTE_END_ITERATION) -verbose 1 {*}[clock_first_route_args]
 
-  set totals [dict create segment 0 via 0 rect 0]
   set unrouted 0
   foreach net $clocks {
     if {[$net getWire] eq "NULL"} {
@@ -218,13 +295,8 @@ if {!$clock_first_routed} {
   set guides [open $::env(RESULTS_DIR)/5_1_clock_guides.txt w]
   set count 0
   foreach net $clocks {
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set via [$guide getViaLayer]
-      puts $guides [list [$net getName] [[$guide getLayer] getName] \
-        [expr {$via eq "NULL" ? "" : [$via getName]}] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isConnectedToTerm]]
+    foreach line [clock_first_guides $net] {
+      puts $guides $line
       incr count
     }
   }
@@ -282,19 +354,12 @@ if {!$clock_first_routed} {
   puts "clock_first: $released cells on clock nets placed again;\
     [dict size $rewired] clock nets left to the detailed route for cells that changed"
   set guides [open $::env(RESULTS_DIR)/5_1_clock_guides.txt]
+  set rows {}
   while {[gets $guides line] >= 0} {
-    lassign $line name layer via x0 y0 x1 y1 congested connected
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "clock_first: guide of unknown net $name"
-    }
-    set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
-    set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer \
-      [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-    $guide setIsConnectedToTerm $connected
-    incr guided
+    lappend rows $line
   }
   close $guides
+  set guided [clock_first_add_guides $block $rows]
   puts "clock_first: $restored clock nets are ordinary nets again, with $guided guides"
   if {!$restored} {
     error "clock_first: no clock net carries the property clock_first"

@@ -129,62 +129,128 @@ puts "clock: root at ([expr {double($root_x) / $dbu}], [expr {double($root_y) / 
   branches of $lengths um"
 
 # TRUNK ROUTING
-# The trunk nets carry no double-spacing rule. Global routing in the crowded
-# spine dropped it on clock_root and clock_branch_1_0 and restarted its
-# congestion rounds each time, about 20 minutes a restart.
-
-# TOP REGISTER BRANCHES
-# The clock gates and the ungated flops each hang on a tap behind one common
-# tap of the root. The delay that lands them on the partition registers is
-# added once the trees below the taps exist (DELAY AHEAD OF THE TOP
-# REGISTERS), as much as possible behind the common tap, whose delay then
-# counts as common path between a gate and the register that drives its
-# enable.
-set tap_buffer BUFx4_ASAP7_75t_L
-set ::clock_common [clock_buffer clock_top $tap_buffer $root_x [expr {$root_y + 2 * [[$root getMaster] getHeight]}]]
-[$::clock_common findITerm A] connect [[$root findITerm Y] getNet]
-set ::clock_taps {}
-foreach {branch pins side} [list gates $gate_pins -1 flops $flop_pins 1] {
-  set tap [clock_buffer clock_$branch $tap_buffer [expr {$root_x + $side * 4 * $dbu}] $root_y]
-  [$tap findITerm A] connect [[$::clock_common findITerm Y] getNet]
-  foreach pin $pins {
-    $pin connect [[$tap findITerm Y] getNet]
-  }
-  dict set ::clock_taps $branch $tap
+# The trunk nets are routed alone, ahead of the other clock nets, on M6 and M7
+# at twice the width and spacing (clock_first.tcl, CLOCK_TRUNK_LAYERS). Routed
+# with the other clock nets on M4 to M7, the trunk ran along the spine on M4
+# and M5, and after detailed routing the partition pins came up to 40 ps
+# later than at global route and 35 ps apart (run r29). With the signals held back
+# the router has no reason to drop the rule, as it did in the crowded spine
+# (run r7).
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+foreach name $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $name
+  odb::dbBoolProperty_create [$block findNet $name] clock_trunk 1
 }
 
-# EARLY CLOCK GATES
-# A gate whose registers lie far from it has a deep tree below it. From the
-# gates' tap its registers came up to 150 ps after the partition registers in
-# a trial, past the insertion limit. Such a gate hangs straight on the root
-# instead, on a tap and tree of its own, and is delayed again by pads ahead of
-# it as far as its latest leaf allows. Its enable loses what the gate is
-# clocked earlier, and timing repair after the tree makes that up.
-set early_reach [expr {150 * $dbu}]
-set early_pins {}
-foreach pin $gate_pins {
-  set gate [$pin getInst]
-  lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
-  set reach 0
+# CLOCK GATES AMONG THEIR REGISTERS
+# Each gate is put on the register of its own nearest the middle of the
+# others, and legalization finds it a site there. Beside its enable logic a
+# gate drove a tree over up to 350 um, so it had to be clocked early, and 43
+# of 124 enables failed setup by up to 402 ps at global route (run r20). The
+# enable net takes the distance instead (36 failing by up to 327 ps at global
+# route in run r31b, where the router took some of them round the spine).
+proc sinks_of {gate} {
+  set sinks {}
   foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$sink isInputSignal]} {
-      lassign [$sink getAvgXY] found x y
-      set reach [expr {max($reach, abs($x - $gate_x) + abs($y - $gate_y))}]
+      lappend sinks $sink
     }
   }
-  if {$reach > $early_reach} {
-    lappend early_pins $pin
+  return $sinks
+}
+
+set moved 0
+foreach pin $gate_pins {
+  set gate [$pin getInst]
+  set sinks [sinks_of $gate]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set middle_x [expr {$sum_x / [llength $sinks]}]
+  set middle_y [expr {$sum_y / [llength $sinks]}]
+  set nearest ""
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $sink
+      set best $distance
+    }
+  }
+  lassign [$gate getLocation] old_x old_y
+  $gate setLocation {*}[[$nearest getInst] getLocation]
+  lassign [$gate getLocation] x y
+  set moved [expr {$moved + abs($x - $old_x) + abs($y - $old_y)}]
+}
+puts [format "clock: %d clock gates put among their registers, %.1f um moved on average" [llength $gate_pins] \
+  [expr {$moved / max(1, [llength $gate_pins]) / double($dbu)}]]
+
+# TOP REGISTER BRANCHES
+# Every top register and clock gate hangs on the column of the H-tree nearest
+# it in x, so that no top tree spans more than one column pitch; from one tap
+# at the root the trees below ran along up to 290 um of spine (run r20). The
+# ungated flops of a column hang on a tap fed from the net ahead of its leaf
+# buffer, so they see the leaf's arrival. The delay that lands the registers
+# on the partition registers is added once the trees below the taps exist
+# (DELAY AHEAD OF THE TOP REGISTERS).
+#
+# The clock gates of a column hang on a fast tap on the root net, where it
+# passes the column (at the branch buffer for the outer columns), two
+# buffers ahead of the leaf net. Fed from the leaf net (run r31), the gate
+# with the widest tree (u_book_port.u_open_gate, 51 registers over 190 by
+# 101 um, 244 ps from the gate to its latest register) brought its
+# registers 124 ps after the partition registers at global route. The
+# tap's delay is set by the gate with the latest registers, and pads ahead
+# of every other gate delay it as far as its registers need; a gate with a
+# shallow tree is then clocked late, which its enable needs.
+set row [[$root getMaster] getHeight]
+set ::clock_leaf_x [lsort -integer [dict keys $columns]]
+proc column_of {x} {
+  set best 0
+  foreach column_x $::clock_leaf_x index [lsearch -all $::clock_leaf_x *] {
+    if {abs($x - $column_x) < abs($x - [lindex $::clock_leaf_x $best])} {
+      set best $index
+    }
+  }
+  return $best
+}
+
+set loads {}
+foreach pin $flop_pins {
+  lassign [$pin getAvgXY] found x y
+  dict lappend loads flops_[column_of $x] $pin
+}
+foreach pin $gate_pins {
+  lassign [[[$pin getInst] findITerm GCLK] getAvgXY] found x y
+  dict lappend loads gates_[column_of $x] $pin
+}
+
+set root_net [[$root findITerm Y] getNet]
+set branch_x [lmap point [lindex $levels 1] {lindex $point 0}]
+set ::clock_taps {}
+foreach x $::clock_leaf_x leaf $drivers column [lsearch -all $::clock_leaf_x *] {
+  lassign [$leaf getLocation] leaf_left leaf_bottom
+  set centre_y [expr {$leaf_bottom + $row / 2}]
+  set gate_x [expr {min(max($x, [tcl::mathfunc::min {*}$branch_x]), [tcl::mathfunc::max {*}$branch_x])}]
+  foreach {branch master tap_x feed} [list gates BUFx12f_ASAP7_75t_L $gate_x $root_net \
+    flops BUFx4_ASAP7_75t_L [expr {$x + 4 * $dbu}] [[$leaf findITerm A] getNet]] {
+    if {![dict exists $loads ${branch}_$column]} {
+      continue
+    }
+    set tap [clock_buffer clock_${branch}_$column $master $tap_x [expr {$centre_y + 2 * $row}]]
+    [$tap findITerm A] connect $feed
+    foreach pin [dict get $loads ${branch}_$column] {
+      $pin connect [[$tap findITerm Y] getNet]
+    }
+    dict set ::clock_taps ${branch}_$column $tap
+    puts "clock: column $column, [llength [dict get $loads ${branch}_$column]] pins on [$tap getName]\
+      at [expr {double($tap_x) / $dbu}] um, fed from [$feed getName]"
   }
 }
-if {[llength $early_pins]} {
-  set tap [clock_buffer clock_early BUFx12f_ASAP7_75t_L $root_x [expr {$root_y - 2 * [[$root getMaster] getHeight]}]]
-  [$tap findITerm A] connect [[$root findITerm Y] getNet]
-  foreach pin $early_pins {
-    $pin connect [[$tap findITerm Y] getNet]
-  }
-  dict set ::clock_taps early $tap
-}
-puts "clock: [llength $early_pins] clock gates on the early tap"
 
 # LEGAL PLACES
 # The trunk, the taps and the clock gates are legalized and then held FIRM.
@@ -195,7 +261,7 @@ puts "clock: [llength $early_pins] clock gates on the early tap"
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
-foreach name [concat $trunk_nets clock_top [lmap tap [dict values $::clock_taps] {$tap getName}]] {
+foreach name [concat $trunk_nets [lmap tap [dict values $::clock_taps] {$tap getName}]] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 foreach inst [$block getInsts] {
@@ -357,6 +423,8 @@ proc leaf_groups {} {
   return [list $groups $branches]
 }
 
+# The late end of the flops' branch is the 90th percentile of its leaf means,
+# and that of the gates' branch its latest leaf mean.
 proc late_ends {} {
   lassign [leaf_groups] groups branches
   set means {}
@@ -365,9 +433,8 @@ proc late_ends {} {
   }
   set ends {}
   dict for {branch values} $means {
-    dict set ends $branch [quantile $values 0.9]
+    dict set ends $branch [quantile $values [expr {[string match gates_* $branch] ? 1.0 : 0.9}]]
   }
-  dict set ends common [tcl::mathfunc::max {*}[lmap branch {gates flops} {dict get $ends $branch}]]
   return $ends
 }
 
@@ -376,9 +443,80 @@ proc retime {} {
   sta::worst_slack -max
 }
 
+# A net of the tree whose farthest clock pin sees an edge slower than the
+# limit is split in two along the longer side of its pins, each half behind a
+# buffer of its own at its middle, fed from the same driver; halves that are
+# still slow are split again. The tree builder stops at 15 pins a leaf
+# whatever their spread, and leaf nets below the clock gates that reach from
+# the centre channel into the spine spanned up to 126 um (run r29).
+proc split_slow_nets {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    retime
+    set slow {}
+    foreach pin [all_registers -clock_pins] {
+      set inst [sta::sta_to_db_inst [[sta::get_port_pin_error pin $pin] instance]]
+      if {[[$inst getMaster] isBlock] || [get_property $pin slew_max] <= $limit} {
+        continue
+      }
+      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && ![$net isDoNotTouch]} {
+        dict set slow [$net getName] $net
+      }
+    }
+    if {![dict size $slow]} {
+      break
+    }
+    dict for {name net} $slow {
+      set sinks {}
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal]} {
+          lassign [$sink getAvgXY] found x y
+          lappend sinks [list $sink $x $y]
+        }
+      }
+      if {[llength $sinks] < 2} {
+        continue
+      }
+      set xs [lmap sink $sinks {lindex $sink 1}]
+      set ys [lmap sink $sinks {lindex $sink 2}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set sorted [lsort -integer -index $axis $sinks]
+      set half [expr {[llength $sorted] / 2}]
+      foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach sink $group {
+          set sum_x [expr {$sum_x + [lindex $sink 1]}]
+          set sum_y [expr {$sum_y + [lindex $sink 2]}]
+        }
+        set buffer [clock_buffer clock_split_$split BUFx12f_ASAP7_75t_L \
+          [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]]
+        foreach sink $group {
+          [lindex $sink 0] connect [[$buffer findITerm Y] getNet]
+        }
+        [$buffer findITerm A] connect $net
+        incr split
+      }
+    }
+    puts "clock: split pass $pass, [dict size $slow] nets over [format %.0f $limit] ps of clock slew"
+  }
+  puts "clock: $split buffers split slow tree nets"
+}
+
 proc add_top_register_delay {args} {
   set block [ord::get_db_block]
   set row [[[$block findInst clock_root] getMaster] getHeight]
+
+  # SLOW TREE NETS
+  # The limit is sign-off's 60 ps at the typical corner, read here at the slow
+  # corner on placement estimates. At a far pin the wire sets the edge, and
+  # both corners read about the same (run r29: 282.7 ps at the slow corner,
+  # 279.2 ps at sign-off's typical one).
+  split_slow_nets 60.0
   retime
   set pins {}
   foreach name $::clock_partition_pins {
@@ -390,15 +528,11 @@ proc add_top_register_delay {args} {
     [mean $pins] $latency $source $target]
 
   # BRANCH DELAY
-  # The late end of a branch is the 90th percentile of its leaf means. The
-  # common tap first takes the delay that both branches need, and each branch
-  # tap then takes the rest of its own. The first guess of a buffer's delay is
-  # the tap's own, whose input edge is slower. Later passes take the delay that
-  # the added buffers gave.
-  set taps [dict create common $::clock_common]
-  dict for {branch tap} $::clock_taps {
-    dict set taps $branch $tap
-  }
+  # Each tap takes buffers until the late end of its branch reaches the
+  # target; the gates' tap stops short of it. The first guess of a buffer's
+  # delay is the tap's own, whose input edge is slower. Later passes take the
+  # delay that the added buffers gave.
+  set taps $::clock_taps
   set ::clock_chain {}
   set stages {}
   set added {}
@@ -409,14 +543,15 @@ proc add_top_register_delay {args} {
       - [clock_arrival [get_pins [$tap getName]/A] slow]}]
   }
   set ends [late_ends]
-  foreach phase [list common [dict keys $::clock_taps]] {
+  foreach phase [list [dict keys $taps]] {
     for {set pass 0} {$pass < 4} {incr pass} {
       set changed 0
       set before_ends $ends
       set counts {}
       foreach key $phase {
         set tap [dict get $taps $key]
-        set count [expr {max(0, round(($target - [dict get $ends $key]) / [dict get $stages $key]))}]
+        set steps [expr {($target - [dict get $ends $key]) / [dict get $stages $key]}]
+        set count [expr {max(0, [string match gates_* $key] ? int(floor($steps)) : round($steps))}]
         dict set counts $key $count
         if {$count} {
           puts [format "clock: %s late end at %.1f ps, %d buffers of %.1f ps added" $key \

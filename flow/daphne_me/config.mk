@@ -112,16 +112,27 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # CLOCK TREE
-# CTS_ARGS repeats the stock buffer and clustering settings as flags, and
-# clock.tcl adds the nets that the tree builder may build. The fast buffer
-# variants make the top register trees quicker at the slow corner.
+# CTS_ARGS repeats the stock buffer settings as flags, and clock.tcl adds the
+# nets that the tree builder may build and splits its nets that break the
+# clock slew limit. The fast buffer variants make the top register trees
+# quicker at the slow corner.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(COMMON_DIR)/repair_after_tree.tcl
 export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-# The root nets are left without the double-spacing rule: global routing
-# dropped it on 91 clock nets and restarted its congestion rounds each time.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list {$(CTS_BUF_LIST)}
+# A sink cluster of 12 flops (0.48 fF each) within 30 um has about 6 fF of
+# pins and 60 um of M4 or M5 wire (11 fF, 1.2 kohm): a BUFx12f drives it in
+# about 20 ps at the typical corner and the wire adds about 15 ps at the far
+# pin, within the 60 ps clock slew limit with room for detours. The stock
+# 20 flops within 50 um come to about 45 ps before detours.
+# The tree's own nets are left without the double-spacing rule: global
+# routing dropped it on 91 clock nets and restarted its congestion rounds
+# each time (the trunk has its own rule, clock.tcl).
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
+  -repair_clock_nets -apply_ndr none -buf_list {$(CTS_BUF_LIST)}
+# The H-tree from the root to the partition pins is routed first, alone, on
+# these layers (clock_first.tcl).
+export CLOCK_TRUNK_LAYERS = M6-M7
 # Partition pin to register latency in ps at the slow corner, for a partition
 # view written before its clock tree.
 export PARTITION_CLOCK_LATENCY = 300

@@ -105,7 +105,7 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     if {$gate eq "ungated" && [string match ICG* [[$driver getMaster] getName]]} {
       set gate [$driver getName]
     }
-    if {[$driver getName] in {clock_gates clock_flops clock_early}} {
+    if {[regexp {^clock_(gates|flops|early)(_[0-9]+)?$} [$driver getName]]} {
       set branch [$driver getName]
     }
     set term [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
