@@ -353,6 +353,50 @@ placement timing uses). Area is standard cells and taps.
      - as r23
      - as r23
      - as r23
+   * - r30
+     - daphne_me
+     - 12
+     - clock tree from r23's placement with column taps, gates among their registers and the trunk on M6 and M7 (4 threads); global route stopped on DRT-0218 in the clock route
+     - -31.6 (tree step, estimate)
+     - -0.04
+     - +9.3 ps (fast, estimate)
+     - not reached
+     - not run
+     - 297 clock pads
+     - not recorded
+   * - r31
+     - daphne_me
+     - 12
+     - global route, as r30 with slow tree nets split and the gates' taps balanced on their latest leaf (4 threads, clock report on the step's database)
+     - -397.7
+     - -64.4
+     - -21.2 ps (FF)
+     - 16
+     - not run
+     - 1,018 clock pads, 202 split buffers
+     - not recorded
+   * - r31b
+     - daphne_me
+     - 12
+     - global route, as r31 with the gate taps on the root net (4 threads, clock report on the step's database)
+     - -327.0
+     - -64.8
+     - -29.3 ps (FF)
+     - 23
+     - not run
+     - 1,831 clock pads, 202 split buffers
+     - not recorded
+   * - r31c
+     - daphne_me
+     - 12
+     - clock tree only, as r31b with column 0's gates on column 1's tap (not taken)
+     - -56.3 (tree step, estimate)
+     - -0.09
+     - +3.6 ps (fast, estimate)
+     - not reached
+     - not run
+     - not recorded
+     - not recorded
 
 Records:
 
@@ -384,4 +428,5 @@ Records:
 * ``r24_daphne_me_ir_spread.rst``: why r20's top dropped 2.68% on VSS at the partitions' centres, and the own IR check with each partition's current along its straps.
 * ``r25_daphne_me_grt_repair.rst``: the top's global-route step with its repair on, past RSZ-3006 and the incremental reroute.
 * ``r29_daphne_me_clock_segments.rst``: the clock across both levels by the plan's segments on r23, and where the partitions' 136 ps of spread comes from.
+* ``r30_daphne_me_clock_tree.rst``: the top's tree rebuilt from r29's causes (runs r30, r31, r31b and trial r31c), judged at the tree step and at global route.
 * ``bench_mutants.rst``: the mutant runs of both sign-off configurations, the bench cases added for survivors, and the reasons for those left.
