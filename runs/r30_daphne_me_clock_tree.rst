@@ -262,7 +262,15 @@ the clock nets alone with ``PICTURE_CLOCK=1``. The partition also sources
 ``clock_first.tcl``; it has no trunk nets, so its path is as before, but
 it was not run again.
 
-Not run: detailed routing, the flat run and sign-off on the new tree, so
+A detailed route of r31b's global-route database was started at 4
+threads to see the clock restored before it: ``clock_first.tcl`` made the
+3,804 clock nets ordinary nets again with their 73,435 guides, none left
+for rerouting, and the router accepted the trunk's rule and wires. It was
+stopped at 80% of its first iteration after 53 minutes, at 25,604
+markers (r23's route: 23,992 at 80%, 41,258 at the end of that iteration),
+so its routing is not judged.
+
+Not run: a complete detailed route, the flat run and sign-off on the new tree, so
 insertion and skew across both levels are estimates from the global
 route, and the clock slew is the report's reading at the slow corner,
 not sign-off's at the typical one.
