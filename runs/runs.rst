@@ -397,6 +397,62 @@ placement timing uses). Area is standard cells and taps.
      - as r35
      - 2,990 placed
 
+   * - r29
+     - both
+     - 12
+     - clock segments on r23's routed databases (flat, both corners), no flow run
+     - as r23
+     - as r23
+     - as r23
+     - as r23
+     - as r23
+     - as r23
+     - as r23
+   * - r30
+     - daphne_me
+     - 12
+     - clock tree from r23's placement with column taps, gates among their registers and the trunk on M6 and M7 (4 threads); global route stopped on DRT-0218 in the clock route
+     - -31.6 (tree step, estimate)
+     - -0.04
+     - +9.3 ps (fast, estimate)
+     - not reached
+     - not run
+     - 297 clock pads
+     - not recorded
+   * - r31
+     - daphne_me
+     - 12
+     - global route, as r30 with slow tree nets split and the gates' taps balanced on their latest leaf (4 threads, clock report on the step's database)
+     - -397.7
+     - -64.4
+     - -21.2 ps (FF)
+     - 16
+     - not run
+     - 1,018 clock pads, 202 split buffers
+     - not recorded
+   * - r31b
+     - daphne_me
+     - 12
+     - global route, as r31 with the gate taps on the root net (4 threads, clock report on the step's database)
+     - -327.0
+     - -64.8
+     - -29.3 ps (FF)
+     - 23
+     - not run
+     - 1,831 clock pads, 202 split buffers
+     - not recorded
+   * - r31c
+     - daphne_me
+     - 12
+     - clock tree only, as r31b with column 0's gates on column 1's tap (not taken)
+     - -56.3 (tree step, estimate)
+     - -0.09
+     - +3.6 ps (fast, estimate)
+     - not reached
+     - not run
+     - not recorded
+     - not recorded
+
 Records:
 
 * ``r1_trial_synthesis.rst``: cell counts of the first synthesis and the choice of
@@ -431,4 +487,6 @@ Records:
 * ``r28_daphne_me_centre_reserve.rst``: the top's M2 and M3 reserve at the spine's centre alone, against the reserve over the whole die.
 * ``ci_parallel.rst``: ``make ci`` with its steps side by side, and its step times before and after.
 * ``r35_credit_bank_sram_inputs.rst``: the partition with SRAM input registers in its logic columns, through global route, and the trial without the column blockage (r36).
+* ``r29_daphne_me_clock_segments.rst``: the clock across both levels by the plan's segments on r23, and where the partitions' 136 ps of spread comes from.
+* ``r30_daphne_me_clock_tree.rst``: the top's tree rebuilt from r29's causes (runs r30, r31, r31b and trial r31c), judged at the tree step and at global route.
 * ``bench_mutants.rst``: the mutant runs of both sign-off configurations, the bench cases added for survivors, and the reasons for those left.
