@@ -374,29 +374,6 @@ placement timing uses). Area is standard cells and taps.
      - not run
      - not recorded
      - not recorded
-   * - r35
-     - credit_bank
-     - n/a
-     - global route with its repair, RTL with SRAM input registers, flow as in r23 (3 threads); detailed route stopped in its 10th iteration
-     - -86.0 (SS, global-route estimate, clock without parasitics)
-     - -2.8
-     - +10.0 ps (FF)
-     - 0 after 10 extra rounds
-     - 582 after 9 iterations (router's count; r23: 66), not finished
-     - 19,329 (synthesis)
-     - 2,993 placed
-   * - r36
-     - credit_bank
-     - n/a
-     - as r35 from the floorplan, no column blockage and no raise of gates on SRAM pins (3 threads); stopped in the global-route step's repair
-     - -239.3 (SS, after placement)
-     - -11.9
-     - not judged
-     - 10,344 after 40 extra rounds
-     - not run
-     - as r35
-     - 2,990 placed
-
    * - r29
      - both
      - 12
@@ -452,6 +429,28 @@ placement timing uses). Area is standard cells and taps.
      - not run
      - not recorded
      - not recorded
+   * - r35
+     - credit_bank
+     - n/a
+     - global route with its repair, RTL with SRAM input registers, flow as in r23 (3 threads); detailed route stopped in its 10th iteration
+     - -86.0 (SS, global-route estimate, clock without parasitics)
+     - -2.8
+     - +10.0 ps (FF)
+     - 0 after 10 extra rounds
+     - 582 after 9 iterations (router's count; r23: 66), not finished
+     - 19,329 (synthesis)
+     - 2,993 placed
+   * - r36
+     - credit_bank
+     - n/a
+     - as r35 from the floorplan, no column blockage and no raise of gates on SRAM pins (3 threads); stopped in the global-route step's repair
+     - -239.3 (SS, after placement)
+     - -11.9
+     - not judged
+     - 10,344 after 40 extra rounds
+     - not run
+     - as r35
+     - 2,990 placed
 
 Records:
 
