@@ -61,16 +61,33 @@ route-%: cts-%
 	$(call flow_check,$*,route,5_2_route.odb)
 
 # ROUTE ECO
-# Setup and hold repaired once more on extracted parasitics of the routed
-# database, with only the nets of changed cells routed again. The router's
-# result is kept as 5_2_route_drt.odb. Not yet part of route-%, since no
-# run of it has reached its end. With ROUTE_ECO_REWIRE=signals in the
-# environment, every signal net is routed again from its guides (set
-# ROUTE_ECO_END_ITERATION to the full route's count then).
-route-eco-%:
-	cp $(call flow_results,$*)/5_2_route.odb $(call flow_results,$*)/5_2_route_drt.odb
-	$(call flow_make,$*,$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl \
-	  RUN_LOG_NAME_STEM=5_2_route_eco ECO_INPUT=5_2_route_drt.odb run
+# Slew, load, setup and hold repaired on the extracted parasitics of the
+# routed layout, with only new and resized cells placed again and only their
+# nets routed again. The ECO writes 6_1_fill.odb where the flow copies
+# 5_route.odb, and the final report and GDS are then made again from it, so
+# 6_final.* of the level are the ECO's and every reader of them (views, top,
+# sign-off, checks) takes them as they are named. It reads 5_route.odb and
+# its own extraction of it (5_route.spef), which it never writes, and it
+# fails on a router marker.
+# The stamp 6_final.eco keeps a resumed make signoff from running the ECO
+# again: its new 6_final.odb would rewrite the partition's views, and the
+# top would start again from synthesis.
+ECO_SCRIPTS := $(addprefix flow/common/,eco.tcl eco_timing.tcl eco_report.tcl)
+eco-%:
+	$(MAKE) --no-print-directory $(call flow_results,$*)/6_final.eco
+
+$(abspath $(FLOW_WORK))/%/results/6_final.eco: $(abspath $(FLOW_WORK))/%/results/5_route.odb $(ECO_SCRIPTS)
+	rm -f $@
+	$(call flow_make,$*,$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=eco_before ECO_TIMING_STAGE=5_route ECO_TIMING_EXTRACT=1 run
+	$(call flow_make,$*,$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+	  RUN_LOG_NAME_STEM=eco run
+	$(call flow_make,$*,$(FLOW_DONT_USE)) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(call flow_check,$*,final,6_final.odb)
+	$(call flow_make,$*,$(FLOW_DONT_USE)) RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=eco_after ECO_TIMING_STAGE=6_final ECO_TIMING_EXTRACT=0 \
+	  ECO_TIMING_MARKERS=$(call flow_dir,$*)/reports/5_route_eco_drc.rpt run
+	touch $@
 
 # CLOCK REPORT
 # The top's clock and slack on its global-route database, read alone, with

@@ -88,9 +88,13 @@ export CLOCK_ROUTE_END_ITERATION = 20
 export SKIP_ANTENNA_REPAIR = 1
 # Detailed routing stops after 15 iterations: the markers left in the top
 # of column 2 then fell by about 10% an iteration, each iteration on a single
-# worker (run r11). The route ECO (route-eco-credit_bank) runs 3 more.
+# worker (run r11).
 export DETAILED_ROUTE_END_ITERATION = 15
-export ROUTE_ECO_END_ITERATION = 3
+# The route ECO (eco-credit_bank) starts from the flow's wires and routes on
+# until no marker is left or this many iterations have run.
+export ECO_ROUTE_END_ITERATION = 30
+export ECO_ROUTE_ATTEMPTS = 3
+export ECO_SETUP_SEQUENCE = vt_swap
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 

@@ -94,7 +94,8 @@ export CLOCK_ROUTE_END_ITERATION = 20
 # iteration 3 left 4,201 markers (run r12 without it: 11,341) and iteration
 # 12 left 171, in 2 hours 22 minutes at 12 threads (run r15).
 export DETAILED_ROUTE_END_ITERATION ?= 12
-export ROUTE_ECO_END_ITERATION ?= 8
+export ECO_ROUTE_END_ITERATION ?= 20
+export ECO_ROUTE_ATTEMPTS ?= 3
 export ADDITIONAL_GDS = $(PARTITION)/6_final.gds
 
 # PLACEMENT
