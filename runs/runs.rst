@@ -341,6 +341,39 @@ placement timing uses). Area is standard cells and taps.
      - not run
      - 855 buffers and 110 resized by repair_design
      - not recorded
+   * - r32
+     - credit_bank
+     - n/a
+     - route ECO stage on r23's routed database, every repair move (4 threads), stopped in the route
+     - +0.6 (SS, estimated after repair)
+     - 0
+     - +10.0 ps (estimated)
+     - not run
+     - 406 after 12 iterations
+     - 101 cells added, moved or resized
+     - not recorded
+   * - r33
+     - credit_bank
+     - n/a
+     - route ECO stage, setup by Vt swaps only (4 threads), stopped in the route
+     - -49.0 (SS, estimated after repair)
+     - -0.1
+     - +10.0 ps (estimated)
+     - not run
+     - 373 after 8 iterations
+     - 43 cells added, moved or resized
+     - not recorded
+   * - r34
+     - credit_bank
+     - n/a
+     - route ECO stage with the top of column 2 frozen (4 threads), stopped in the route
+     - -45.8 (SS, estimated after repair)
+     - -0.1
+     - +6.8 ps (estimated)
+     - not run
+     - 9 after 15 iterations, all at S2's pin edge
+     - 24 cells added, moved or resized
+     - not recorded
 
 Records:
 
@@ -371,4 +404,7 @@ Records:
 * ``r23_make_signoff.rst``: ``make signoff`` from a clean checkout at 3a15e2f in one go, with its step times.
 * ``r24_daphne_me_ir_spread.rst``: why r20's top dropped 2.68% on VSS at the partitions' centres, and the own IR check with each partition's current along its straps.
 * ``r25_daphne_me_grt_repair.rst``: the top's global-route step with its repair on, past RSZ-3006 and the incremental reroute.
+* ``r32_credit_bank_route_eco.rst``: the route ECO as a flow stage on r23's partition, with every repair move.
+* ``r33_credit_bank_route_eco.rst``: the route ECO with setup repaired by Vt swaps only, and where its markers lie.
+* ``r34_credit_bank_route_eco.rst``: the route ECO kept out of the top of column 2, down to 9 markers at S2's pin edge.
 * ``bench_mutants.rst``: the mutant runs of both sign-off configurations, the bench cases added for survivors, and the reasons for those left.

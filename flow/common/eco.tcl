@@ -17,6 +17,19 @@ eco_report before
 remove_fillers
 
 # STATE BEFORE REPAIR
+# A cell's size and pin shapes, which a Vt swap keeps.
+proc footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
 proc net_pins {block} {
   set nets [dict create]
   foreach net [$block getNets] {
@@ -119,21 +132,56 @@ puts "eco: [expr {[llength $held_drivers] / 2}] dont_touch cells freed for repai
   $drivers_restored given their own cell back"
 eco_report repaired
 
+# FROZEN AREA
+# ECO_FROZEN_AREA (x0 y0 x1 y1, um) is a patch too crowded to route again:
+# the partition's router left its markers there at S2's pin edge, and the
+# ECO's new and resized cells made over 90% of the ECO's own there (run r33).
+# Footprint changes in it are undone and new cells in it removed, so that
+# only Vt swaps stay and no net of its cells is routed again for repair.
+if {[info exists ::env(ECO_FROZEN_AREA)] && $::env(ECO_FROZEN_AREA) ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value $::env(ECO_FROZEN_AREA) {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  set reverted 0
+  set removed {}
+  set kept {}
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} {
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      if {[string match {BUF*} [[$inst getMaster] getName]] || [string match {HB*} [[$inst getMaster] getName]]} {
+        lappend removed $name
+      } else {
+        lappend kept $name
+      }
+      continue
+    }
+    set master [$db findMaster [lindex [dict get $cells_before $name] 1]]
+    if {[footprint $master] ne [footprint [$inst getMaster]]} {
+      $inst swapMaster $master
+      incr reverted
+    }
+  }
+  # remove_buffers with no argument, or none that it finds, takes out every
+  # buffer, the clock tree's too.
+  foreach name $removed {
+    if {[llength [get_cells -quiet $name]] != 1} {
+      error "eco: buffer $name is not found by name"
+    }
+  }
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+  puts "eco: frozen area $::env(ECO_FROZEN_AREA) um: $reverted cells given their own size back,\
+    [llength $removed] new buffers removed, [llength $kept] other new cells kept ($kept)"
+  eco_report frozen
+}
+
 # LEGALIZATION
 # Cells that kept their place and pin shapes (Vt swaps among them) are
 # locked, so that only new and resized cells move.
-proc footprint {master} {
-  set shapes [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return $shapes
-}
 set changed_cells [dict create]
 set locked {}
 foreach inst [$block getInsts] {

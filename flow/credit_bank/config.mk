@@ -95,6 +95,9 @@ export DETAILED_ROUTE_END_ITERATION = 15
 export ECO_ROUTE_END_ITERATION = 30
 export ECO_ROUTE_ATTEMPTS = 3
 export ECO_SETUP_SEQUENCE = vt_swap
+# The top of column 2 at S2's pin edge, where the router's markers lie
+# (runs r19, r21, r33).
+export ECO_FROZEN_AREA = 80 80 100 100
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 

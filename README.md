@@ -89,7 +89,13 @@ have a typical corner only.
   the ECO's guides (`ROUTE_ECO_REWIRE=signals`) and with slew repair
   first: setup -272.4 to -92.7 ps and TNS -42.6 to -4.1 ns on its own
   extraction, but 540 markers after 15 iterations in the same patch (r19:
-  7). It is not yet part of the flow.
+  7). The ECO is now a stage (`make eco-LEVEL`, runs r32 to r34) that
+  routes only the changed nets again and keeps r23's other wires exactly.
+  On r23's partition, with setup repaired by Vt swaps only and no new or
+  resized cell left in that patch, it repairs setup to -45.8 ps on
+  estimates, but its router came down to 9 markers at S2's pin edge after
+  15 iterations (r34), the same kind as the flow's 7, and it is not yet
+  part of `make signoff`.
 - The partition's setup miss (-272.4 ps at the slow corner in r19, 720
   endpoints) is on the write-data nets into S2. In r19 more pins break the
   slew limit than in r18 (318 against 133); not traced.
@@ -232,11 +238,11 @@ Other targets:
   through detailed placement, with databases per stage under `build/LEVEL/`.
 - `make clock-report-daphne_me`: the top's clock arrivals and slack on its
   global-route database, with the clock nets restored from their own route.
-- `make route-eco-LEVEL`: slew, setup and hold repair on the routed
-  database with extracted parasitics, routing only the changed nets again,
-  or every signal with `ROUTE_ECO_REWIRE=signals` in the environment (runs
-  r14 and r21 on the partition, r22 on the top; not part of
-  `route-LEVEL`).
+- `make eco-LEVEL`: the route ECO on the level's routed database (slew,
+  load, setup and hold repaired on extracted parasitics, only the changed
+  nets routed again), which writes the level's `6_final` files and GDS in
+  place of the flow's and fails on a router marker (runs r32 to r34; not
+  yet part of `make signoff`).
 - `make model`: the Murphi models of the walk protocol and the bank pipeline
   (needs the Debian package `rumur`, which the target installs); outside CI.
 - `make runs-picture-LEVEL RUN=rN PICTURE_RESOLUTION=0.16`: the layout pictures
