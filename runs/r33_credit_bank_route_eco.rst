@@ -8,7 +8,7 @@ needs no routing at all.
 
 Change: ``ECO_SETUP_SEQUENCE = vt_swap`` in the partition's configuration,
 which the ECO passes to ``repair_timing`` as its move sequence (commit
-that records r32 and r33).
+e3cfc45).
 
 Run: ``make eco-credit_bank NUM_CORES=4`` on r23's build, under the same
 machine load as r32.

@@ -7,8 +7,8 @@ patch where the flow's own route leaves its 7. The ECO's buffers and
 resized cells there brought their nets back to the router in the most
 crowded place of the partition.
 
-Change: ``ECO_FROZEN_AREA = 80 80 100 100`` in the partition's
-configuration. After repair, the ECO gives every cell in that box whose
+Change (commit e3cfc45): ``ECO_FROZEN_AREA = 80 80 100 100`` in the
+partition's configuration. After repair, the ECO gives every cell in that box whose
 footprint changed its own cell back, and removes the buffers that repair
 put there (``remove_buffers`` on those names only, each checked to exist,
 since an empty or unmatched list strips every buffer). Vt swaps stay. The
