@@ -95,3 +95,39 @@ was stopped in iteration 15 after 67.6 min (4,056 s) with 9 markers: from
 iteration 9 on the router's markers fell by one or two in every other
 iteration (its stubborn ones, the first of which took 20 min), and its 30
 iterations would not have ended before the session's end.
+
+Extracted result
+----------------
+
+To read the ECO after routing, the same run was made again with the route
+ended after iteration 9 and one attempt (``ECO_ROUTE_END_ITERATION=9
+ECO_ROUTE_ATTEMPTS=1``). It repeated r34's marker counts exactly, ended
+with 12 markers and wrote ``5_route_eco_markers.odb``, which
+``eco_timing.tcl`` extracted (the flow's extraction, which read r23 as
+sign-off did; sign-off itself was not run on it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - setup WNS (SS)
+     - TNS
+     - hold WNS
+     - slew / capacitance pins
+     - hold cells
+   * - r23 (extracted)
+     - -272.43 ps
+     - -42.6 ns
+     - +8.16 ps
+     - 318 / 8
+     - 389, 0.94% of cell area
+   * - ECO, 12 markers (extracted)
+     - -160.62 ps
+     - -13.2 ns
+     - +8.30 ps
+     - 137 / 7
+     - 396, 0.97%
+
+Routed and extracted, setup reads 115 ps worse than the repair's estimate
+of -45.8 ps, so the placement estimates of the changed nets are not a
+fair basis for this partition's repair.
