@@ -429,6 +429,39 @@ placement timing uses). Area is standard cells and taps.
      - not run
      - not recorded
      - not recorded
+   * - r32
+     - credit_bank
+     - n/a
+     - route ECO stage on r23's routed database, every repair move (4 threads), stopped in the route
+     - +0.6 (SS, estimated after repair)
+     - 0
+     - +10.0 ps (estimated)
+     - not run
+     - 406 after 12 iterations
+     - 101 cells added, moved or resized
+     - not recorded
+   * - r33
+     - credit_bank
+     - n/a
+     - route ECO stage, setup by Vt swaps only (4 threads), stopped in the route
+     - -49.0 (SS, estimated after repair)
+     - -0.1
+     - +10.0 ps (estimated)
+     - not run
+     - 373 after 8 iterations
+     - 43 cells added, moved or resized
+     - not recorded
+   * - r34
+     - credit_bank
+     - n/a
+     - route ECO stage with the top of column 2 frozen (4 threads), stopped in the route
+     - -45.8 (SS, estimated after repair)
+     - -0.1
+     - +6.8 ps (estimated)
+     - not run
+     - 9 after 15 iterations, all at S2's pin edge
+     - 24 cells added, moved or resized
+     - not recorded
    * - r35
      - credit_bank
      - n/a
@@ -488,4 +521,7 @@ Records:
 * ``r35_credit_bank_sram_inputs.rst``: the partition with SRAM input registers in its logic columns, through global route, and the trial without the column blockage (r36).
 * ``r29_daphne_me_clock_segments.rst``: the clock across both levels by the plan's segments on r23, and where the partitions' 136 ps of spread comes from.
 * ``r30_daphne_me_clock_tree.rst``: the top's tree rebuilt from r29's causes (runs r30, r31, r31b and trial r31c), judged at the tree step and at global route.
+* ``r32_credit_bank_route_eco.rst``: the route ECO as a flow stage on r23's partition, with every repair move.
+* ``r33_credit_bank_route_eco.rst``: the route ECO with setup repaired by Vt swaps only, and where its markers lie.
+* ``r34_credit_bank_route_eco.rst``: the route ECO kept out of the top of column 2, down to 9 markers at S2's pin edge.
 * ``bench_mutants.rst``: the mutant runs of both sign-off configurations, the bench cases added for survivors, and the reasons for those left.
