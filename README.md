@@ -145,7 +145,21 @@ have a typical corner only.
   after its port (r18: 258 to 426 ps). With the top built on r19's views
   (run r20) the flat run reads 682.5 ps of insertion delay and 198.6 ps of
   skew at the slow corner: the partitions' registers at 484 to 620 ps and
-  the top's at 557 to 682 ps.
+  the top's at 557 to 682 ps. Run r29 split that by the plan's segments on
+  r23's layouts: port to root 80.4 ps (60), root to partition pin 193.5 to
+  228.9 ps (170), pin to registers up to 311.1 ps (300). The partitions'
+  136 ps of spread is 35.4 ps between their pins (the H-tree routed on M4
+  and M5) and 100.5 ps inside each partition, whose SRAM clock pins come
+  about 100 ps before its latest flops. The top's tree is now built by
+  column (run r31b): the trunk on M6 and M7 with a double width and
+  spacing rule, each clock gate among its registers on a tap of the root
+  net, the ungated flops on a tap beside their column's leaf, and tree nets
+  over 60 ps of slew split. At global route it reads setup -327.0 ps
+  (r23: -464.7 ps), clock slew over 60 ps on 152 pins (1,182), and an
+  estimate across both levels of 545.7 ps insertion and 130.5 ps skew
+  (618.9 and 139.5 ps), with hold at the fast corner -29.3 ps (-9.8 ps).
+  It has not been routed in detail, and the flat run and sign-off on it
+  are still to come; 36 clock-gate enables still fail at global route.
 - The top's detailed routing left 254 (r16) and 700 (r18) markers, most
   of them on M2 and M3 at the spine's centre, where the contexts'
   `record_quantity` registers meet the gates that select among them. The
