@@ -271,7 +271,9 @@ table of step times. The top's function run takes 8 sign-off jobs and the
 partition's 3 (`CI_TOP_JOBS`, `CI_PARTITION_JOBS`), and the flow takes
 `NUM_CORES` (4). A run on a clean clone with an empty HOME took 17 minutes
 (1,032 s, commit e940b65), 24 of 24 steps, beside other runs at a load of about
-21 on 15 cores. The same checks one after another took 47 minutes at commit
+21 on 15 cores, and 15 minutes (896 s, commit a84b170, with the partition's
+SRAM input registers and the top's tree by column) beside one partition route
+at 6 threads. The same checks one after another took 47 minutes at commit
 d277b6f (run record `runs/ci_parallel.rst`).
 
 `make signoff` builds both levels to GDS, writes the partition views from its
