@@ -125,6 +125,11 @@ pin edge, where the raised gates on ``rd_out`` stand. Most are end-of-line
 keep-outs (308), shorts (159) and metal spacing (146). At this rate the 15
 iterations of the flow would not have cleared them.
 
+A second detailed route of the same global-route database at 6 threads
+(worktree at commit b64a006) gave the same counts through iteration 9
+(582), then 484 after iteration 10. It was still running when this record
+was written, so r35 still has no routed database.
+
 Run r36
 -------
 
