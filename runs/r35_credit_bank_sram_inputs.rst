@@ -127,8 +127,8 @@ iterations of the flow would not have cleared them.
 
 A second detailed route of the same global-route database at 6 threads
 (worktree at commit b64a006) gave the same counts through iteration 9
-(582), then 484 after iteration 10. It was still running when this record
-was written, so r35 still has no routed database.
+(582), then 484 after iteration 10 and 364 after 11. It was stopped there
+at the end of the session, so r35 still has no routed database.
 
 Run r36
 -------
