@@ -86,10 +86,11 @@ export CLOCK_ROUTE_END_ITERATION = 20
 # when overflow remains. The platform has no diode cell, and the check found
 # no violation there.
 export SKIP_ANTENNA_REPAIR = 1
-# Detailed routing stops after 15 iterations: the markers left in the top
-# of column 2 then fell by about 10% an iteration, each iteration on a single
-# worker (run r11).
-export DETAILED_ROUTE_END_ITERATION = 15
+# Detailed routing stops after 40 iterations. With the SRAM input registers
+# the markers in the band above column 0 fell from 738 after iteration 5 to
+# 364 after iteration 11, about 100 an iteration at the end (run r35), so 15
+# iterations would leave hundreds; the router stops earlier once none is left.
+export DETAILED_ROUTE_END_ITERATION = 40
 # The route ECO (eco-credit_bank) starts from the flow's wires and routes on
 # until no marker is left or this many iterations have run.
 export ECO_ROUTE_END_ITERATION = 30
