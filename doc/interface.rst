@@ -368,7 +368,8 @@ and "remote" ones are reached through the handshake into ``clk``.
      - ``STATUS``
      - RO
      - local
-     - [0] core in reset, [1] the last remote access was answered ERROR.
+     - [0] core in reset, [1] the last remote word access was answered
+       ERROR.
    * - 0x010
      - ``OP_ENTRY``
      - RW
@@ -396,7 +397,8 @@ and "remote" ones are reached through the handshake into ``clk``.
      - WO
      - remote
      - [2:0] operation kind, 1 to 6. The write completes when the bank has
-       answered. Reads return 0.
+       answered. A read is local and returns 0 with no wait state, also
+       while ``STATUS[0]`` is 1.
    * - 0x024
      - ``OP_RESULT0``
      - RO
@@ -428,8 +430,11 @@ and "remote" ones are reached through the handshake into ``clk``.
 Unlisted bits read 0 and ignore writes. The staging registers have no reset
 value, are kept through ``hresetn`` and must be written before the first
 command. ``OP_RESULT0``, ``OP_RESULT1``, ``OP_STATUS`` and ``STATUS[1]`` clear
-on ``hresetn``. ``STATUS[1]`` is set when a remote access is answered ERROR
-and cleared when one completes with OKAY. ``ERROR_BANKS`` and the rate table
+on ``hresetn``. ``STATUS[1]`` is set when a 32-bit access to a remote register is
+answered ERROR: while ``STATUS[0]`` is 1, on an ``OP_COMMAND`` write of kind 0
+or 7, or when a core reset cuts a pending access. It is cleared when such an
+access completes with OKAY. Narrow accesses and local registers leave it
+unchanged. ``ERROR_BANKS`` and the rate table
 clear on ``rst_n``.
 
 A write to ``OP_COMMAND`` sends one request to a bank, built as follows.
@@ -457,7 +462,8 @@ A write to ``OP_COMMAND`` sends one request to a bank, built as follows.
 
 The operations and their response data are listed in the design plan
 (section Configuration operations). ``OP_RESULT0`` and ``OP_RESULT1`` carry
-the response data, and ``OP_STATUS`` the response status. A bank operation
+the response data, and ``OP_STATUS`` the response status. A command answered
+ERROR leaves all three unchanged. A bank operation
 with an uncorrectable error still completes with OKAY on the bus.
 
 ``STATUS[0]`` rises within 3 ``clk`` and 3 ``hclk`` cycles after ``rst_n``

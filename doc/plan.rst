@@ -545,7 +545,9 @@ they are atomic against them. Their response fields are given below.
      - LINE_ADJUST
      - sel[1:0] line, quantity a signed 32-bit delta
      - [27:0] new value, [28] clamped at 0, [29] clamped at 2^28 − 1,
-       [63:32] unapplied magnitude
+       [63:32] unapplied magnitude. A flag is set only when part of the
+       delta is unapplied, so a result of exactly 0 or 2^28 − 1 sets
+       neither.
    * - 3
      - LINE_READ
      - sel[1:0] line
@@ -610,12 +612,15 @@ every such response carries status bit 1.
 - A screen is skipped, counts as a skip and changes nothing.
 - A line write stores its own line and sets to 0 every other line of any
   uncorrectable half, which includes both lines of the other half when that
-  half is uncorrectable. It re-encodes the whole word clean. Zero is the
-  safe value for a line whose content is lost.
+  half is uncorrectable. A correctable other half is stored corrected. The
+  whole word is re-encoded clean. Zero is the safe value for a line whose
+  content is lost.
 - A line adjust changes nothing, because it needs the old value. It returns
-  the stored bits of its line in [27:0] and zero in [63:28].
-- A line read returns the stored bits of its line.
-- No corrected half is written back.
+  its line in [27:0] and zero in [63:28].
+- A line read returns its line.
+- The line that an adjust or a read returns is corrected when its own half
+  is correctable, and as stored when its half is uncorrectable.
+- Screens, adjusts and reads write no corrected half back.
 
 At power-up the SRAMs hold random data. Software initializes each entry by
 writing its four lines. The first write may report status bit 1, and it
@@ -674,6 +679,14 @@ the context waits one cycle for the reduced remaining quantity, so that no
 subtractor sits between the response and the request register. The limit of
 9 cycles without contention is met exactly on grants, and no cycle is left
 in reserve.
+
+These figures hold while the context's RESULT or CREDIT record leaves on the
+book request link in the cycle after the update, because a context updates
+only once its previous record has left. Contexts share that link even when
+they use separate banks. Contexts with equal index modulo 3 share one slot of
+a request beat, and a beat with an OPEN carries one other record, so with two
+or more contexts busy a skip is sometimes followed by 9 cycles. The
+requirement's limit, from issue to grant, does not depend on the link.
 
 The request register holds the quantity of the quote and a flag that the
 quote covers the remaining quantity of the order. The cap at the remaining
