@@ -1684,6 +1684,80 @@ package daphne_bench_pkg;
       check_sample_entries(1);
     endtask
 
+    // WORKLOAD OF WALKS ENDED BY END
+    // Orders that no book can fill, so every walk ends by the END after its eighth quote and the
+    // next walk of the context takes over while the DONE record is still on its way.
+    task automatic test_workload_end();
+      int warmup;
+      int window;
+      int goal;
+      int takers[4];
+      int makers[4][16];
+      longint orders_before;
+      longint screens_before;
+      longint done_before;
+      real grant_ratio;
+      real rate;
+      warmup = 4000;
+      window = 30000;
+      void'($value$plusargs("window=%d", window));
+      goal = 1700 * CONTEXTS / 16;
+
+      // Sixteen makers per taker, two SRAMs of every bank, and the four takers cover all 32 SRAMs
+      for (int t = 0; t < 4; t++) begin
+        takers[t] = 32 * t;
+        for (int m = 0; m < 16; m++) begin
+          int offset;
+          int column;
+          offset = m % 8 + 8 * ((m % 8 + m / 8 + 2 * (t % 2)) % 4);
+          column = offset + 1;
+          makers[t][m] = (takers[t] + 128 - column) % 128;
+          load_entry(pair_entry(makers[t][m], takers[t]), LINE_FULL, LINE_FULL, LINE_FULL, LINE_FULL);
+        end
+      end
+      set_rate(0, 32'h4000_0000);
+      book_extra_latency = 0;
+      lone_credit_wait = 1_000_000;
+
+      window_start = cycle + warmup;
+      window_end = window_start + window;
+      orders_before = orders.size();
+      screens_before = screens_total;
+      done_before = done_total;
+      while (cycle < window_end) begin
+        order_c o;
+        int t;
+        int kinds[$];
+        wait_orders_below(CONTEXTS);
+        t = $urandom_range(3, 0);
+        o = new_order(takers[t], $urandom_range(1, 0), 0, 64'hFFFF_FFFF);
+        kinds = '{0, 0, 0, 0, 1, 1, 1, 1};
+        kinds.shuffle();
+        foreach (kinds[q])
+          add_quote(o, makers[t][$urandom_range(15, 0)], kinds[q] ? 64'h8000_0000 : 64'd1);
+        o.end_delay = 3;
+        submit(o);
+      end
+      wait_quiet(20000);
+
+      grant_ratio = real'(window_grants) / real'(window_screens);
+      rate = real'(window_screens) * 1000.0 / real'(window);
+      $display("workload_end: %0d walk contexts, %0d orders, %0d DONE records, grant ratio %0.3f",
+               CONTEXTS, orders.size() - orders_before, done_total - done_before, grant_ratio);
+      $display("workload_end: window of %0d cycles after %0d: %0d screens, %0d orders, %0.3f quote beats and %0.3f request beats per cycle",
+               window, warmup, window_screens, window_orders, real'(window_quote_beats) / window,
+               real'(window_request_beats) / window);
+      $display("FIGURE screens_per_kcycle %0d", int'(rate));
+      $display("FIGURE walk_contexts %0d", CONTEXTS);
+      if (done_total - done_before != orders.size() - orders_before)
+        fail($sformatf("%0d DONE records for %0d orders", done_total - done_before, orders.size() - orders_before));
+      if (int'(rate) < goal)
+        fail($sformatf("%0d screens per 1000 cycles, below %0d at %0d walk contexts", int'(rate), goal, CONTEXTS));
+
+      check_counters();
+      check_sample_entries(2);
+    endtask
+
     // SAME PAIR
     function automatic order_c pair_order(int maker, int taker, int quotes, longint quantity_low,
                                           longint quantity_high, int currency, bit fill_all);
@@ -4066,6 +4140,7 @@ package daphne_bench_pkg;
       power_on_reset();
       case (test_name)
         "workload": test_workload();
+        "workload_end": test_workload_end();
         "same_pair": test_same_pair();
         "config": test_config();
         "ecc": test_ecc();
