@@ -1694,7 +1694,6 @@ package daphne_bench_pkg;
       int takers[4];
       int makers[4][16];
       longint orders_before;
-      longint screens_before;
       longint done_before;
       real grant_ratio;
       real rate;
@@ -1705,7 +1704,7 @@ package daphne_bench_pkg;
 
       // Sixteen makers per taker, two SRAMs of every bank, and the four takers cover all 32 SRAMs
       for (int t = 0; t < 4; t++) begin
-        takers[t] = 32 * t;
+        takers[t] = 16 + 32 * t;
         for (int m = 0; m < 16; m++) begin
           int offset;
           int column;
@@ -1721,8 +1720,12 @@ package daphne_bench_pkg;
 
       window_start = cycle + warmup;
       window_end = window_start + window;
+      window_screens = 0;
+      window_grants = 0;
+      window_orders = 0;
+      window_quote_beats = 0;
+      window_request_beats = 0;
       orders_before = orders.size();
-      screens_before = screens_total;
       done_before = done_total;
       while (cycle < window_end) begin
         order_c o;
@@ -1747,12 +1750,12 @@ package daphne_bench_pkg;
       $display("workload_end: window of %0d cycles after %0d: %0d screens, %0d orders, %0.3f quote beats and %0.3f request beats per cycle",
                window, warmup, window_screens, window_orders, real'(window_quote_beats) / window,
                real'(window_request_beats) / window);
-      $display("FIGURE screens_per_kcycle %0d", int'(rate));
-      $display("FIGURE walk_contexts %0d", CONTEXTS);
+      $display("FIGURE end_walk_screens_per_kcycle %0d", int'(rate));
       if (done_total - done_before != orders.size() - orders_before)
         fail($sformatf("%0d DONE records for %0d orders", done_total - done_before, orders.size() - orders_before));
       if (int'(rate) < goal)
-        fail($sformatf("%0d screens per 1000 cycles, below %0d at %0d walk contexts", int'(rate), goal, CONTEXTS));
+        fail($sformatf("walks ended by END: %0d screens per 1000 cycles, below %0d at %0d walk contexts", int'(rate), goal,
+                       CONTEXTS));
 
       check_counters();
       check_sample_entries(2);
@@ -4139,7 +4142,10 @@ package daphne_bench_pkg;
 
       power_on_reset();
       case (test_name)
-        "workload": test_workload();
+        "workload": begin
+          test_workload();
+          test_workload_end();
+        end
         "workload_end": test_workload_end();
         "same_pair": test_same_pair();
         "config": test_config();
