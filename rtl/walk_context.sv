@@ -88,16 +88,24 @@ module walk_context
   // CURRENT AND NEXT ORDER
   // The next order is held inverted. The library's flops have an inverted output only, so the copy
   // into the current slot then needs no inverter.
-  logic [31:0] current_id;
-  logic [31:0] current_quantity;
   logic [6:0] current_taker;
-  logic current_side;
   logic [31:0] current_rate;
   logic [31:0] next_id_n;
   logic [31:0] next_quantity_n;
   logic [6:0] next_taker_n;
   logic next_side_n;
   logic [31:0] next_rate_n;
+
+  // RECORD ORDER
+  // The order that the fill records name. It lags the current slot after a walk change until the
+  // ended walk's last FILL and its DONE have left, so the next walk need not wait for them.
+  logic [31:0] record_id;
+  logic [31:0] record_order_quantity;
+  logic [6:0] record_taker;
+  logic record_side;
+  logic [31:0] ended_remaining;         // remaining quantity of the walk that ended by END
+  logic record_behind;                  // the record order is the ended one, the current slot has moved up
+  logic done_owed;                      // DONE record waits for the fill register
 
   // QUOTE BUFFER
   logic [QUOTE_SLOTS-1:0] quote_valid;
@@ -203,12 +211,13 @@ module walk_context
 
   // HAND-OFF
   // A walk bit is taken again only once the book engine has ended its earlier walk and no quote
-  // of that walk is left. No hand-off while a record waits, so the OPEN leaves after it.
+  // of that walk is left. No hand-off while a record waits, so the OPEN leaves after it. The next
+  // slot is also kept while the record order still has to be copied from it.
   assign idle = ~order_valid[current];
   assign open_walk = ~current;
   assign open_credits = free_slots;
   assign accept = ~order_valid[~current] & ~end_pending[~current] & ~(|slot_in_walk[~current])
-                & ~book_valid & ~credit_possible;
+                & ~book_valid & ~credit_possible & ~record_behind;
 
   // RESPONSE AND NEXT SCREEN
   logic response_here;
@@ -220,10 +229,13 @@ module walk_context
   logic ready_to_issue;
   logic skip_answer;
   logic issue;
+  logic fill_free;
 
+  // A grant of the next walk waits until the ended walk's records have left the fill register.
+  assign fill_free = ~fill_valid & ~record_behind;
   assign response_here = result_valid | response_pending;
   assign grant_now = result_valid ? result_grant : response_grant;
-  assign update = response_here & ~book_valid & (~fill_valid | ~grant_now);
+  assign update = response_here & ~book_valid & (fill_free | ~grant_now);
   assign granted = update & grant_now;
   assign finish = granted & request_final;
 
@@ -240,6 +252,8 @@ module walk_context
   // OTHER RECORDS
   logic stale_answer;
   logic done;
+  logic done_load;
+  logic record_advance;
   logic credit_send;
   logic book_load;
   logic fill_load;
@@ -248,19 +262,21 @@ module walk_context
   logic [QUOTE_SLOTS-1:0] slot_release;
 
   assign stale_answer = (|stale) & ~book_valid & ~update & ~skip_answer;
-  assign done = walk_active & ~end_pending[current] & ~(|slot_current) & ~request_valid
-              & ~fill_valid & ~book_valid;
+  assign done = walk_active & ~end_pending[current] & ~(|slot_current) & ~request_valid & ~record_behind;
+  assign done_load = (done | done_owed) & ~fill_valid;
   assign credit_send = credit_possible & ~book_valid & ~update & ~skip_answer & ~(|stale);
   assign book_load = update | skip_answer | stale_answer | credit_send;
-  assign fill_load = granted | done;
+  assign fill_load = granted | done_load;
   assign result_credit = (update & ~finish) | skip_answer;
   assign slot_release = (update ? request_slot : '0)
                       | (skip_answer ? head : '0)
                       | (stale_answer ? stale_pick : '0);
 
-  // The next order moves up only once the record of the ended one has left, because that record
-  // reads its fields from the current slot.
-  assign advance = ~order_valid[current] & order_valid[~current] & ~fill_valid;
+  // The next order moves up in the cycle in which the walk ends by END, or in the cycle after the
+  // grant that fills the order. The ended order's records read the record order, which is copied
+  // from the next slot only once they have left.
+  assign advance = (~order_valid[current] | done) & order_valid[~current];
+  assign record_advance = record_behind & ~fill_valid & ~done_owed;
 
   // QUOTE ARRIVAL
   logic [QUOTE_SLOTS-1:0] slot_write;
@@ -338,11 +354,47 @@ module walk_context
   );
 
   always_ff @(posedge current_clk) begin
-    current_id <= ~next_id_n;
-    current_quantity <= ~next_quantity_n;
     current_taker <= ~next_taker_n;
-    current_side <= ~next_side_n;
     current_rate <= ~next_rate_n;
+  end
+
+  // RECORD ORDER SLOT
+  logic record_clk;
+  logic ended_clk;
+
+  clock_gate u_record_gate (
+    .clk        (clk),
+    .enable     (record_advance),
+    .test_enable(scan_en),
+    .gated_clk  (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record_id <= ~next_id_n;
+    record_order_quantity <= ~next_quantity_n;
+    record_taker <= ~next_taker_n;
+    record_side <= ~next_side_n;
+  end
+
+  clock_gate u_ended_gate (
+    .clk        (clk),
+    .enable     (done),
+    .test_enable(scan_en),
+    .gated_clk  (ended_clk)
+  );
+
+  always_ff @(posedge ended_clk) begin
+    ended_remaining <= remaining;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_behind <= 1'b0;
+      done_owed <= 1'b0;
+    end else begin
+      record_behind <= advance | (record_behind & ~record_advance);
+      done_owed <= (done | done_owed) & ~done_load;
+    end
   end
 
   // WALKS AND CREDITS
@@ -489,7 +541,10 @@ module walk_context
   end
 
   // FILL RECORD
+  // The grant's fields have their own gate, because a DONE loaded behind the grant must not change
+  // the quantity that the grant's RESULT still reads.
   logic fill_clk;
+  logic grant_clk;
   logic [6:0] screened_maker;
   logic [23:0] screened_reference;
 
@@ -518,17 +573,27 @@ module walk_context
   );
 
   always_ff @(posedge fill_clk) begin
-    fill_done <= done;
+    fill_done <= done_load;
     fill_last <= finish;
+  end
+
+  clock_gate u_grant_gate (
+    .clk        (clk),
+    .enable     (granted),
+    .test_enable(scan_en),
+    .gated_clk  (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk) begin
     fill_maker <= screened_maker;
     fill_reference <= screened_reference;
     record_quantity <= screen_quantity;
   end
 
-  assign record_remaining = remaining;
-  assign fill_order_id = current_id;
-  assign fill_order_quantity = current_quantity;
-  assign fill_taker = current_taker;
-  assign fill_side = current_side;
+  assign record_remaining = ended_remaining;
+  assign fill_order_id = record_id;
+  assign fill_order_quantity = record_order_quantity;
+  assign fill_taker = record_taker;
+  assign fill_side = record_side;
 
 endmodule
