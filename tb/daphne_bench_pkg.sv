@@ -3625,18 +3625,19 @@ package daphne_bench_pkg;
       wait_quiet(4000);
     endtask
 
-    // Dense operands whose product is 1 or 2 above or below a multiple of 2^32, so that a lost or
+    // Dense operands whose product is 1 to 8 above or below a multiple of 2^32, so that a lost or
     // added bit anywhere in the carry-save tree moves the rounded notional. The narrow operand
-    // keeps the notional below 2^27, so several grants fit on one entry.
+    // keeps the notional below 2^27, so several grants fit on one entry. A given bit of a given
+    // adder is lost only under about one product in twelve, hence the number of products.
     logic [31:0] dense_quantity[$];
     int dense_currency[$];
 
     task automatic dense_vectors();
       int currency;
-      int rate_widths[4];
-      int quantity_widths[2];
-      rate_widths = '{27, 25, 23, 21};
-      quantity_widths = '{27, 24};
+      int rate_widths[8];
+      int quantity_widths[4];
+      rate_widths = '{27, 26, 25, 24, 23, 22, 21, 20};
+      quantity_widths = '{27, 26, 25, 24};
       currency = 0;
       foreach (rate_widths[n]) begin
         logic [31:0] rate;
@@ -3644,7 +3645,7 @@ package daphne_bench_pkg;
         rate = dense_odd(rate_widths[n]);
         inverse = odd_inverse(rate);
         set_rate(currency, rate);
-        for (int k = 1; k <= 2; k++) begin
+        for (int k = 1; k <= 8; k++) begin
           dense_quantity.push_back(32'(k) * inverse);
           dense_currency.push_back(currency);
           dense_quantity.push_back(-(32'(k) * inverse));
