@@ -62,7 +62,8 @@ is hidden behind the current walk.
    * - ``walk_context``
      - Current and next order, a 4-slot quote buffer shared by the two
        walks, fill quantity, pair entry and bank, one screen in flight,
-       RESULT and fill records. ``WALK_CONTEXTS`` instances.
+       RESULT and fill records, and the order that the fill records name.
+       ``WALK_CONTEXTS`` instances.
    * - ``book_port``
      - Packs OPEN, RESULT and CREDIT records into the request link, unpacks
        quote beats and steers them to the contexts.
@@ -686,31 +687,58 @@ grant ratio of one half this is 12 / 8.5 = 1.41 screens per cycle at 12
 contexts. Bank conflicts, the sharing of one payload multiplexer by two
 banks and the time between walks bring it down.
 
+Between walks a context loses 2 cycles. The next walk registers its first
+request 2 cycles after the last response of the ended walk, whether that
+walk ended by its END or by a grant that filled the order. The ended walk's
+last FILL and its DONE leave the context while the next walk runs, because
+fill records name the order from a copy of their own, which follows the
+current order once they have left.
+
 The goal is at least 1.7 screens per cycle at 16 contexts, with throughput
 taken as proportional to the number of contexts. The workload run
-(``test=workload`` in the sign-off bench check) gave the figures below at
-12 contexts.
+(``test=workload`` in the sign-off bench check) has two parts and gave the
+figures below at 12 contexts (seed 1, RTL of commit 2914cc6). In the first
+part every order is filled by the last of its quotes. In the second part
+(``test=workload_end`` when run alone) every order has quantity 0xFFFFFFFF
+and a book of 8 quotes, four of quantity 1, which are granted, and four of
+quantity 2^31, whose notional saturates and which are skipped, so every walk
+ends by its END. The book engine there sends a single quote only when it is
+the walk's last or when no quote of the walk is unanswered, and otherwise
+waits for two credits. It sends the END 4 cycles after the last quotes. The
+second part fails below 1275 screens per 1000 cycles, the goal scaled to 12
+contexts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
    * - Workload figure
-     - Result
-   * - ``FIGURE screens_per_kcycle``
-     - 1313
+     - Filled by the last quote
+     - Ended by END
+   * - Bench figure
+     - ``screens_per_kcycle`` 1357
+     - ``end_walk_screens_per_kcycle`` 1342
+   * - Window
+     - 16,000 cycles after 2,000
+     - 30,000 cycles after 4,000
    * - Screens per order
+     - 8.02
      - 8.00
    * - Book engine latency
      - 4 cycles
+     - 4 cycles
    * - Grant ratio
      - 0.498
+     - 0.500
    * - Quote link, beats with quotes per cycle
+     - 0.77
      - 0.75
    * - Request link, beats per cycle
      - 0.99
-   * - Scaled to 16 contexts, 1313 × 16 / 12
-     - 1751, against 1700
+     - 0.99
+   * - Scaled to 16 contexts, × 16 / 12
+     - 1809, against 1700
+     - 1789, against 1700
 
 The scaled figure overstates 16 contexts, because the quote link would not
 carry that rate (section Link loads).
@@ -728,20 +756,21 @@ Link loads
 ~~~~~~~~~~
 
 The quote link carries at most two quotes per beat, and every walk also
-costs one END beat. In the workload run the beats with quotes came to 0.75
-per cycle, or 0.57 per screen. The END beats add 1 / 8.00 = 0.13 per screen,
-about 0.16 per cycle, so the link was busy in about 0.92 of the cycles.
+costs one END beat. In the first part of the workload run the beats with
+quotes came to 0.77 per cycle, or 0.57 per screen. The END beats add
+1 / 8.02 = 0.12 per screen, about 0.17 per cycle, so the link was busy in
+about 0.94 of the cycles.
 
-- At this packing the link carries at most 1 / (0.57 + 0.13) = 1.43 screens
+- At this packing the link carries at most 1 / (0.57 + 0.12) = 1.45 screens
   per cycle.
-- The 1.75 screens per cycle scaled to 16 contexts would need 1.22 beats per
+- The 1.81 screens per cycle scaled to 16 contexts would need 1.25 beats per
   cycle. Even with two quotes in every beat they would need
-  1.75 / 2 + 1.75 / 8.00 = 1.09 beats per cycle.
+  1.81 / 2 + 1.81 / 8.02 = 1.13 beats per cycle.
 - The scaled figure therefore overstates 16 contexts for walks of about 8
   screens. An END that shares a beat with a quote (keep = 2'b10, now
   reserved) is the change that would remove the END cost. It is not in
   this RTL. Without END beats the limit at this packing would be
-  1 / 0.57 = 1.74.
+  1 / 0.57 = 1.76.
 
 The request link carries up to three records per beat. ``book_port`` sends a
 beat whenever a record waits, and ``bk_req_ready`` stayed high in the
@@ -1714,10 +1743,25 @@ Changes after the freeze:
   (r23: -272.4 ps at SS into ``wd_in[0]`` of S2, five worst paths all on
   SRAM inputs), and the router's last markers stood at S2's pin edge. The
   bank's responses, credits and latencies at its ports do not change.
+- ``walk_context``: the next walk no longer waits for the ended walk's
+  records. A walk that ended by its END held the next one back until its
+  last RESULT, any CREDIT behind it, its last FILL and then its DONE had
+  passed one at a time through the context's record registers, since the
+  DONE read the current order slot. The next walk's first request came 6 to
+  20 cycles after the ended walk's last response, and walks that all end by
+  END after 8 quotes reached 1234 screens per 1000 cycles at 12 contexts
+  (``test=workload_end``, seed 1, RTL of commit 4bb1858), below the 1275
+  that the goal gives for 12 contexts. Fill records now name a copy of the
+  order of their own, the remaining quantity of a walk that ends by END is
+  kept for its DONE, and the next order moves up as the walk ends. The round
+  trip inside a walk is unchanged. Per context the change adds 39 flops, 2
+  state flops and 3 clock gates. A generic Yosys synthesis of
+  ``walk_context`` alone (not the flow's) gives 1,884 cells against 1,824,
+  and the top has not been synthesized again.
 
-Before that change, the runs on this RTL were taken to call for no change
-of logic, because their misses lie in wiring and clock distribution rather
-than in logic depth:
+Before the change of ``credit_bank``, the runs on this RTL were taken to
+call for no change of logic, because their misses lie in wiring and clock
+distribution rather than in logic depth:
 
 - The partition placed at -50.2 ps with the band moves (run r3) and ended
   its global-route repair at -70.2 ps (run r11). Its routed misses run into

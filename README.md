@@ -44,7 +44,7 @@ and 100 ps (r16 with partition r11: 768 and 279 ps).
 |---|---|---|---|
 | core clock, partition, placed | within 59 ps of 1176 ps | -50.2 ps slack with the band moves (+61.3 ps without them, r1) | credit_bank r3 (p11) |
 | core clock, top, placed | within 59 ps of 1176 ps | -41.3 ps slack (book request outputs) | daphne_me r4 |
-| throughput, scaled to 16 contexts | at least 1700 screens per 1000 cycles | 1751 (1313 at 12 contexts) | bench `test=workload` |
+| throughput, scaled to 16 contexts | at least 1700 screens per 1000 cycles | at 12 contexts 1357 with orders filled by their last quote and 1342 with every walk ended by END, 1809 and 1789 scaled; not shown at 16 contexts | bench `test=workload` (both parts) and `test=workload_end` (the second alone), seed 1, commit 2914cc6 |
 | screen round trip | at most 9 cycles | 8 after a skip, 9 after a grant (by design, not measured by a committed check) | RTL |
 | synthesized cells per level | at most 1.5 times the planned 40,000 | partition 18,672, top 44,623 at 12 contexts | credit_bank r11, daphne_me r16 (`signoff` figure) |
 | partition utilization | 52% | 52.6% (`signoff` placement figure) | credit_bank r6 |
