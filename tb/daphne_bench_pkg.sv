@@ -1684,6 +1684,83 @@ package daphne_bench_pkg;
       check_sample_entries(1);
     endtask
 
+    // WORKLOAD OF WALKS ENDED BY END
+    // Orders that no book can fill, so every walk ends by the END after its eighth quote and the
+    // next walk of the context takes over while the DONE record is still on its way.
+    task automatic test_workload_end();
+      int warmup;
+      int window;
+      int goal;
+      int takers[4];
+      int makers[4][16];
+      longint orders_before;
+      longint done_before;
+      real grant_ratio;
+      real rate;
+      warmup = 4000;
+      window = 30000;
+      void'($value$plusargs("window=%d", window));
+      goal = 1700 * CONTEXTS / 16;
+
+      // Sixteen makers per taker, two SRAMs of every bank, and the four takers cover all 32 SRAMs
+      for (int t = 0; t < 4; t++) begin
+        takers[t] = 16 + 32 * t;
+        for (int m = 0; m < 16; m++) begin
+          int offset;
+          int column;
+          offset = m % 8 + 8 * ((m % 8 + m / 8 + 2 * (t % 2)) % 4);
+          column = offset + 1;
+          makers[t][m] = (takers[t] + 128 - column) % 128;
+          load_entry(pair_entry(makers[t][m], takers[t]), LINE_FULL, LINE_FULL, LINE_FULL, LINE_FULL);
+        end
+      end
+      set_rate(0, 32'h4000_0000);
+      book_extra_latency = 0;
+      lone_credit_wait = 1_000_000;
+
+      window_start = cycle + warmup;
+      window_end = window_start + window;
+      window_screens = 0;
+      window_grants = 0;
+      window_orders = 0;
+      window_quote_beats = 0;
+      window_request_beats = 0;
+      orders_before = orders.size();
+      done_before = done_total;
+      while (cycle < window_end) begin
+        order_c o;
+        int t;
+        int kinds[$];
+        wait_orders_below(CONTEXTS);
+        t = $urandom_range(3, 0);
+        o = new_order(takers[t], $urandom_range(1, 0), 0, 64'hFFFF_FFFF);
+        kinds = '{0, 0, 0, 0, 1, 1, 1, 1};
+        kinds.shuffle();
+        foreach (kinds[q])
+          add_quote(o, makers[t][$urandom_range(15, 0)], kinds[q] ? 64'h8000_0000 : 64'd1);
+        o.end_delay = 3;
+        submit(o);
+      end
+      wait_quiet(20000);
+
+      grant_ratio = real'(window_grants) / real'(window_screens);
+      rate = real'(window_screens) * 1000.0 / real'(window);
+      $display("workload_end: %0d walk contexts, %0d orders, %0d DONE records, grant ratio %0.3f",
+               CONTEXTS, orders.size() - orders_before, done_total - done_before, grant_ratio);
+      $display("workload_end: window of %0d cycles after %0d: %0d screens, %0d orders, %0.3f quote beats and %0.3f request beats per cycle",
+               window, warmup, window_screens, window_orders, real'(window_quote_beats) / window,
+               real'(window_request_beats) / window);
+      $display("FIGURE end_walk_screens_per_kcycle %0d", int'(rate));
+      if (done_total - done_before != orders.size() - orders_before)
+        fail($sformatf("%0d DONE records for %0d orders", done_total - done_before, orders.size() - orders_before));
+      if (int'(rate) < goal)
+        fail($sformatf("walks ended by END: %0d screens per 1000 cycles, below %0d at %0d walk contexts", int'(rate), goal,
+                       CONTEXTS));
+
+      check_counters();
+      check_sample_entries(2);
+    endtask
+
     // SAME PAIR
     function automatic order_c pair_order(int maker, int taker, int quotes, longint quantity_low,
                                           longint quantity_high, int currency, bit fill_all);
@@ -3548,18 +3625,19 @@ package daphne_bench_pkg;
       wait_quiet(4000);
     endtask
 
-    // Dense operands whose product is 1 or 2 above or below a multiple of 2^32, so that a lost or
+    // Dense operands whose product is 1 to 8 above or below a multiple of 2^32, so that a lost or
     // added bit anywhere in the carry-save tree moves the rounded notional. The narrow operand
-    // keeps the notional below 2^27, so several grants fit on one entry.
+    // keeps the notional below 2^27, so several grants fit on one entry. A given bit of a given
+    // adder is lost only under about one product in twelve, hence the number of products.
     logic [31:0] dense_quantity[$];
     int dense_currency[$];
 
     task automatic dense_vectors();
       int currency;
-      int rate_widths[4];
-      int quantity_widths[2];
-      rate_widths = '{27, 25, 23, 21};
-      quantity_widths = '{27, 24};
+      int rate_widths[8];
+      int quantity_widths[4];
+      rate_widths = '{27, 26, 25, 24, 23, 22, 21, 20};
+      quantity_widths = '{27, 26, 25, 24};
       currency = 0;
       foreach (rate_widths[n]) begin
         logic [31:0] rate;
@@ -3567,7 +3645,7 @@ package daphne_bench_pkg;
         rate = dense_odd(rate_widths[n]);
         inverse = odd_inverse(rate);
         set_rate(currency, rate);
-        for (int k = 1; k <= 2; k++) begin
+        for (int k = 1; k <= 8; k++) begin
           dense_quantity.push_back(32'(k) * inverse);
           dense_currency.push_back(currency);
           dense_quantity.push_back(-(32'(k) * inverse));
@@ -4065,7 +4143,11 @@ package daphne_bench_pkg;
 
       power_on_reset();
       case (test_name)
-        "workload": test_workload();
+        "workload": begin
+          test_workload();
+          test_workload_end();
+        end
+        "workload_end": test_workload_end();
         "same_pair": test_same_pair();
         "config": test_config();
         "ecc": test_ecc();
