@@ -78,7 +78,8 @@ signoff:
 	  "top IR with spread partition current" "$(MAKE) ir-top-spread" \
 	  "top IR with spread partition current on a bad input" "$(MAKE) ir-top-spread-bad" \
 	  "floorplan check" "$(MAKE) floorplan-check" \
-	  "same-pair stream with seven writes waiting" "$(MAKE) same-pair-seven"
+	  "same-pair stream with seven writes waiting" "$(MAKE) same-pair-seven" \
+	  "throughput at 16 contexts" "$(MAKE) throughput-sixteen"
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty, netlist, SPEF and the SDC of both modes of each

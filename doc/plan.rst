@@ -780,10 +780,13 @@ about 0.94 of the cycles.
   cycle. Even with two quotes in every beat they would need
   1.81 / 2 + 1.81 / 8.02 = 1.13 beats per cycle.
 - The scaled figure therefore overstates 16 contexts for walks of about 8
-  screens. An END that shares a beat with a quote (keep = 2'b10, now
-  reserved) is the change that would remove the END cost. It is not in
-  this RTL. Without END beats the limit at this packing would be
-  1 / 0.57 = 1.76.
+  screens. Built at 16 contexts for simulation, the core reaches 1518
+  screens per 1000 cycles in the first part and 1598 in the second
+  (seed 1), below 1700, so the goal at 16 contexts is missed.
+- An END that shares a beat with a quote (keep = 2'b10, now reserved) is
+  the change that would remove the END cost. It changes the interface with
+  the book engine and is not in this RTL. Without END beats the limit at
+  this packing would be 1 / 0.57 = 1.76.
 
 The request link carries up to three records per beat. ``book_port`` sends a
 beat whenever a record waits, and ``bk_req_ready`` stayed high in the

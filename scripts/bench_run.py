@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import re
 import shutil
 import subprocess
 import sys
@@ -22,6 +23,7 @@ def main():
     parser.add_argument("--plusargs", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--walk-contexts", type=int, help="build with this many walk contexts instead of the package's")
     options = parser.parse_args()
 
     # INPUTS AND TOOLS
@@ -36,6 +38,20 @@ def main():
     period = design["clocks"][0]["period_ns"]
     work = Path(options.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
+
+    # CONTEXT COUNT
+    # A copy of the package with another count, for simulation only.
+    if options.walk_contexts is not None:
+        package = PROJECT / "rtl/daphne_pkg.sv"
+        text, count = re.subn(r"localparam int WALK_CONTEXTS = \d+;",
+                              f"localparam int WALK_CONTEXTS = {options.walk_contexts};", package.read_text())
+        if count != 1:
+            finish(False, f"{package} has {count} WALK_CONTEXTS declarations, expected 1")
+        copy = work / "daphne_pkg.sv"
+        copy.write_text(text)
+        sources = [copy if path == package else path for path in sources]
+        if copy not in sources:
+            finish(False, f"{package} is not among the bench's sources")
 
     # BUILD
     # Warnings are not fatal, as in the sign-off run of the bench.

@@ -13,7 +13,8 @@ x_after_reset = python3 scripts/x_after_reset.py
 sim_expect_failure = mkdir -p $(dir $(2)); $(1) > $(2) 2>&1; status=$$?; cat $(2); \
   [ $$status -ne 0 ] && grep -Eq '$(3)' $(2)
 
-.PHONY: scan-shift-credit_bank scan-shift-daphne_me scan-shift-bad x-after-reset x-after-reset-bad same-pair-seven
+.PHONY: scan-shift-credit_bank scan-shift-daphne_me scan-shift-bad x-after-reset x-after-reset-bad same-pair-seven \
+  throughput-sixteen
 
 # SCAN SHIFT
 scan-shift-credit_bank:
@@ -46,3 +47,11 @@ x-after-reset-bad:
 same-pair-seven:
 	python3 scripts/bench_run.py --design designs/daphne_me.json --plusargs "+test=same_pair +stream_writes=7" \
 	  --jobs $(NUM_CORES) --work $(CHECKS_WORK)/same_pair_seven
+
+# THROUGHPUT AT 16 CONTEXTS
+# Both workload parts with the core built at the planned 16 contexts, where the walks ended by END
+# must reach 1700 screens per 1000 cycles. The quote link's END beats hold it below that.
+throughput-sixteen:
+	python3 scripts/bench_run.py --design designs/daphne_me.json --plusargs "+test=workload" --walk-contexts 16 \
+	  --jobs $(NUM_CORES) --work $(CHECKS_WORK)/throughput_sixteen; status=$$?; \
+	  grep -h "^FIGURE .*screens_per_kcycle\|^FIGURE walk_contexts" $(CHECKS_WORK)/throughput_sixteen/run.log; exit $$status

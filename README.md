@@ -44,7 +44,8 @@ and 100 ps (r16 with partition r11: 768 and 279 ps).
 |---|---|---|---|
 | core clock, partition, placed | within 59 ps of 1176 ps | -50.2 ps slack with the band moves (+61.3 ps without them, r1) | credit_bank r3 (p11) |
 | core clock, top, placed | within 59 ps of 1176 ps | -41.3 ps slack (book request outputs) | daphne_me r4 |
-| throughput, scaled to 16 contexts | at least 1700 screens per 1000 cycles | at 12 contexts 1357 with orders filled by their last quote and 1342 with every walk ended by END, 1809 and 1789 scaled; not shown at 16 contexts | bench `test=workload` (both parts) and `test=workload_end` (the second alone), seed 1, commit 2914cc6 |
+| throughput at 12 contexts, the goal scaled | at least 1275 screens per 1000 cycles | 1357 with orders filled by their last quote, 1342 with every walk ended by END (1809 and 1789 scaled to 16) | bench `test=workload` (both parts) and `test=workload_end` (the second alone), seed 1, commit 2914cc6 |
+| throughput at 16 contexts | about 1.7 screens per cycle | missed: 1518 with orders filled by their last quote, 1598 with every walk ended by END, because every walk costs one END beat on the quote link (at most 1.45 screens per cycle at the first part's packing, 1.6 with two quotes in every beat) | `make throughput-sixteen` (core built at 16 contexts for simulation), seed 1, commit 2914cc6 |
 | screen round trip | at most 9 cycles | 8 after a skip, 9 after a grant (by design, not measured by a committed check) | RTL |
 | synthesized cells per level | at most 1.5 times the planned 40,000 | partition 18,672, top 44,623 at 12 contexts | credit_bank r11, daphne_me r16 (`signoff` figure) |
 | partition utilization | 52% | 52.6% (`signoff` placement figure) | credit_bank r6 |
@@ -127,8 +128,17 @@ have a typical corner only.
   cycles later. In the bench's write-buffer limit case the partition holds
   such a request for buffer room 2 to 9 times per bank, which the note now
   names as a condition.
-- On the quote link every walk costs one END beat, so the scaling of the measured
-  throughput to 16 contexts is optimistic (design review, later finding).
+- Throughput at the planned 16 contexts is missed. Built at 16 contexts for
+  simulation, the core reaches 1518 screens per 1000 cycles with orders
+  filled by their last quote and 1598 with every walk ended by END, against
+  1700 (`make throughput-sixteen` fails, pending row `throughput_sixteen`).
+  Every walk costs one END beat on the quote link, which then carries at most
+  1 / (0.57 + 0.12) = 1.45 screens per cycle at the first part's packing,
+  and 1.6 with two quotes in every beat. Proportional scaling stops near 13
+  contexts. An END that shares a beat with a quote (`bk_quote_keep` = 2'b10,
+  reserved) would remove that cost, but it changes the interface with the
+  book engine and is not in this RTL. The sign-off goal scales the
+  12-context figure by 16 / 12 and does not see the link's limit.
 - The top's register trees came late, because their upper nets detoured
   out of the spine, whose horizontal layers are routed to capacity between
   x = 100 and 450 um (run r10). Spreading the top logic (run r13) made the
@@ -355,6 +365,10 @@ Other targets:
   yet part of `make signoff`).
 - `make same-pair-seven`: the same-pair stream with seven writes waiting,
   which fails (a listed miss); run by `make signoff`.
+- `make throughput-sixteen`: both workload parts with the core built at 16
+  walk contexts for simulation, failing below 1700 screens per 1000 cycles
+  on the walks ended by END, which it does (a listed miss); run by `make
+  signoff`.
 - `make model`: the Murphi models of the walk protocol and the bank pipeline
   (needs the Debian package `rumur`, which the target installs); outside CI.
 - `make runs-picture-LEVEL RUN=rN PICTURE_RESOLUTION=0.16`: the layout pictures
