@@ -711,7 +711,11 @@ The goal is at least 1.7 screens per cycle at 16 contexts, with throughput
 taken as proportional to the number of contexts. The workload run
 (``test=workload`` in the sign-off bench check) has two parts and gave the
 figures below at 12 contexts (seed 1, RTL of commit 2914cc6). In the first
-part every order is filled by the last of its quotes. In the second part
+part every order is filled by the last of its quotes, and the book engine
+sends the END 4 cycles after that quote's RESULT. It sends two quotes in a
+beat while the walk has two credits and two quotes left, and a single quote
+when it is the walk's last, when no quote of the walk is unanswered, or
+when a credit has waited 12 cycles. In the second part
 (``test=workload_end`` when run alone) every order has quantity 0xFFFFFFFF
 and a book of 8 quotes, four of quantity 1, which are granted, and four of
 quantity 2^31, whose notional saturates and which are skipped, so every walk
