@@ -73,14 +73,29 @@ proc far_sides {inst net} {
 # Moved gates are spread over the band's first 48 rows. With 8 rows they
 # stood at 91 to 101% density above the column tops, where detailed routing
 # then stalled, and with 24 the last markers stayed at the top of column 2.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set band_rows 48
+set ::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ::site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set ::band_rows 48
 
 # Gates pulled in from over an SRAM are spread over the 8 um of the column
 # next to it. Clamped to the edge itself, they stood at 87 to 96% density
 # beside the SRAM's clock and enable pins.
-set spread_sites [expr {round(8.0 * [$block getDbUnitsPerMicron]) / $site_width}]
+set spread_sites [expr {round(8.0 * [$block getDbUnitsPerMicron]) / $::site_width}]
+
+# Across the band, they are spread over 24 um centred on their column's inner
+# edge, half over the column and half over the SRAM beside it, which the
+# band leaves open. At their own x, 307 of the 410 gates put into the band
+# stood in the 8 um above column 0's top corner at up to 121% density, and
+# detailed routing stalled there (runs r35, r38). The stride shares no factor
+# with the span's 444 sites, so that every site is used.
+set ::band_sites [expr {round(24.0 * [$block getDbUnitsPerMicron]) / $::site_width}]
+set ::inner_edges [list [expr {[lindex $columns 0 1] - $pin_halo}] [expr {[lindex $columns 1 0] + $pin_halo}]]
+
+proc to_band {inst side count} {
+  set offset [expr {($count * 97 % $::band_sites - $::band_sites / 2) * $::site_width}]
+  set x [expr {[lindex $::inner_edges $side] + $offset - [[$inst getMaster] getWidth] / 2}]
+  $inst setLocation $x [expr {$::band_bottom + ($count % $::band_rows) * $::row_height}]
+}
 
 # GATES THAT JOIN BOTH COLUMNS
 # A gate on the pins of one pair is kept above that pair's column, so that its
@@ -115,7 +130,7 @@ foreach inst [$block getInsts] {
     set high [expr {$right - $pin_halo - $width}]
     set clamped [expr {max($low, min($x, $high))}]
     if {$clamped != $x} {
-      set offset [expr {($aligned * 37 % $spread_sites) * $site_width}]
+      set offset [expr {($aligned * 37 % $spread_sites) * $::site_width}]
       set clamped [expr {$clamped == $low ? $low + $offset : $high - $offset}]
       $inst setLocation $clamped $y
       incr aligned
@@ -134,7 +149,7 @@ foreach inst [$block getInsts] {
       }
     }
     if {$joined} {
-      $inst setLocation $clamped [expr {$::band_bottom + (($moved + $raised) % $band_rows) * $row_height}]
+      to_band $inst $own [expr {$moved + $raised}]
       incr raised
     }
     continue
@@ -160,8 +175,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {$crosses} {
-    lassign [$inst getLocation] x y
-    $inst setLocation $x [expr {$::band_bottom + (($moved + $raised) % $band_rows) * $row_height}]
+    to_band $inst $own [expr {$moved + $raised}]
     incr moved
   }
 }
