@@ -484,6 +484,17 @@ placement timing uses). Area is standard cells and taps.
      - not run
      - as r35
      - 2,990 placed
+   * - r38
+     - credit_bank
+     - n/a
+     - as r37 from its global placement, band moves spread over 24 um across each column's inner edge (3 threads); detailed route ended after 8 iterations
+     - -93.9 (SS, global-route estimate, clock without parasitics)
+     - -4.6
+     - +10.3 ps (FF)
+     - 0 after 9 extra rounds
+     - 49 after 8 iterations (router's count; r37: 620), 34 of them above S1 beside its pin edge
+     - as r35
+     - 2,993 placed
 
 Records:
 
@@ -519,6 +530,7 @@ Records:
 * ``r28_daphne_me_centre_reserve.rst``: the top's M2 and M3 reserve at the spine's centre alone, against the reserve over the whole die.
 * ``ci_parallel.rst``: ``make ci`` with its steps side by side, and its step times before and after.
 * ``r35_credit_bank_sram_inputs.rst``: the partition with SRAM input registers in its logic columns, through global route, and the trial without the column blockage (r36).
+* ``r38_credit_bank_band_route.rst``: why detailed routing stalled in the band above column 0 (r35, r37), and the band moves spread across each column's inner edge.
 * ``r29_daphne_me_clock_segments.rst``: the clock across both levels by the plan's segments on r23, and where the partitions' 136 ps of spread comes from.
 * ``r30_daphne_me_clock_tree.rst``: the top's tree rebuilt from r29's causes (runs r30, r31, r31b and trial r31c), judged at the tree step and at global route.
 * ``r32_credit_bank_route_eco.rst``: the route ECO as a flow stage on r23's partition, with every repair move.

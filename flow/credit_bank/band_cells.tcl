@@ -82,9 +82,9 @@ set ::band_rows 48
 # beside the SRAM's clock and enable pins.
 set spread_sites [expr {round(8.0 * [$block getDbUnitsPerMicron]) / $::site_width}]
 
-# Across the band, they are spread over 24 um centred on their column's inner
-# edge, half over the column and half over the SRAM beside it, which the
-# band leaves open. At their own x, 307 of the 410 gates put into the band
+# Across the band, moved and raised gates are spread over 24 um centred on
+# their column's inner edge, half over the column and half over the SRAM
+# beside it, which the band leaves open. At their own x, 307 of the 410 gates
 # stood in the 8 um above column 0's top corner at up to 121% density, and
 # detailed routing stalled there (runs r35, r38). The stride shares no factor
 # with the span's 444 sites, so that every site is used.
