@@ -6,10 +6,10 @@ placement and global route, and their detailed routes fall slowly: 738
 markers after iteration 5 and 620 after iteration 8, against r23's 348 and
 110. In r37's report after iteration 5, 700 of the 738 markers have their
 centre at x = 40 to 52 um and y = 85 to 98 um, and 676 of them at x = 42
-to 49 um and y = 86 to 98 um. That is over the last 8 um of column 0, above
-S1's pins (x = 49.82 um, below y = 85.1 um) rather than beside them. We read r37's databases to find out why,
-changed the band moves and ran the partition again from r37's input to
-global placement.
+to 49 um and y = 86 to 98 um. That is over the last 8 um of column 0,
+above S1's pins (x = 49.82 um, below y = 85.1 um) rather than beside them.
+We read r37's databases to find out why, changed the band moves and ran the
+partition again from r37's input to global placement.
 
 Cause
 -----
@@ -22,10 +22,10 @@ its column's inner edge and spread over 8 um there. A moved gate keeps its x
 from global placement. After the moves, 307 of the 410 gates stand at
 x = 40 to 48 um (r37's ``3_3_place_gp.odb``, compared with the positions
 written just before the band moves in a run of the same step, whose
-database was identical to r37's). Most are the
-column 0 read multiplexer on ``rd_out`` of S0 and S1, whose outputs go to
-the decoder low in column 1, and the AOI221 and AO221 gates into which
-synthesis merged the band's OR of the two column words.
+database was identical to r37's). Most are the column 0 read multiplexer on
+``rd_out`` of S0 and S1, whose outputs go to the decoder low in column 1,
+and the AOI221 and AO221 gates into which synthesis merged the band's OR of
+the two column words.
 
 The cell and pin density of the patch x = 40 to 52 um, y = 85 to 98 um
 (156 um2), from our own OpenROAD session on r37's databases:
@@ -63,11 +63,12 @@ The global route has no overflow, but the patch takes far more of it than
 the rest of the band. We counted the step's route guides that cover each
 gcell (0.57 um square). That is not the router's own usage figure, but it
 compares places: the patch holds on M2 to M5 16.2, 15.9, 11.0 and 7.6
-guides a gcell against 10.0, 9.0, 6.0 and 3.6 in the rest of the band. The
-gcell has 15.8 tracks on M2 and M3 and 11.9 on M4 and M5 before the
-reserve. The markers are where those cells are. Of r37's 700 in the patch
-after iteration 5, 203 are on M2, 182 on M3 and 88 on M4, and most are
-end-of-line keep-outs (230), shorts (95) and metal spacing (92).
+guides a gcell against 10.0, 9.0, 6.0 and 3.6 in the rest of the band. At
+the router's pitches a gcell spans 14.6 tracks of M2, 15.8 of M3 and 11.9
+of M4 and M5, before the reserve. The markers are where those cells are.
+Of r37's 700 in the patch after iteration 5, 295 are on M2, 227 on M3 and
+131 on M4, and most are end-of-line keep-outs (304), shorts (138) and metal
+spacing (135).
 
 Change
 ------
@@ -207,21 +208,21 @@ column 1's AO22 at (95.5, 93.8) um, then the AO221 that holds the band's
 OR at (39.9, 93.8) um (r37: 45.5 um), and back through two wire buffers to
 the decoder's XNOR at (93.4, 54.7) um, ending on ``b2_corrected`` at
 -93.9 ps. The merged OR stands on column 0's side, because its other inputs
-are S0's and S1's ``rd_out``, and the change moves half of those gates
-further from column 1. After placement the worst path is S0's
-``rd_out[77]`` into ``b2_lines`` (-101.1 ps), since the gates of column 0's
-read multiplexer now stand up to 12 um further from S0's pins or from
-column 1.
+are S0's and S1's ``rd_out``, and the change spread those gates 12 um to
+either side of column 0's edge, this one 5.6 um further from column 1.
+After placement the worst path is S0's ``rd_out[77]`` into ``b2_lines``
+(-101.1 ps), since part of column 0's read multiplexer now stands over S1,
+up to x = 59.8 um, further from S0's pins at x = 17.8 um.
 
 A change in synthesis would remove this crossing. If the band's OR of the
 two column words were kept as its own gate (for example, a kept cell or a
 boundary around the read select), the column gates would each take only
 their own pair's ``rd_out`` and stay over their column, and the band moves
 would put the OR alone into the band as a gate that joins both columns.
-It has not been tried. The evidence is that every failing endpoint of r37
-and the worst path of r38 at global route pass through such a merged gate
-(AOI221 ``_21435_`` in r37, AO221 ``_21307_`` in r38) with one input from
-the far column.
+It has not been tried. The evidence is that all 63 failing endpoints of
+r35 at global route are on the read select, and that the worst path of r37
+and of r38 there passes through such a merged gate (AOI221 ``_21435_`` in
+r37, AO221 ``_21307_`` in r38) with one input from the far column.
 
 Not checked
 -----------
