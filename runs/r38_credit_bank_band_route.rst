@@ -9,7 +9,9 @@ centre at x = 40 to 52 um and y = 85 to 98 um, and 676 of them at x = 42
 to 49 um and y = 86 to 98 um. That is over the last 8 um of column 0,
 above S1's pins (x = 49.82 um, below y = 85.1 um) rather than beside them.
 We read r37's databases to find out why, changed the band moves and ran the
-partition again from r37's input to global placement.
+partition again from r37's input to global placement. With the change,
+the flow's detailed route ends with 1 marker, at S2's pin edge, at a cost
+of 7.9 ps on the read select at global route.
 
 Cause
 -----
@@ -84,11 +86,17 @@ x = 40 to 48 um.
 
 Run r38 took r37's ``3_2_place_iop.odb`` and ran global placement, resizing,
 detailed placement, the tree and the global-route step in a worktree at 3
-threads, then detailed routing of that global route ended after iteration
-8 with a marker report after every iteration
+threads. Detailed routing of that global route was first ended after
+iteration 8 with a marker report after every iteration
 (``DETAILED_ROUTE_ARGS=-droute_end_iter 8 -verbose 1
--drc_report_iter_step 1``). Its positions after the band moves equal those
-that the new script gives on r37's global placement.
+-drc_report_iter_step 1``), then run again with the flow's own settings (40
+iterations, a report every fifth). Both gave the same counts up to
+iteration 8. The second was followed by the flow's fill step and an
+extraction and timing session of our own with the flow's ECO timing script
+(``eco_timing.tcl`` with ``ECO_TIMING_STAGE=5_route
+ECO_TIMING_EXTRACT=1``), which is how r23's routed figures in the table
+were read. Its positions after the band moves equal those that the new
+script gives on r37's global placement.
 
 Results
 -------
@@ -139,6 +147,18 @@ Results
    * - Design area at global route
      - 8,831 um2
      - 8,826 um2
+   * - Router's markers at the end
+     - 124 after iteration 22, the log ends in iteration 23 without a routed database
+     - 1 after 40 iterations (34.8 min)
+   * - Setup after routing (SS, own extraction), WNS / TNS / endpoints
+     - not routed (r23: -272.4 ps / -42.6 ns)
+     - -105.7 ps / -7.3 ns / 127
+   * - Hold after routing, worse of both corners (own extraction)
+     - not routed (r23: +8.2 ps)
+     - +6.5 ps (FF)
+   * - Slew / capacitance pins after routing
+     - not routed (r23: 318 / 8)
+     - 100 / 0
 
 Setup and hold are the global-route step's own report
 (``5_global_route.rpt``), with the clock nets read without parasitics, as
@@ -199,6 +219,20 @@ and one is in the old patch. They are end-of-line keep-outs (16), shorts
 (15), metal spacing (7), end-of-line spacing (6) and cut spacing (5), on
 M2 (17), M3 (16), M4 (11) and V3 (5).
 
+The flow's own route of r38 went on to 11 markers after iterations 9
+and 10, 2 after 11 and 12, and 1 from iteration 13 to the end of its 40.
+That marker is a short on M4 between ``net2302`` (``place2307`` to S2's
+``addr_in[6]``) and S2's obstruction at (85.24, 81.2) um, on S2's pin edge,
+the kind that r19 and r34 left there. The stage check of the routed
+database (``check_stage.tcl``, stage ``route``) passes.
+
+After routing, 115 of the 127 failing endpoints at the slow corner start
+at ``b1_read`` of a column (the worst at -105.7 ps, column 1's
+``b1_read[0]`` into ``b2_lines[5]``). The other 12 start at ``b2_lines``,
+the input queue's count, ``b0_valid`` and ``b1_addr``. The worst hold path
+runs from a write-buffer entry into column 1's ``write_data[121]``
+(+6.5 ps), below the 10 ps that the step's repair aims for.
+
 The setup cost
 --------------
 
@@ -227,9 +261,11 @@ r37, AO221 ``_21307_`` in r38) with one input from the far column.
 Not checked
 -----------
 
-- The route to its end, the route ECO, the routed setup and hold, slew,
-  clock skew, fill, GDS and sign-off of r38. The hold of the SRAM inputs
-  after routing is not known either.
+- The route ECO, the final report, clock skew, GDS, the DRC deck, LVS and
+  sign-off of r38. Its routed timing comes from our own session, not from
+  the flow's final report.
+- Which class the 111 failing endpoints at global route belong to. Only
+  the step's worst path was read there.
 - Whether a narrower span, or one that leaves the 4 um beside S1's pin
   edge free, keeps the read select closer to r37's figure. Only the 24 um
   span was run.

@@ -487,12 +487,12 @@ placement timing uses). Area is standard cells and taps.
    * - r38
      - credit_bank
      - n/a
-     - as r37 from its global placement, band moves spread over 24 um across each column's inner edge (3 threads); detailed route ended after 8 iterations
-     - -93.9 (SS, global-route estimate, clock without parasitics)
-     - -4.6
-     - +10.3 ps (FF)
+     - as r37 from its global placement, band moves spread over 24 um across each column's inner edge (3 threads); detailed route with fill
+     - -105.7 (SS, own extraction after routing; -93.9 at global route)
+     - -7.3
+     - +6.5 ps (FF, own extraction)
      - 0 after 9 extra rounds
-     - 49 after 8 iterations (router's count; r37: 620), 34 of them above S1 beside its pin edge
+     - 1 after 40 iterations, at S2's pin edge (router's count); 49 after 8 (r37: 620)
      - as r35
      - 2,993 placed
 
