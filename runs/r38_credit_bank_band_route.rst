@@ -208,14 +208,15 @@ in r35. The router's markers after each iteration:
      - 49
      - 49
 
-The route of r38 took 23.4 min at 3 threads. The patch held 298 of its
+The first route of r38 took 23.4 min at 3 threads. The patch held 298 of its
 markers after iteration 1, 76 after iteration 5 (r37: 700) and 8 after
 iterations 7 and 8. Of the 49 markers left after iteration 8, 34 lie just
 right of S1's pin edge, at x = 51.2 to 54.6 um and y = 90.3 to 98.0 um,
 where the change filled the band most: the four 4 um bins there stand at
 76 to 88% at global route, against 64 to 70% in r37. Nine are at
-S2's pin edge (x = 80 to 90 um, y = 80 to 90 um), where r19 left its 7,
-and one is in the old patch. They are end-of-line keep-outs (16), shorts
+S2's pin edge (x = 80 to 90 um, y = 80 to 90 um), where r19 left its 7.
+Five stand at the foot of the band above column 0 (x = 46.0 to 47.6 um,
+y = 87.1 to 88.3 um) and one at (54.2, 89.8) um. They are end-of-line keep-outs (16), shorts
 (15), metal spacing (7), end-of-line spacing (6) and cut spacing (5), on
 M2 (17), M3 (16), M4 (11) and V3 (5).
 
@@ -223,7 +224,7 @@ The flow's own route of r38 went on to 11 markers after iterations 9
 and 10, 2 after 11 and 12, and 1 from iteration 13 to the end of its 40.
 That marker is a short on M4 between ``net2302`` (``place2307`` to S2's
 ``addr_in[6]``) and S2's obstruction at (85.24, 81.2) um, on S2's pin edge,
-the kind that r19 and r34 left there. The stage check of the routed
+where r19 and r34 also left their last markers. It took 34.8 min. The stage check of the routed
 database (``check_stage.tcl``, stage ``route``) passes.
 
 After routing, 115 of the 127 failing endpoints at the slow corner start
