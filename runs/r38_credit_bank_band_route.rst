@@ -86,7 +86,8 @@ x = 40 to 48 um.
 
 Run r38 took r37's ``3_2_place_iop.odb`` and ran global placement, resizing,
 detailed placement, the tree and the global-route step in a worktree at 3
-threads. Detailed routing of that global route was first ended after
+threads. Its positions after the band moves equal those that the new
+script gives on r37's global placement. Detailed routing of that global route was first ended after
 iteration 8 with a marker report after every iteration
 (``DETAILED_ROUTE_ARGS=-droute_end_iter 8 -verbose 1
 -drc_report_iter_step 1``), then run again with the flow's own settings (40
@@ -95,8 +96,7 @@ iteration 8. The second was followed by the flow's fill step and an
 extraction and timing session of our own with the flow's ECO timing script
 (``eco_timing.tcl`` with ``ECO_TIMING_STAGE=5_route
 ECO_TIMING_EXTRACT=1``), which is how r23's routed figures in the table
-were read. Its positions after the band moves equal those that the new
-script gives on r37's global placement.
+were read.
 
 Results
 -------
@@ -273,7 +273,6 @@ Not checked
 - The marker counts of r37 after iterations 1 to 4 and 6 to 8 by place,
   since its flow writes the report only after every fifth iteration.
 
-The pile-up of gates pulled in from over an SRAM is also held in
-``spread_sites``: its stride of 37 sites divides the 148 sites of its 8 um,
-so those gates stand at only four x offsets, 2 um apart. It was left as it
-is.
+The gates pulled in from over an SRAM are spread less than their comment
+says. The stride of 37 sites divides the 148 sites of ``spread_sites``, so
+those gates stand at only four x offsets, 2 um apart. It was left as it is.
