@@ -9,7 +9,9 @@ centre at x = 40 to 52 um and y = 85 to 98 um, and 676 of them at x = 42
 to 49 um and y = 86 to 98 um. That is over the last 8 um of column 0,
 above S1's pins (x = 49.82 um, below y = 85.1 um) rather than beside them.
 We read r37's databases to find out why, changed the band moves and ran the
-partition again from r37's input to global placement.
+partition again from r37's input to global placement. With the change,
+the flow's detailed route ends with 1 marker, at S2's pin edge, at a cost
+of 7.9 ps on the read select at global route.
 
 Cause
 -----
@@ -84,11 +86,17 @@ x = 40 to 48 um.
 
 Run r38 took r37's ``3_2_place_iop.odb`` and ran global placement, resizing,
 detailed placement, the tree and the global-route step in a worktree at 3
-threads, then detailed routing of that global route ended after iteration
-8 with a marker report after every iteration
+threads. Its positions after the band moves equal those that the new
+script gives on r37's global placement. Detailed routing of that global route was first ended after
+iteration 8 with a marker report after every iteration
 (``DETAILED_ROUTE_ARGS=-droute_end_iter 8 -verbose 1
--drc_report_iter_step 1``). Its positions after the band moves equal those
-that the new script gives on r37's global placement.
+-drc_report_iter_step 1``), then run again with the flow's own settings (40
+iterations, a report every fifth). Both gave the same counts up to
+iteration 8. The second was followed by the flow's fill step and an
+extraction and timing session of our own with the flow's ECO timing script
+(``eco_timing.tcl`` with ``ECO_TIMING_STAGE=5_route
+ECO_TIMING_EXTRACT=1``), which is how r23's routed figures in the table
+were read.
 
 Results
 -------
@@ -139,6 +147,18 @@ Results
    * - Design area at global route
      - 8,831 um2
      - 8,826 um2
+   * - Router's markers at the end
+     - 124 after iteration 22, the log ends in iteration 23 without a routed database
+     - 1 after 40 iterations (34.8 min)
+   * - Setup after routing (SS, own extraction), WNS / TNS / endpoints
+     - not routed (r23: -272.4 ps / -42.6 ns)
+     - -105.7 ps / -7.3 ns / 127
+   * - Hold after routing, worse of both corners (own extraction)
+     - not routed (r23: +8.2 ps)
+     - +6.5 ps (FF)
+   * - Slew / capacitance pins after routing
+     - not routed (r23: 318 / 8)
+     - 100 / 0
 
 Setup and hold are the global-route step's own report
 (``5_global_route.rpt``), with the clock nets read without parasitics, as
@@ -188,16 +208,31 @@ in r35. The router's markers after each iteration:
      - 49
      - 49
 
-The route of r38 took 23.4 min at 3 threads. The patch held 298 of its
+The first route of r38 took 23.4 min at 3 threads. The patch held 298 of its
 markers after iteration 1, 76 after iteration 5 (r37: 700) and 8 after
 iterations 7 and 8. Of the 49 markers left after iteration 8, 34 lie just
 right of S1's pin edge, at x = 51.2 to 54.6 um and y = 90.3 to 98.0 um,
 where the change filled the band most: the four 4 um bins there stand at
 76 to 88% at global route, against 64 to 70% in r37. Nine are at
-S2's pin edge (x = 80 to 90 um, y = 80 to 90 um), where r19 left its 7,
-and one is in the old patch. They are end-of-line keep-outs (16), shorts
+S2's pin edge (x = 80 to 90 um, y = 80 to 90 um), where r19 left its 7.
+Five stand at the foot of the band above column 0 (x = 46.0 to 47.6 um,
+y = 87.1 to 88.3 um) and one at (54.2, 89.8) um. They are end-of-line keep-outs (16), shorts
 (15), metal spacing (7), end-of-line spacing (6) and cut spacing (5), on
 M2 (17), M3 (16), M4 (11) and V3 (5).
+
+The flow's own route of r38 went on to 11 markers after iterations 9
+and 10, 2 after 11 and 12, and 1 from iteration 13 to the end of its 40.
+That marker is a short on M4 between ``net2302`` (``place2307`` to S2's
+``addr_in[6]``) and S2's obstruction at (85.24, 81.2) um, on S2's pin edge,
+where r19 and r34 also left their last markers. It took 34.8 min. The stage check of the routed
+database (``check_stage.tcl``, stage ``route``) passes.
+
+After routing, 115 of the 127 failing endpoints at the slow corner start
+at ``b1_read`` of a column (the worst at -105.7 ps, column 1's
+``b1_read[0]`` into ``b2_lines[5]``). The other 12 start at ``b2_lines``,
+the input queue's count, ``b0_valid`` and ``b1_addr``. The worst hold path
+runs from a write-buffer entry into column 1's ``write_data[121]``
+(+6.5 ps), below the 10 ps that the step's repair aims for.
 
 The setup cost
 --------------
@@ -227,16 +262,17 @@ r37, AO221 ``_21307_`` in r38) with one input from the far column.
 Not checked
 -----------
 
-- The route to its end, the route ECO, the routed setup and hold, slew,
-  clock skew, fill, GDS and sign-off of r38. The hold of the SRAM inputs
-  after routing is not known either.
+- The route ECO, the final report, clock skew, GDS, the DRC deck, LVS and
+  sign-off of r38. Its routed timing comes from our own session, not from
+  the flow's final report.
+- Which class the 111 failing endpoints at global route belong to. Only
+  the step's worst path was read there.
 - Whether a narrower span, or one that leaves the 4 um beside S1's pin
   edge free, keeps the read select closer to r37's figure. Only the 24 um
   span was run.
 - The marker counts of r37 after iterations 1 to 4 and 6 to 8 by place,
   since its flow writes the report only after every fifth iteration.
 
-The pile-up of gates pulled in from over an SRAM is also held in
-``spread_sites``: its stride of 37 sites divides the 148 sites of its 8 um,
-so those gates stand at only four x offsets, 2 um apart. It was left as it
-is.
+The gates pulled in from over an SRAM are spread less than their comment
+says. The stride of 37 sites divides the 148 sites of ``spread_sites``, so
+those gates stand at only four x offsets, 2 um apart. It was left as it is.
