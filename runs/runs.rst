@@ -495,6 +495,17 @@ placement timing uses). Area is standard cells and taps.
      - 1 after 40 iterations, at S2's pin edge (router's count); 49 after 8 (r37: 620)
      - as r35
      - 2,993 placed
+   * - r40
+     - credit_bank
+     - n/a
+     - global route, each column's masked read word kept as its own net in synthesis (4 threads); stopped in the step's repair
+     - -273.9 (SS, after placement)
+     - -14.4
+     - not judged
+     - 21,564 after 40 extra rounds
+     - not run
+     - 19,314 (synthesis)
+     - 2,947 placed
 
 Records:
 
@@ -531,6 +542,7 @@ Records:
 * ``ci_parallel.rst``: ``make ci`` with its steps side by side, and its step times before and after.
 * ``r35_credit_bank_sram_inputs.rst``: the partition with SRAM input registers in its logic columns, through global route, and the trial without the column blockage (r36).
 * ``r38_credit_bank_band_route.rst``: why detailed routing stalled in the band above column 0 (r35, r37), and the band moves spread across each column's inner edge.
+* ``r40_credit_bank_band_or.rst``: the band's OR of the two column words kept as its own gate in synthesis, and the global route that did not clear.
 * ``r29_daphne_me_clock_segments.rst``: the clock across both levels by the plan's segments on r23, and where the partitions' 136 ps of spread comes from.
 * ``r30_daphne_me_clock_tree.rst``: the top's tree rebuilt from r29's causes (runs r30, r31, r31b and trial r31c), judged at the tree step and at global route.
 * ``r32_credit_bank_route_eco.rst``: the route ECO as a flow stage on r23's partition, with every repair move.
