@@ -801,14 +801,28 @@ text in three details, none of them visible at the ports.
   after ``chip_enable`` and ``write_enable``.
 
 Synthesis gives 2,968 registers against 2,664, the 296 of this note and the
-8 flops of B0's match vector, and each scan chain holds 742 flops. Run r35
-took the partition through global route with the flow unchanged. Its setup
-at the slow corner is -86.0 ps on 63 endpoints (r23: -232.2 ps on 340 at the
-same stage), and every failing endpoint is on the read select into B2. The
-SRAM inputs, the SRAM read data, B2 into the write buffer and B2 into
-``recent_lines`` meet there, and the path from the queue head through the
-second candidate into ``pin_data`` ends at +2.6 ps. The placed utilization
-is 52.6%. Its detailed route was stopped in the 10th iteration with 582
-markers (r23: 66 after as many), most of them in the band above column 0
-beside S1's pins, where the band moves raise the gates on ``rd_out``.
-Sign-off has not been run on the new RTL.
+8 flops of B0's match vector, and each scan chain holds 742 flops. Run r39
+took the partition to GDS and sign-off, with the band moves spread over
+24 um across each column's inner edge. Setup at the slow corner is
+-105.7 ps on 127 endpoints (r23: -272.4 ps on 720), read from the
+sign-off run's endpoint list:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Paths
+     - Endpoints
+     - Worst slack
+   * - A column's ``b1_read`` through the read select into B2
+     - 115
+     - -105.7 ps
+   * - Input queue count, ``b0_valid`` and ``b1_addr`` into column registers
+     - 8
+     - -40.2 ps
+   * - ``b2_lines`` into the write buffer
+     - 4
+     - -9.2 ps
+
+Hold is met at +6.5 ps, and detailed routing leaves 1 marker at S2's pin
+edge (r23: 7).

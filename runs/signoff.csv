@@ -1,20 +1,21 @@
 name,figure,value
-credit_bank,bench_screens_per_kcycle,1313
+credit_bank,bench_end_walk_screens_per_kcycle,1342
+credit_bank,bench_screens_per_kcycle,1357
 credit_bank,bench_walk_contexts,12
 credit_bank,bench_window_end_ns,31768
 credit_bank,bench_window_start_ns,12952
-credit_bank,cell_area_um2,3003.44
+credit_bank,cell_area_um2,3143.23
 credit_bank,core_area_um2,16368.6
 credit_bank,die_area_um2,16926.3
 credit_bank,excepted_endpoints,0
 credit_bank,exceptions,1
-credit_bank,hold_slack_ns,0.008162
+credit_bank,hold_slack_ns,0.006541
 credit_bank,period_ns,1.176
-credit_bank,power_mw,27.3358
-credit_bank,setup_slack_ns,-0.272433
-credit_bank,synth_cells,18672
-credit_bank,timed_endpoints,11972
-credit_bank,wire_length_um,232740
+credit_bank,power_mw,27.4246
+credit_bank,setup_slack_ns,-0.105749
+credit_bank,synth_cells,19325
+credit_bank,timed_endpoints,13192
+credit_bank,wire_length_um,221785
 daphne_me,bench_screens_per_kcycle,1313
 daphne_me,bench_walk_contexts,12
 daphne_me,bench_window_end_ns,31768

@@ -91,33 +91,28 @@ have a typical corner only.
   20,000 made before synthesis, with the reason (section Cell and area
   budgets). The largest unit is the rate table in `cfg_engine` (about
   8,250 cells).
-- The partition repairs setup and hold on global-route parasitics (run r8).
-  Up to run r18 its detailed routing did not converge at the top of column
-  2 beside S2's pin side, where the band's moved gates pack one logic cone
-  into a 2 by 2.2 um patch (107 markers after 15 iterations in r11, 130 in
-  r18). With its clock nets routed before the signals (run r19) the same
-  placement leaves 7 markers there and no short. The route ECO (`make
-  route-eco-credit_bank`) ran through on r11's database (run r14): setup
-  -305 to -125 ps and hold -20.9 to +4.3 ps on extracted parasitics, but its
-  own routing left 1,833 markers after four iterations, and with more
-  iterations it stopped in the fifth on a pin without an access point
-  (DRT-1231). Run r21 ran it on r19 with every signal routed again from
-  the ECO's guides (`ROUTE_ECO_REWIRE=signals`) and with slew repair
-  first: setup -272.4 to -92.7 ps and TNS -42.6 to -4.1 ns on its own
-  extraction, but 540 markers after 15 iterations in the same patch (r19:
-  7). The ECO is now a stage (`make eco-LEVEL`, runs r32 to r34) that
-  routes only the changed nets again and keeps r23's other wires exactly.
-  On r23's partition, with setup repaired by Vt swaps only and no new or
-  resized cell left in that patch, it repairs setup to -45.8 ps on
-  estimates, but its router came down to 9 markers at S2's pin edge after
-  15 iterations (r34), the same kind as the flow's 7, and it is not yet
-  part of `make signoff`.
-- The partition's setup miss (-272.4 ps at the slow corner in r19, 720
-  endpoints) is on the write-data nets into S2. In r19 more pins break the
-  slew limit than in r18 (318 against 133); not traced.
-  With the clock routed first, the step's repair reads the clock nets
-  without parasitics, since they are special wires there; it repaired
-  setup to -179 ps on that reading.
+- The partition (run r39) misses setup by 105.7 ps at the slow corner on
+  127 endpoints. 115 of them are on the read select into B2: from a
+  column's `b1_read` through the band's OR of the two column words, which
+  synthesis merges into AOI221 and AO221 gates in the band, across to the
+  decoder in the other column. Eight end on column registers (worst
+  -40.2 ps, from the input queue's count) and four on the write buffer
+  (-9.2 ps). Keeping that OR as its own gate (run r40) placed the
+  read select so that global routing did not clear, so it is not in the RTL.
+  The flow repairs setup and hold on global-route parasitics only; the
+  route ECO (`make eco-LEVEL`, runs r32 to r34 on the earlier RTL) was not
+  run on r39. 100 pins break the slew limit at the slow corner.
+- The partition's detailed routing ends with 1 marker after 40 iterations
+  (run r39), an M4 short between S2's obstruction and a net at S2's pin
+  edge, where earlier runs left their last markers too. The band moves
+  spread the gates that they put into the band over 24 um across each
+  column's inner edge (run r38); at their own x they stood at up to 121%
+  density above column 0, and the router stalled there at 124 markers
+  (run r37).
+- Clock slew in the partition reaches 74.2 ps at the typical corner on 10
+  of its 2,968 clock pins, against 60 ps (run r39), the only check without
+  a pending row before that run: the leaf buffer of column 0's data clock
+  stands 39 um and more from the 14 flops that it drives.
 - The partition's routing rests on one placement. The outline of 52.0%,
   8 sites narrower than r11's, moved 456 gates that join both SRAM pairs
   into the band (r11: 250), and global routing left 1,000 to 2,000
