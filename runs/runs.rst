@@ -484,6 +484,28 @@ placement timing uses). Area is standard cells and taps.
      - not run
      - as r35
      - 2,990 placed
+   * - r37
+     - credit_bank
+     - n/a
+     - flow at 6c74b0b from synthesis in a clean clone, detailed routing up to 40 iterations (10 threads); stopped in the 24th iteration
+     - -86.0 (SS, global-route estimate)
+     - -2.8
+     - +10.0 ps (FF)
+     - 0 after 10 extra rounds
+     - 124 after 22 iterations (router's count), not finished
+     - 19,329 (synthesis)
+     - 2,993 placed
+   * - r37
+     - daphne_me
+     - 12
+     - walk change (554475e) from synthesis on r37's placed partition views (11 threads), to GDS; sign-off with r39's partition in its folder
+     - -494.1 (SS, sign-off), -244.2 (TT)
+     - -215.6
+     - -111.0 ps (SS), -102.2 ps (FF)
+     - 81 after 15 extra rounds
+     - 0 after 10 iterations (router's count); sign-off: 1 M6 spacing marker on the clock trunk, 2 LVS shorts, one into u_bank_1 past the placed partition's obstruction
+     - 44,896 (synthesis)
+     - 9,835 after the tree
    * - r38
      - credit_bank
      - n/a
@@ -495,6 +517,17 @@ placement timing uses). Area is standard cells and taps.
      - 1 after 40 iterations, at S2's pin edge (router's count); 49 after 8 (r37: 620)
      - as r35
      - 2,993 placed
+   * - r39
+     - credit_bank
+     - n/a
+     - flow at 8e61b9c (band spread) from synthesis in a clean clone (6 threads), to GDS, views and sign-off
+     - -105.7 (SS, sign-off)
+     - -7.3
+     - +6.5 ps
+     - 0 after 9 extra rounds
+     - 1 after 40 iterations (router's count), an M4 short at S2's pin edge; no deck marker, no LVS short
+     - 19,329 (synthesis)
+     - 3,143 final
    * - r40
      - credit_bank
      - n/a
@@ -543,6 +576,7 @@ Records:
 * ``r35_credit_bank_sram_inputs.rst``: the partition with SRAM input registers in its logic columns, through global route, and the trial without the column blockage (r36).
 * ``r38_credit_bank_band_route.rst``: why detailed routing stalled in the band above column 0 (r35, r37), and the band moves spread across each column's inner edge.
 * ``r40_credit_bank_band_or.rst``: the band's OR of the two column words kept as its own gate in synthesis, and the global route that did not clear.
+* ``r41_walk_change_layout.rst``: both levels laid out again after the walk change, the partition with the band spread (r37, r39, r41), with their sign-off runs.
 * ``r29_daphne_me_clock_segments.rst``: the clock across both levels by the plan's segments on r23, and where the partitions' 136 ps of spread comes from.
 * ``r30_daphne_me_clock_tree.rst``: the top's tree rebuilt from r29's causes (runs r30, r31, r31b and trial r31c), judged at the tree step and at global route.
 * ``r32_credit_bank_route_eco.rst``: the route ECO as a flow stage on r23's partition, with every repair move.
