@@ -539,6 +539,17 @@ placement timing uses). Area is standard cells and taps.
      - not run
      - 19,314 (synthesis)
      - 2,947 placed
+   * - r41
+     - daphne_me
+     - 12
+     - walk change (10405ce) from synthesis on r39's routed partition views in a clean clone (8 threads), to GDS, sign-off and own checks at ce4829a
+     - -389.6 (SS, sign-off), -36.2 (TT)
+     - -121.5
+     - -49.5 ps (FF)
+     - 75 after 15 extra rounds
+     - 0 after 9 iterations (router's count); sign-off: clock root net open, 6 M6 markers and 10 deck markers on the clock trunk
+     - 44,888 (synthesis)
+     - 9,129 final
 
 Records:
 

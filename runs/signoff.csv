@@ -16,21 +16,22 @@ credit_bank,setup_slack_ns,-0.105749
 credit_bank,synth_cells,19325
 credit_bank,timed_endpoints,13192
 credit_bank,wire_length_um,221785
-daphne_me,bench_screens_per_kcycle,1313
+daphne_me,bench_end_walk_screens_per_kcycle,1342
+daphne_me,bench_screens_per_kcycle,1357
 daphne_me,bench_walk_contexts,12
 daphne_me,bench_window_end_ns,31768
 daphne_me,bench_window_start_ns,12952
-daphne_me,cell_area_um2,8779.73
+daphne_me,cell_area_um2,9129.24
 daphne_me,core_area_um2,169809
 daphne_me,die_area_um2,171766
-daphne_me,excepted_endpoints,2558
+daphne_me,excepted_endpoints,2589
 daphne_me,exceptions,8
-daphne_me,hold_slack_ns,-0.031501
+daphne_me,hold_slack_ns,-0.049509
 daphne_me,max_delays_ns,15.176
 daphne_me,period_ns,1.176
-daphne_me,power_mw,230.781
-daphne_me,screens_per_kcycle_scaled,1750.67
-daphne_me,setup_slack_ns,-0.528291
-daphne_me,synth_cells,44623
-daphne_me,timed_endpoints,47356
-daphne_me,wire_length_um,920422
+daphne_me,power_mw,232.618
+daphne_me,screens_per_kcycle_scaled,1809.33
+daphne_me,setup_slack_ns,-0.389586
+daphne_me,synth_cells,44888
+daphne_me,timed_endpoints,49424
+daphne_me,wire_length_um,984404

@@ -11,32 +11,40 @@ pair in one cycle, and grants or skips. Grants leave as fill records to the
 publisher and as consumed quantities back to the book engine. Limits, rates and
 counters sit behind an AHB-Lite port on its own 250 MHz clock.
 
-![daphne_me after routing, run r20](runs/r20/daphne_me_routed.png)
+![daphne_me after routing, run r41](runs/r41/daphne_me_routed.png)
 
-The design is **not signed off**. Both levels reach GDS, and `signoff` stays
-open on each (SIGNOFF OPEN for the partition in run r19 and the top in run
-r20, every miss under a pending row; `make signoff` from a clean checkout
-rebuilt both in one go in run r23 with the same figures). The partition (run r19, its clock nets routed before
-the signals) misses setup by 272 ps at the slow corner on write-data paths
-into S2 and meets hold at every corner; detailed routing leaves 7 markers
-at S2's pin edge, with no routing short, deck marker or LVS short. Its
-clock latency is 264 ps and its skew 51 ps (run r18 without that change:
-311 ps and 158 ps). These layout figures are of the RTL before the
-partition's SRAM inputs moved into registers in its logic columns (note
-Credit bank SRAM input registers). Run r35 has taken the new RTL through
-global route, at -86.0 ps on the read select into B2 against r23's
--232.2 ps at that stage, and its detailed route was stopped after 9
-iterations with 582 markers (r23: 66). The top (run r20, built on r19's views, with a larger
-reserve on M2 and M3 at global route) routes without a marker in 9
-iterations, has no LVS short or deck marker, and drops 1.21% on VDD (r16:
-254 markers, 40 LVS shorts, 4.24% on VDD) and 2.68% on VSS against 2.5%
-by `signoff`, whose solver feeds each partition's current into the middle
-of its supply straps; our own check with that current along the straps
-(run r24) reads 0.67% and 0.81%. It misses setup by 528 ps at the slow corner,
-since nothing repairs it after global route, and hold by 31.5 ps at the
-fast corner. The flat run across both levels (r20 with partition r19)
-puts the insertion delay at 683 ps and the skew at 199 ps, against 595
-and 100 ps (r16 with partition r11: 768 and 279 ps).
+The design is **not signed off**. Both levels were laid out again from
+synthesis after the walk change, in clean clones with an empty HOME: the
+partition in run r39 (commit 8e61b9c) and the top in run r41 (commit
+10405ce) on r39's routed views, with the sign-off runs at commit ce4829a.
+`signoff` says OPEN for the partition, every miss under a pending row. For
+the top it says FAIL on routing, DRC, LVS and parasitics, which had no
+pending rows in that run; `signoff/pending` now lists each of them with its
+cause, and the top's other misses are open under their rows. These two runs were made step by step,
+not by one `make signoff` (the last, run r23 at commit 3a15e2f, built the
+earlier RTL).
+
+The partition misses setup by 105.7 ps at the slow corner, 115 of its 127
+failing endpoints on the read select into B2, and meets hold (+6.5 ps).
+Detailed routing leaves 1 marker at S2's pin edge, with no deck marker and
+no LVS short. Clock slew reaches 74.2 ps at the typical corner on 10 of
+its clock pins, against 60 ps.
+
+The top routes with no marker by the router's count after 9 iterations,
+but `signoff` finds its clock root net open between two gate taps, which
+also leaves that net without parasitics, and 6 spacing and area markers on
+the M6 trunk. The deck finds 10 markers on the 354 windows drawn, all
+where the trunk's double width on M6 and M7 is an even multiple of the
+minimum width, which the deck forbids. It misses setup by 389.6 ps at the
+slow corner (r23: 528.3 ps), since nothing repairs it after global route, and hold by
+49.5 ps at the fast corner. Clock slew over 60 ps is down to 164 pins
+(r23: 1,088). It drops 2.69% on VSS by `signoff`, whose solver feeds each
+partition's current into the middle of its supply straps; our own check
+with that current along the straps reads 0.60% on VDD and 0.61% on VSS
+(`make ir-top-spread`). The
+flat run across both levels (r41 with r39) puts the insertion delay at
+620 ps and the skew at 252 ps, against 595 and 100 ps, read with the
+clock root net partly unannotated.
 
 ## Targets and results
 
@@ -47,20 +55,20 @@ and 100 ps (r16 with partition r11: 768 and 279 ps).
 | throughput at 12 contexts, the goal scaled | at least 1275 screens per 1000 cycles | 1357 with orders filled by their last quote, 1342 with every walk ended by END (1809 and 1789 scaled to 16) | bench `test=workload` (both parts) and `test=workload_end` (the second alone), seed 1, commit 2914cc6 |
 | throughput at 16 contexts | about 1.7 screens per cycle | missed: 1518 with orders filled by their last quote, 1598 with every walk ended by END, because every walk costs one END beat on the quote link (at most 1.45 screens per cycle at the first part's packing, 1.6 with two quotes in every beat) | `make throughput-sixteen` (core built at 16 contexts for simulation), seed 1, commit 2914cc6 |
 | screen round trip | at most 9 cycles | 8 after a skip, 9 after a grant (by design, not measured by a committed check) | RTL |
-| synthesized cells per level | at most 1.5 times the planned 40,000 | partition 18,672, top 44,623 at 12 contexts | credit_bank r11, daphne_me r16 (`signoff` figure) |
-| partition utilization | 52% | 52.6% (`signoff` placement figure) | credit_bank r6 |
+| synthesized cells per level | at most 1.5 times the planned 40,000 | partition 19,325, top 44,888 at 12 contexts | credit_bank r39, daphne_me r41 (`signoff` figure) |
+| partition utilization | 52% | 53.9% (`signoff` figure after routing) | credit_bank r39 |
 | die outline | 2:1, channels at most 12 um | 586.1 by 293.1 um, channels 11.772 um, spine 32.5 um (`make floorplan-check` passes) | daphne_me r16 (580.4 by 290.6 um, 10 um channels up to r15) |
-| SLVT share | at most 32% | partition 16.4%, top 6.9%, overall 14.0% (final databases, `make slvt-share`) | credit_bank r19, daphne_me r20 |
+| SLVT share | at most 32% | partition 13.4%, top 8.1%, overall 12.0% (final databases, `make slvt-share`) | credit_bank r39, daphne_me r41 |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20 (`make function-LEVEL` at 6c85095) | `make ci` |
 | coverage, lines and branches | 90% | partition 100%, top 99.5% and 99.4% | `make ci` |
-| partition clock tree: latency, skew, hold buffers | 300 ps, 40 ps, under 10% | latency 263.6 ps, skew 50.7 ps (`signoff` figures; skew missed; r18 without the clock routed first: 310.7 ps, 158.3 ps) | credit_bank r19 |
-| insertion delay and skew across both levels | 595 ps, 100 ps | 682.5 ps and 198.6 ps (slow), 465.5 ps and 140.7 ps (fast), missed (r16 with r11: 768.2 and 278.7 ps slow) | flat run, daphne_me r20 with credit_bank r19 |
-| hold buffers | under 10% of cell area per level | partition 0.94%, top 5.34% (final databases, `make hold-buffer-area`) | credit_bank r19, daphne_me r20 |
-| IR drop over both levels | 3% | VSS 2.682% (top) + 0.120% (partition) = 2.802%, VDD 1.343% (`make ir-sum` on the `signoff` figures; r16 with r11: VDD 4.42%, missed) | daphne_me r20, credit_bank r19 |
-| top IR drop | 2.5% | `signoff`: VDD 1.21%, VSS 2.68% at `u_bank_4`'s centre (pending, 'tool:' row); own check with each partition's current along its straps: VDD 0.671%, VSS 0.810% (`make ir-top-spread`) | daphne_me r20, r24 |
-| setup and hold at both corners, DRC, LVS | none failing | partition: setup -272.4 ps (SS), met at TT, hold met; 7 router markers at S2's pin edge, no DRC marker, no LVS short | credit_bank r19 |
-| | | top: setup -528.3 ps (SS), -67.3 ps (TT), hold -31.5 ps (FF); no router marker, no deck marker on the 354 windows drawn, no LVS short (r16: -258.9 ps, -48.4 ps, 254 router markers, 72 DRC markers, 40 LVS shorts) | daphne_me r20 |
-| partition IR drop, power | 0.5% | 0.11%, 27.3 mW (`signoff` on the workload) | credit_bank r6 |
+| partition clock tree: latency, skew, hold buffers | 300 ps, 40 ps, under 10% | latency 259.0 ps, skew 46.5 ps, hold buffers 0.95% (`signoff` and `make hold-buffer-area`; skew missed); clock slew 74.2 ps at TT on 10 pins against 60 ps | credit_bank r39 |
+| insertion delay and skew across both levels | 595 ps, 100 ps | 620.2 ps and 251.8 ps (slow), skew 190.6 ps (fast), missed, read with the top's clock root net partly unannotated (r20 with r19: 682.5 and 198.6 ps slow) | flat run, daphne_me r41 with credit_bank r39 |
+| hold buffers | under 10% of cell area per level | partition 0.95%, top 4.03% (final databases, `make hold-buffer-area`) | credit_bank r39, daphne_me r41 |
+| IR drop over both levels | 3% | VSS 2.693% (top) + 0.128% (partition) = 2.822%, VDD 1.345% (`make ir-sum` on the `signoff` figures) | daphne_me r41, credit_bank r39 |
+| top IR drop | 2.5% | `signoff`: VDD 1.22%, VSS 2.69% at `u_bank_4`'s centre (pending, 'tool:' row); own check with each partition's current along its straps: VDD 0.601%, VSS 0.614% (`make ir-top-spread`) | daphne_me r41 |
+| setup and hold at both corners, DRC, LVS | none failing | partition: setup -105.7 ps (SS), met at TT (+207.4 ps), hold met (+6.5 ps); 1 router marker at S2's pin edge, no deck marker, no LVS short | credit_bank r39 |
+| | | top: setup -389.6 ps (SS), -36.2 ps (TT), hold -49.5 ps (FF); no router marker by the router's count, but `signoff` finds the clock root net open, 6 M6 spacing and area markers on the clock trunk and 10 deck markers (M6.W.3, M7.W.3) on the trunk's double width; no LVS short | daphne_me r41 |
+| partition IR drop, power | 0.5% | 0.13%, 27.4 mW (`signoff` on the workload) | credit_bank r39 |
 
 The run records are in [runs/](runs/runs.rst), and the sign-off figures of
 both levels in `runs/signoff.csv` (`signoff run signoff/LEVEL.toml --record`,
@@ -100,8 +108,8 @@ have a typical corner only.
   (-9.2 ps). Keeping that OR as its own gate (run r40) placed the
   read select so that global routing did not clear, so it is not in the RTL.
   The flow repairs setup and hold on global-route parasitics only; the
-  route ECO (`make eco-LEVEL`, runs r32 to r34 on the earlier RTL) was not
-  run on r39. 100 pins break the slew limit at the slow corner.
+  route ECO (`make eco-LEVEL`, outside `make signoff`; runs r32 to r34 ran it
+  at commit e3cfc45 on the earlier RTL) was not run on r39. 100 pins break the slew limit at the slow corner.
 - The partition's detailed routing ends with 1 marker after 40 iterations
   (run r39), an M4 short between S2's obstruction and a net at S2's pin
   edge, where earlier runs left their last markers too. The band moves
@@ -163,8 +171,12 @@ have a typical corner only.
   (r23: -464.7 ps), clock slew over 60 ps on 152 pins (1,182), and an
   estimate across both levels of 545.7 ps insertion and 130.5 ps skew
   (618.9 and 139.5 ps), with hold at the fast corner -29.3 ps (-9.8 ps).
-  It has not been routed in detail, and the flat run and sign-off on it
-  are still to come; 36 clock-gate enables still fail at global route.
+  Run r41 routed it in detail for the first time. Clock slew over 60 ps
+  is down to 164 pins at the typical corner (86.0 ps at worst), and the
+  flat run reads 620.2 ps of insertion delay, but 251.8 ps of skew. In r41
+  the root net is open between two gate taps (clock_gates_1 and
+  clock_gates_3), and the trunk's M6 wires carry 6 spacing and area
+  markers, which the router's own count did not show. Neither is traced.
 - The top's detailed routing left 254 (r16) and 700 (r18) markers, most
   of them on M2 and M3 at the spine's centre, where the contexts'
   `record_quantity` registers meet the gates that select among them. The
@@ -356,8 +368,10 @@ Other targets:
 - `make eco-LEVEL`: the route ECO on the level's routed database (slew,
   load, setup and hold repaired on extracted parasitics, only the changed
   nets routed again), which writes the level's `6_final` files and GDS in
-  place of the flow's and fails on a router marker (runs r32 to r34; not
-  yet part of `make signoff`).
+  place of the flow's and fails on a router marker (runs r32 to r34 at
+  commit e3cfc45, on the partition before its SRAM input registers). It is
+  outside `make signoff` and CI, and the layouts of runs r39 and r41 do not
+  use it.
 - `make same-pair-seven`: the same-pair stream with seven writes waiting,
   which fails (a listed miss); run by `make signoff`.
 - `make throughput-sixteen`: both workload parts with the core built at 16
