@@ -72,14 +72,11 @@ clock root net partly unannotated.
 
 The run records are in [runs/](runs/runs.rst), and the sign-off figures of
 both levels in `runs/signoff.csv` (`signoff run signoff/LEVEL.toml --record`,
-runs r19 and r20). Every miss of those runs stands in `signoff/pending`
-with its figure. The partition's run of r19 reads the current pending
-file. The top's first run of r20 said FAIL on the pending rows of
-routing, LVS shorts and DRC, under which nothing failed any more; those
-rows are removed. Its second run, with the partition's own run beside it
-and the `--record` flag, says OPEN (no check fails; slack, clocks,
-electrical, IR drop and levels are open under their pending rows). The
-rows without a colon are our own checks.
+runs r39 and r41). Every miss of those runs stands in `signoff/pending`
+with its figure and cause. The partition's second run of r39 reads the
+current pending file and says OPEN. The top's run of r41 said FAIL on
+routing, DRC, LVS and parasitics, whose rows were added after it; it has
+not been run again with them. The rows without a colon are our own checks.
 Figures that rest on the fakeram SRAM views are estimates, since those views
 have a typical corner only.
 
@@ -309,7 +306,12 @@ r19 and r20 (the same slacks, markers and drops), built there at 4 and 10
 threads. Of its 19 steps 17 passed; flat timing failed on the insertion delay, skew, setup and hold misses that stand in `signoff/pending`, and the hold-buffer check on its bad input passed where it should fail (swapping r19's 389 hold buffers to BUFx24 gives 5.4%), so that bad input now adds three more such cells for each (18.6%, seen to fail on r23's partition). The two steps of the top's IR check with the partitions'
 current spread came after that commit; they took 83 and 97 seconds on r23's layout (VDD 0.671%, VSS 0.810%).
 Earlier attempts ran by parts over several sessions (run r18 at commit
-273e86a, resumed twice).
+273e86a, resumed twice). Runs r39 and r41, the layouts of the current RTL,
+ran the same steps by parts in one session on a machine without other
+load: the partition to its views in 45 minutes at 6 threads, the top to
+GDS in 2 hours 2 minutes at 8 threads, the top's sign-off run in 31
+minutes at 10 jobs and the partition's in 14 minutes at 4, and our own
+checks beside them (runs/r41_walk_change_layout.rst).
 
 `make views` writes the views of both levels from their final databases into
 `build/views/LEVEL/`, and `make signoff` runs it once both levels are at GDS.
