@@ -287,8 +287,9 @@ partition's 3 (`CI_TOP_JOBS`, `CI_PARTITION_JOBS`), and the flow takes
 (1,032 s, commit e940b65), 24 of 24 steps, beside other runs at a load of about
 21 on 15 cores, and 15 minutes (896 s, commit a84b170, with the partition's
 SRAM input registers and the top's tree by column) beside one partition route
-at 6 threads. The same checks one after another took 47 minutes at commit
-d277b6f (run record `runs/ci_parallel.rst`).
+at 6 threads. On a machine without other load it took 8 minutes (480 s,
+commit 20395f0), 24 of 24 steps. The same checks one after another took 47
+minutes at commit d277b6f (run record `runs/ci_parallel.rst`).
 
 `make signoff` builds both levels to GDS, writes the partition views from its
 routed database, runs `signoff` on both levels and then our own checks: scan
