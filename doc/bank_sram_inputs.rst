@@ -458,8 +458,8 @@ Nothing changes at the partition ports in the interface's terms. Responses
 keep their order, contents, status and latency, and credits keep their
 rule. The exact cycles of intake stalls under a full buffer can differ from
 today, because the choice now looks at the next B0 instead of the present
-B0 and B1. The workload figure of the sign-off bench (1,313 screens per
-1,000 cycles at 12 contexts) must therefore be measured again.
+B0 and B1. The design plan (section Screen round trip and throughput)
+gives the sign-off bench's workload figures as measured with this change.
 
 
 Worked cases

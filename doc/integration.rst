@@ -261,8 +261,11 @@ synchronized core reset reaches each partition through a flop of its own
 (``bank_reset_n``), so the banks leave reset two ``clk`` cycles after the
 top. In run r23 synthesis had merged those eight flops into one at (322.7,
 158.8) um, up to 285 um from the bank pins that it drives. The RTL now keeps
-them apart, so that each can be placed at its bank, but no layout has been
-built with them yet.
+them apart, so that each can be placed at its bank. In run r41 five of the
+eight stand within 26 um of their bank's ``rst_n`` pin, and
+``bank_reset_n[3]``, ``[5]`` and ``[7]`` stand 304, 184 and 80 um from
+theirs (Manhattan distance from the flop's origin to the pin); the flow
+gives these flops no placement of their own.
 
 With ``scan_mode`` at 1 both synchronizers are bypassed.
 

@@ -243,11 +243,24 @@ AHB-Lite
      - Read data. Driven from a flop.
 
 Local registers answer with no wait state. A remote register holds
-``ahb_hreadyout`` low in the data phase until the ``clk`` side has answered,
-which takes about 7 ``hclk`` cycles for a rate or error-bit access and about
-10 for a bank operation without contention. There is no fixed upper bound,
-because a bank operation waits for round-robin arbitration and bank credits.
-An ERROR is the usual two-cycle response, and it may follow wait states.
+``ahb_hreadyout`` low in the data phase until the ``clk`` side has answered.
+Counted from the edge that ends the address phase to the edge at which
+``ahb_hreadyout`` is sampled high, at 250 MHz ``hclk`` and 850 MHz ``clk``:
+
+- a rate or error-bit access has a data phase of more than 5 ``hclk`` and
+  3 ``clk`` cycles and of at most 6 ``hclk`` and 4 ``clk`` cycles, that is
+  6 or 7 ``hclk`` cycles;
+- a bank operation without contention (its request wins arbitration at
+  once, and its bank has credit and nothing queued ahead of it) runs 7
+  ``clk`` cycles longer in the core: more than 5 ``hclk`` and 10 ``clk``
+  cycles and at most 6 ``hclk`` and 11 ``clk`` cycles, that is 8 or 9
+  ``hclk`` cycles. With contention there is no fixed upper bound, because a
+  bank operation waits for round-robin arbitration and bank credits.
+
+These bounds, and those of ``STATUS[0]`` below, count two edges for each
+synchronizer. A synchronizer whose input changes close to its clock edge
+may take one edge more. An ERROR is the usual two-cycle response, and it
+may follow wait states.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -259,7 +272,8 @@ An ERROR is the usual two-cycle response, and it may follow wait states.
      - OKAY, no wait state
    * - Write to a read-only register
      - OKAY, ignored
-   * - ``ahb_hsize`` other than 32 bits
+   * - ``ahb_hsize`` other than 32 bits, at any address, local registers and
+       unmapped addresses included
      - ERROR, no effect
    * - Remote register, core out of reset
      - OKAY after wait states
@@ -467,9 +481,10 @@ ERROR leaves all three unchanged. A bank operation
 with an uncorrectable error still completes with OKAY on the bus.
 
 ``STATUS[0]`` rises within 3 ``clk`` and 3 ``hclk`` cycles after ``rst_n``
-falls. It falls about as long after the core leaves reset, and later if a
-remote access was pending across the core reset, until the ``clk`` side has
-seen the request withdrawn.
+falls. With no remote access pending, it falls within 3 ``clk`` and 3
+``hclk`` cycles after ``rst_n`` rises. A remote access that was pending
+across the core reset keeps it at 1 until the ``clk`` side has seen the
+request withdrawn.
 
 
 Partition ports
@@ -695,10 +710,13 @@ A bus reset against a pending command
 Both resets
    ``rst_n`` and ``hresetn`` may overlap in any way and be released in
    either order, and each side then behaves as under its own reset (section
-   Accesses during and after reset). The staging registers keep their
-   values through both. The sequence bit of the handshake is cleared only
-   while the bus is in reset and ``STATUS[0]`` is set, so the first command
-   after both resets is matched with its own acknowledge. A remote access
+   Accesses during and after reset). At power-up they need not overlap
+   either. The staging registers keep their values through both. The
+   sequence bit of the handshake is cleared only while the bus is in reset
+   and ``STATUS[0]`` is set, and may otherwise start at either value; since
+   the ``clk`` side echoes the sequence bit that each request carries, the
+   first command after both resets is matched with its own acknowledge
+   either way. A remote access
    is served only once the bus is out of reset and ``STATUS[0]`` has
    fallen.
 

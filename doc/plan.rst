@@ -571,6 +571,8 @@ they are atomic against them. Their response fields are given below.
      - none
      - 0. Nothing changes.
 
+Bits of the response data outside the listed fields are 0.
+
 Every response carries ``rsp_status``, which describes the whole 128-bit
 word.
 
@@ -923,10 +925,12 @@ Both together
 ~~~~~~~~~~~~~
 
 Both sides are reset as above, in any overlap and either release order.
-The sequence bit is cleared only while both are in reset (the bus in reset
-while the core-in-reset status is set), so it has a known value after
-power-up. The staging registers have no reset value and must be
-written before the first command.
+At power-up too the two resets need not overlap. The sequence bit is
+cleared only while both are in reset (the bus in reset while the
+core-in-reset status is set), so after resets applied apart it may start
+at either value. That does no harm, because the ``clk`` side answers with
+the sequence bit that the request carries. The staging registers have no
+reset value and must be written before the first command.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -1750,8 +1754,9 @@ Changes after the freeze:
   ``[7]``, with 44,723 cells in all against 44,631 (the mapping moved
   slightly). The bench passes (``signoff run --only lock,design,bench``,
   16 of 16 items), and so do the ``rtl`` check on that synthesized
-  netlist (6 of 6 items) and ``make x-after-reset``. No layout has been
-  built from it yet.
+  netlist (6 of 6 items) and ``make x-after-reset``. Runs r37 and r41
+  laid the top out with it; the integration notes (section Resets) give
+  where run r41 placed the eight flops.
 - ``credit_bank``: SRAM input registers in the logic columns
   (``bank_sram_column``), with the read select split between the columns
   and the band, as the note Credit bank SRAM input registers gives it with
@@ -1763,21 +1768,16 @@ Changes after the freeze:
   (r23: -272.4 ps at SS into ``wd_in[0]`` of S2, five worst paths all on
   SRAM inputs), and the router's last markers stood at S2's pin edge. The
   bank's responses, credits and latencies at its ports do not change.
-- ``walk_context``: the next walk no longer waits for the ended walk's
-  records. A walk that ended by its END held the next one back until its
-  last RESULT, any CREDIT behind it, its last FILL and then its DONE had
-  passed one at a time through the context's record registers, since the
-  DONE read the current order slot. The next walk's first request came 6 to
-  20 cycles after the ended walk's last response, and walks that all end by
-  END after 8 quotes reached 1234 screens per 1000 cycles at 12 contexts
-  (``test=workload_end``, seed 1, RTL of commit 4bb1858), below the 1275
-  that the goal gives for 12 contexts. Fill records now name a copy of the
-  order of their own, the remaining quantity of a walk that ends by END is
-  kept for its DONE, and the next order moves up as the walk ends. The round
-  trip inside a walk is unchanged. Per context the change adds 39 flops, 2
-  state flops and 3 clock gates. A generic Yosys synthesis of
-  ``walk_context`` alone (not the flow's) gives 1,884 cells against 1,824,
-  and the top has not been synthesized again.
+- ``walk_context``: the next walk does not wait for the ended walk's
+  records. Fill records name a copy of the order of their own, the
+  remaining quantity of a walk that ends by END is kept for its DONE, and
+  the next order moves up as the walk ends, so the ended walk's last FILL
+  and DONE drain while the next walk runs. The round trip inside a walk is
+  unchanged; section Screen round trip and throughput gives the workload
+  figures. Per context the change adds 39 flops, 2 state flops and 3 clock
+  gates. The flow synthesizes the top to 44,888 cells at 12 contexts (run
+  r41), against 44,723 before the change, and runs r37 and r41 laid the
+  top out with it.
 
 Before the change of ``credit_bank``, the runs on this RTL were taken to
 call for no change of logic, because their misses lie in wiring and clock
