@@ -130,13 +130,16 @@ puts "clock: root at ([expr {double($root_x) / $dbu}], [expr {double($root_y) / 
 
 # TRUNK ROUTING
 # The trunk nets are routed alone, ahead of the other clock nets, on M6 and M7
-# at twice the width and spacing (clock_first.tcl, CLOCK_TRUNK_LAYERS). Routed
-# with the other clock nets on M4 to M7, the trunk ran along the spine on M4
-# and M5, and after detailed routing the partition pins came up to 40 ps
-# later than at global route and 35 ps apart (run r29). With the signals held back
-# the router has no reason to drop the rule, as it did in the crowded spine
-# (run r7).
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# at three times the width and twice the spacing (clock_first.tcl,
+# CLOCK_TRUNK_LAYERS), and the detailed route keeps their wires as they are.
+# Routed with the other clock nets on M4 to M7, the trunk ran along the spine
+# on M4 and M5, and after detailed routing the partition pins came up to 40 ps
+# later than at global route and 35 ps apart (run r29). With the signals held
+# back the router has no reason to drop the rule, as it did in the crowded
+# spine (run r7). The deck forbids an M6 or M7 width that is an even multiple
+# of the minimum (M6.W.3, M7.W.3): twice the width left 10 markers on the
+# trunk in run r41.
+create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M6:M7 *2}
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
   odb::dbBoolProperty_create [$block findNet $name] clock_trunk 1
