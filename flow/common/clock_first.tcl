@@ -13,12 +13,16 @@
 #
 # Before the detailed route, the copies are removed and the clock nets are
 # ordinary nets again, with the wires and guides of their own route, which
-# the detailed router takes as routed. The wires of nets marked clock_trunk
-# are written again as FIXED, which the detailed router does not change: in
-# run r41 it had taken 70 um of the top's root net out of the spine's
-# centre while it cleared markers nearby, and not put it back, which left
-# the net open between the clock gate taps (sign-off LVS, routing and
-# parasitics), although its own count was 0 markers.
+# the detailed router takes as routed. Nets marked clock_trunk stay special,
+# with their copies, through the detailed route, which routes the signals
+# around the copies and leaves the trunk alone; sourced again after it (the
+# top's POST_DETAIL_ROUTE_TCL), this file removes the copies and makes them
+# ordinary nets with their own wires. Given to the router as routed, the
+# trunk lost 70 um of the top's root net at the spine's centre while the
+# router cleared markers nearby, which left the net open between the clock
+# gate taps (run r41); given as FIXED, it was read at the layer's width
+# instead of the rule's three times, and signals came within the LEF's
+# spacing of it at 205 places and shorted it once (run r42).
 #
 # The flow's pin_access of the global-route step is skipped: run with the
 # clock nets special, it stopped in odb::dbITerm::setAccessPoint (signal 11).
@@ -185,125 +189,10 @@ proc clock_first_copy {net} {
   return $counts
 }
 
-# The net's wire written again with every path FIXED: the same paths,
-# points, vias, patches, rules, junctions and terms. Returns the number of
-# entries written.
-proc clock_first_fix_wire {net} {
-  set wire [$net getWire]
-  # The decoder gives a patch without its box, so the boxes are read from the
-  # wire's own data, as in clock_first_copy.
-  set patches {}
-  set size [$wire length]
-  for {set index 0} {$index < $size} {incr index} {
-    if {([$wire getOpcode $index] & 0x1f) == 14} {
-      lappend patches [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
-        [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
-      incr index 3
-    }
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set records {}
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    set id [$decoder getJunctionId]
-    switch -- $opcode \
-      $odb::dbWireDecoder_PATH {
-        lappend records [list PATH [$decoder getLayer] NULL]
-      } \
-      $odb::dbWireDecoder_JUNCTION {
-        lappend records [list JUNCTION [$decoder getJunctionValue] NULL]
-      } \
-      $odb::dbWireDecoder_SHORT {
-        lappend records [list SHORT [$decoder getJunctionValue] [$decoder getLayer] NULL]
-      } \
-      $odb::dbWireDecoder_RULE {
-        lset records end end [$decoder getRule]
-      } \
-      $odb::dbWireDecoder_POINT {
-        lappend records [list POINT $id {*}[$decoder getPoint]]
-      } \
-      $odb::dbWireDecoder_POINT_EXT {
-        lappend records [list POINT_EXT $id {*}[$decoder getPoint_ext]]
-      } \
-      $odb::dbWireDecoder_TECH_VIA {
-        lappend records [list TECH_VIA $id [$decoder getTechVia]]
-      } \
-      $odb::dbWireDecoder_VIA {
-        lappend records [list VIA $id [$decoder getVia]]
-      } \
-      $odb::dbWireDecoder_RECT {
-        lappend records [list RECT {*}[lindex $patches 0]]
-        set patches [lrange $patches 1 end]
-      } \
-      $odb::dbWireDecoder_ITERM {
-        lappend records [list ITERM [$decoder getITerm]]
-      } \
-      $odb::dbWireDecoder_BTERM {
-        lappend records [list BTERM [$decoder getBTerm]]
-      } \
-      default {
-        error "clock_first: wire op $opcode of [$net getName] not handled"
-      }
-  }
-  if {[llength $patches]} {
-    error "clock_first: [llength $patches] RECT entries without a patch on [$net getName]"
-  }
-  odb::dbWire_destroy $wire
-  set wire [odb::dbWire_create $net]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  set ids [dict create]
-  foreach record $records {
-    set rest [lassign $record kind]
-    switch -- $kind {
-      PATH {
-        lassign $rest layer rule
-        if {$rule eq "NULL"} { $encoder newPath $layer FIXED } else { $encoder newPath $layer FIXED $rule }
-      }
-      JUNCTION {
-        lassign $rest old rule
-        set jct [dict get $ids $old]
-        if {$rule eq "NULL"} { $encoder newPath $jct FIXED } else { $encoder newPath $jct FIXED $rule }
-      }
-      SHORT {
-        lassign $rest old layer rule
-        set jct [dict get $ids $old]
-        if {$rule eq "NULL"} { $encoder newPathShort $jct $layer FIXED } else { $encoder newPathShort $jct $layer FIXED $rule }
-      }
-      POINT {
-        lassign $rest old x y
-        dict set ids $old [$encoder addPoint $x $y]
-      }
-      POINT_EXT {
-        lassign $rest old x y ext
-        dict set ids $old [$encoder addPoint $x $y $ext]
-      }
-      TECH_VIA {
-        lassign $rest old via
-        dict set ids $old [$encoder addTechVia $via]
-      }
-      VIA {
-        lassign $rest old via
-        dict set ids $old [$encoder addVia $via]
-      }
-      RECT {
-        lassign $rest x1 y1 x2 y2
-        $encoder addRect $x1 $y1 $x2 $y2
-      }
-      ITERM { $encoder addITerm [lindex $rest 0] }
-      BTERM { $encoder addBTerm [lindex $rest 0] }
-    }
-  }
-  $encoder end
-  return [llength $records]
-}
-
-# A database whose clock nets carry the property has been through the first
-# part.
+# A database whose clock nets carry the property clock_first has been
+# through the first part. The second part sets ::clock_first_restored, which
+# the same session finds when the file is sourced again after the detailed
+# route; trunk nets held special carry clock_first_trunk until then.
 set clock_first_routed 0
 foreach net [$block getNets] {
   if {[odb::dbBoolProperty_find $net clock_first] ne "NULL"} {
@@ -312,7 +201,29 @@ foreach net [$block getNets] {
   }
 }
 
-if {!$clock_first_routed} {
+# Copies removed from the trunk nets, which become ordinary nets again.
+proc clock_first_release_trunk {net} {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  odb::dbProperty_destroy [odb::dbBoolProperty_find $net clock_first_trunk]
+}
+
+if {[info exists ::clock_first_restored]} {
+  set released 0
+  foreach net [$block getNets] {
+    if {[odb::dbBoolProperty_find $net clock_first_trunk] eq "NULL"} {
+      continue
+    }
+    clock_first_release_trunk $net
+    if {[$net getWire] eq "NULL"} {
+      error "clock_first: trunk net [$net getName] has no wire after the detailed route"
+    }
+    incr released
+  }
+  puts "clock_first: $released trunk nets are ordinary nets again, with their own wires"
+} elseif {!$clock_first_routed} {
   set clocks {}
   set signals {}
   foreach net [$block getNets] {
@@ -436,16 +347,22 @@ if {!$clock_first_routed} {
   set tech [[ord::get_db] getTech]
   set restored 0
   set guided 0
+  set trunks_held 0
   foreach net [$block getNets] {
     if {[odb::dbBoolProperty_find $net clock_first] eq "NULL"} {
+      continue
+    }
+    odb::dbProperty_destroy [odb::dbBoolProperty_find $net clock_first]
+    $net clearGuides
+    if {[odb::dbBoolProperty_find $net clock_trunk] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbBoolProperty_create $net clock_first_trunk 1
+      incr trunks_held
       continue
     }
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
-    $net clearGuides
-    odb::dbProperty_destroy [odb::dbBoolProperty_find $net clock_first]
     incr restored
   }
   # A held cell that the repair resized no longer matches its clock wires:
@@ -472,6 +389,11 @@ if {!$clock_first_routed} {
   }
   dict for {name net} $rewired {
     odb::dbWire_destroy [$net getWire]
+    if {[odb::dbBoolProperty_find $net clock_first_trunk] ne "NULL"} {
+      clock_first_release_trunk $net
+      incr trunks_held -1
+      incr restored
+    }
   }
   puts "clock_first: $released cells on clock nets placed again;\
     [dict size $rewired] clock nets left to the detailed route for cells that changed"
@@ -482,16 +404,10 @@ if {!$clock_first_routed} {
   }
   close $guides
   set guided [clock_first_add_guides $block $rows]
-  puts "clock_first: $restored clock nets are ordinary nets again, with $guided guides"
-  set fixed 0
-  foreach net [$block getNets] {
-    if {[odb::dbBoolProperty_find $net clock_trunk] ne "NULL" && [$net getWire] ne "NULL"} {
-      clock_first_fix_wire $net
-      incr fixed
-    }
-  }
-  puts "clock_first: the wires of $fixed trunk nets are FIXED for the detailed route"
+  puts "clock_first: $restored clock nets are ordinary nets again, with $guided guides;\
+    $trunks_held trunk nets stay special through the detailed route"
   if {!$restored} {
     error "clock_first: no clock net carries the property clock_first"
   }
+  set ::clock_first_restored 1
 }

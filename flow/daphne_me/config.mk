@@ -87,6 +87,8 @@ export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/report_clock.tcl
 # sources clock_first.tcl.
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(COMMON_DIR)/clock_first.tcl
+# The trunk nets stay special through the detailed route (clock_first.tcl).
+export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/clock_first.tcl
 export CLOCK_ROUTE_END_ITERATION = 20
 
 # DETAILED ROUTE AND FINISH
