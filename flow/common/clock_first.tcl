@@ -404,6 +404,15 @@ if {[info exists ::clock_first_restored]} {
   }
   close $guides
   set guided [clock_first_add_guides $block $rows]
+  # The global router's guide reader stops on a special net with guides
+  # (signal 11 in GlobalRouter::mergeSegments), so the held trunk nets,
+  # which need none, lose theirs.
+  foreach net [$block getNets] {
+    if {[odb::dbBoolProperty_find $net clock_first_trunk] ne "NULL"} {
+      incr guided -[llength [$net getGuides]]
+      $net clearGuides
+    }
+  }
   puts "clock_first: $restored clock nets are ordinary nets again, with $guided guides;\
     $trunks_held trunk nets stay special through the detailed route"
   if {!$restored} {
