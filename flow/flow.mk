@@ -110,7 +110,7 @@ route-%: cts-%
 # The stamp 6_final.eco keeps a resumed make signoff from running the ECO
 # again: its new 6_final.odb would rewrite the partition's views, and the
 # top would start again from synthesis.
-ECO_SCRIPTS := $(addprefix flow/common/,eco.tcl eco_timing.tcl eco_report.tcl)
+ECO_SCRIPTS := $(addprefix flow/common/,eco.tcl eco_timing.tcl eco_report.tcl clock_leaves.tcl)
 eco-%:
 	$(MAKE) --no-print-directory $(call flow_results,$*)/6_final.eco
 

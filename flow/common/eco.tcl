@@ -89,6 +89,17 @@ est::set_parasitics_src placement
 
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 
+# CLOCK LEAVES
+# With CLOCK_LEAF_REACH (um) set, leaf buffers of the tree that stand further
+# than that outside the box of their registers go among them
+# (clock_leaves.tcl); as moved cells they are legalized and their nets
+# routed again below.
+if {[info exists ::env(CLOCK_LEAF_REACH)] && $::env(CLOCK_LEAF_REACH) ne ""} {
+  source [file join [file dirname [info script]] clock_leaves.tcl]
+  set leaves [clock_leaves_to_sinks $block $::env(CLOCK_LEAF_REACH)]
+  puts "eco: [llength $leaves] clock leaf buffers put among their registers: [join $leaves {, }]"
+}
+
 # The top's tree marks its clock drivers dont_touch, clock gates among them,
 # and the resizer then refuses a buffer in front of a gate's enable (RSZ-3006,
 # run r22). They are freed for the repair, and any that it resized takes its
@@ -273,7 +284,15 @@ puts "eco: $restored wires restored, $unrouted nets without wires"
 # An unchanged pin can lack an access point once the router rips up its net
 # (DRT-1231, run r14), and the router can end with markers among wires that
 # it did not lay itself. In either case the nets named lose their wires and
-# the route starts again, up to ECO_ROUTE_ATTEMPTS times.
+# the route starts again, up to ECO_ROUTE_ATTEMPTS times. A marker of the
+# same type, sources, box and layer as one that the flow's route left is
+# not the ECO's: it is counted and reported, and it stays as the flow left
+# it (the partition's M4 short at S2's pin edge, run r39, came back in every
+# attempt). Any other marker fails the ECO.
+set flow_markers {}
+if {[file readable $report]} {
+  set flow_markers [eco_marker_keys $report]
+}
 set drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
 set route_args [list -output_drc $drc_report \
   -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1 -drc_report_iter_step 5 \
@@ -318,14 +337,22 @@ while {1} {
     }
     continue
   }
-  set markers [eco_markers $drc_report]
-  puts "eco: attempt $attempts of the detailed route ended with $markers markers"
+  set new_markers {}
+  set flow_left 0
+  foreach key [eco_marker_keys $drc_report] {
+    if {$key in $flow_markers} {
+      incr flow_left
+    } else {
+      lappend new_markers $key
+    }
+  }
+  set markers [llength $new_markers]
+  puts "eco: attempt $attempts of the detailed route ended with [eco_markers $drc_report] markers in\
+    its report: $markers new, $flow_left as the flow's route left them"
   if {!$markers || $attempts >= $::env(ECO_ROUTE_ATTEMPTS)} {
     break
   }
-  set stream [open $drc_report]
-  set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
-  close $stream
+  set names [lsort -unique [regexp -all -inline {net:\S+} [join [lmap key $new_markers {lindex $key 1}]]]]
   foreach name $names {
     set net [$block findNet [string range $name 4 end]]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -339,7 +366,11 @@ if {![design_is_routed]} {
 }
 if {$markers} {
   write_db $::env(RESULTS_DIR)/5_route_eco_markers.odb
-  error "eco: $markers router markers left after $attempts attempts (database in 5_route_eco_markers.odb)"
+  error "eco: $markers new router markers left after $attempts attempts (database in 5_route_eco_markers.odb)"
+}
+if {$flow_left} {
+  puts "eco: $flow_left router markers left as the flow's route left them, of its\
+    [join [lmap key $flow_markers {concat [lindex $key 0] [lindex $key 1] [lindex $key 2]}] {; }]"
 }
 
 # ANTENNAS, FILL AND SUPPLIES

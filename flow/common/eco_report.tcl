@@ -36,3 +36,30 @@ proc eco_markers {file} {
   close $stream
   return $count
 }
+
+# The markers of a router report as keys of type, sources, box and layer,
+# one for each distinct marker (the router can list one twice).
+proc eco_marker_keys {file} {
+  if {![file readable $file]} {
+    error "eco: router report $file is missing"
+  }
+  set stream [open $file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set keys {}
+  set count 0
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {![regexp {^violation type: (.*)$} $line - type]} {
+      continue
+    }
+    incr count
+    set sources [lindex $lines [expr {$index + 1}]]
+    set box [lindex $lines [expr {$index + 2}]]
+    if {![regexp {^\s*srcs: (.*)$} $sources - names] || ![regexp {^\s*bbox = (.*)$} $box - where]} {
+      error "eco: marker $count of $file has no sources or box"
+    }
+    dict set keys [list $type [lsort $names] $where] 1
+  }
+  return [dict keys $keys]
+}
