@@ -99,9 +99,6 @@ export ECO_SETUP_SEQUENCE = vt_swap
 # The top of column 2 at S2's pin edge, where the router's markers lie
 # (runs r19, r21, r33).
 export ECO_FROZEN_AREA = 80 80 100 100
-# Clock leaf buffers over 20 um outside the box of their registers go among
-# them in the route ECO (clock_leaves.tcl).
-export CLOCK_LEAF_REACH = 20
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
