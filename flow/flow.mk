@@ -106,7 +106,9 @@ route-%: cts-%
 # 6_final.* of the level are the ECO's and every reader of them (views, top,
 # sign-off, checks) takes them as they are named. It reads 5_route.odb and
 # its own extraction of it (5_route.spef), which it never writes, and it
-# fails on a router marker.
+# fails on a router marker other than those that the flow's route left at
+# the same place (eco.tcl). CLOCK_LEAF_REACH (um), when set, also puts clock
+# leaf buffers standing that far outside their registers among them.
 # The stamp 6_final.eco keeps a resumed make signoff from running the ECO
 # again: its new 6_final.odb would rewrite the partition's views, and the
 # top would start again from synthesis.
