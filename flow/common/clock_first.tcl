@@ -17,7 +17,9 @@
 # with their copies, through the detailed route, which routes the signals
 # around the copies and leaves the trunk alone; sourced again after it (the
 # top's POST_DETAIL_ROUTE_TCL), this file removes the copies and makes them
-# ordinary nets with their own wires. Given to the router as routed, the
+# ordinary nets with their own wires, which it keeps aside meanwhile, since
+# the router destroys the wires of the nets that it holds special (run r48's
+# first route). Given to the router as routed, the
 # trunk lost 70 um of the top's root net at the spine's centre while the
 # router cleared markers nearby, which left the net open between the clock
 # gate taps (run r41); given as FIXED, it was read at the layer's width
@@ -189,6 +191,130 @@ proc clock_first_copy {net} {
   return $counts
 }
 
+# A net's wire as a list of entries (paths, points, vias, patches, rules,
+# junctions and terms), and the wire written again from that list, with
+# every path ROUTED. The detailed router destroys the wires of the nets that
+# it holds special, so the trunk's are kept this way across it.
+proc clock_first_wire_records {net} {
+  set wire [$net getWire]
+  # The decoder gives a patch without its box, so the boxes are read from the
+  # wire's own data, as in clock_first_copy.
+  set patches {}
+  set size [$wire length]
+  for {set index 0} {$index < $size} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} {
+      lappend patches [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+        [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+      incr index 3
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set records {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    set id [$decoder getJunctionId]
+    switch -- $opcode \
+      $odb::dbWireDecoder_PATH {
+        lappend records [list PATH [$decoder getLayer] NULL]
+      } \
+      $odb::dbWireDecoder_JUNCTION {
+        lappend records [list JUNCTION [$decoder getJunctionValue] NULL]
+      } \
+      $odb::dbWireDecoder_SHORT {
+        lappend records [list SHORT [$decoder getJunctionValue] [$decoder getLayer] NULL]
+      } \
+      $odb::dbWireDecoder_RULE {
+        lset records end end [$decoder getRule]
+      } \
+      $odb::dbWireDecoder_POINT {
+        lappend records [list POINT $id {*}[$decoder getPoint]]
+      } \
+      $odb::dbWireDecoder_POINT_EXT {
+        lappend records [list POINT_EXT $id {*}[$decoder getPoint_ext]]
+      } \
+      $odb::dbWireDecoder_TECH_VIA {
+        lappend records [list TECH_VIA $id [$decoder getTechVia]]
+      } \
+      $odb::dbWireDecoder_VIA {
+        lappend records [list VIA $id [$decoder getVia]]
+      } \
+      $odb::dbWireDecoder_RECT {
+        lappend records [list RECT {*}[lindex $patches 0]]
+        set patches [lrange $patches 1 end]
+      } \
+      $odb::dbWireDecoder_ITERM {
+        lappend records [list ITERM [$decoder getITerm]]
+      } \
+      $odb::dbWireDecoder_BTERM {
+        lappend records [list BTERM [$decoder getBTerm]]
+      } \
+      default {
+        error "clock_first: wire op $opcode of [$net getName] not handled"
+      }
+  }
+  if {[llength $patches]} {
+    error "clock_first: [llength $patches] RECT entries without a patch on [$net getName]"
+  }
+  return $records
+}
+
+proc clock_first_wire_write {net records} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set ids [dict create]
+  foreach record $records {
+    set rest [lassign $record kind]
+    switch -- $kind {
+      PATH {
+        lassign $rest layer rule
+        if {$rule eq "NULL"} { $encoder newPath $layer ROUTED } else { $encoder newPath $layer ROUTED $rule }
+      }
+      JUNCTION {
+        lassign $rest old rule
+        set jct [dict get $ids $old]
+        if {$rule eq "NULL"} { $encoder newPath $jct ROUTED } else { $encoder newPath $jct ROUTED $rule }
+      }
+      SHORT {
+        lassign $rest old layer rule
+        set jct [dict get $ids $old]
+        if {$rule eq "NULL"} { $encoder newPathShort $jct $layer ROUTED } else { $encoder newPathShort $jct $layer ROUTED $rule }
+      }
+      POINT {
+        lassign $rest old x y
+        dict set ids $old [$encoder addPoint $x $y]
+      }
+      POINT_EXT {
+        lassign $rest old x y ext
+        dict set ids $old [$encoder addPoint $x $y $ext]
+      }
+      TECH_VIA {
+        lassign $rest old via
+        dict set ids $old [$encoder addTechVia $via]
+      }
+      VIA {
+        lassign $rest old via
+        dict set ids $old [$encoder addVia $via]
+      }
+      RECT {
+        lassign $rest x1 y1 x2 y2
+        $encoder addRect $x1 $y1 $x2 $y2
+      }
+      ITERM { $encoder addITerm [lindex $rest 0] }
+      BTERM { $encoder addBTerm [lindex $rest 0] }
+    }
+  }
+  $encoder end
+  return [llength $records]
+}
+
 # A database whose clock nets carry the property clock_first has been
 # through the first part. The second part sets ::clock_first_restored, which
 # the same session finds when the file is sourced again after the detailed
@@ -217,9 +343,10 @@ if {[info exists ::clock_first_restored]} {
       continue
     }
     clock_first_release_trunk $net
-    if {[$net getWire] eq "NULL"} {
-      error "clock_first: trunk net [$net getName] has no wire after the detailed route"
+    if {![dict exists $::clock_first_trunk_wires [$net getName]]} {
+      error "clock_first: trunk net [$net getName] was held without its wire"
     }
+    clock_first_wire_write $net [dict get $::clock_first_trunk_wires [$net getName]]
     incr released
   }
   puts "clock_first: $released trunk nets are ordinary nets again, with their own wires"
@@ -348,6 +475,7 @@ if {[info exists ::clock_first_restored]} {
   set restored 0
   set guided 0
   set trunks_held 0
+  set ::clock_first_trunk_wires [dict create]
   foreach net [$block getNets] {
     if {[odb::dbBoolProperty_find $net clock_first] eq "NULL"} {
       continue
@@ -356,6 +484,7 @@ if {[info exists ::clock_first_restored]} {
     $net clearGuides
     if {[odb::dbBoolProperty_find $net clock_trunk] ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbBoolProperty_create $net clock_first_trunk 1
+      dict set ::clock_first_trunk_wires [$net getName] [clock_first_wire_records $net]
       incr trunks_held
       continue
     }

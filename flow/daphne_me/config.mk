@@ -92,10 +92,13 @@ export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/clock_first.tcl
 export CLOCK_ROUTE_END_ITERATION = 20
 
 # DETAILED ROUTE AND FINISH
-# Detailed routing stops after iteration 12. With the clock routed first,
+# Detailed routing stops after iteration 20 (12 up to run r48). With the
+# clock routed first,
 # iteration 3 left 4,201 markers (run r12 without it: 11,341) and iteration
 # 12 left 171, in 2 hours 22 minutes at 12 threads (run r15).
-export DETAILED_ROUTE_END_ITERATION ?= 12
+# Run r48 ended its 12th iteration with 3 markers (13, 13, 5, 3, 3 from the
+# 8th), away from the trunk.
+export DETAILED_ROUTE_END_ITERATION ?= 20
 export ECO_ROUTE_END_ITERATION ?= 20
 export ECO_ROUTE_ATTEMPTS ?= 3
 export ADDITIONAL_GDS = $(PARTITION)/6_final.gds
