@@ -550,6 +550,72 @@ placement timing uses). Area is standard cells and taps.
      - 0 after 9 iterations (router's count); sign-off: clock root net open, 6 M6 markers and 10 deck markers on the clock trunk
      - 44,888 (synthesis)
      - 9,129 final
+   * - r42
+     - daphne_me
+     - 12
+     - r41's placement, clock trunk at three times its width and FIXED for the detailed route (a5d058a, 8 threads), to GDS, sign-off and own checks
+     - -430.1 (SS, sign-off), -62.9 (TT)
+     - -177.4
+     - -51.6 ps (FF)
+     - 68 after 15 extra rounds
+     - 0 after 11 iterations (router's count); sign-off: no open, 205 M6 spacing markers against the trunk and 1 LVS short (``clock_entry_net``), 2 M6.AUX.3 deck markers, no M6.W.3 or M7.W.3
+     - 44,888 (synthesis)
+     - 9,129 final
+   * - r43
+     - credit_bank
+     - n/a
+     - route ECO on r39's routed database (a9753f3, 6 threads): Vt-swap setup, hold and slew repair, 37 cells and 83 nets routed again; stopped in the third attempt
+     - -0.48 (SS, the repair's estimate; r39: -105.75)
+     - -0.0005
+     - +10.05 ps (FF, estimate)
+     - n/a
+     - 2 and then 4 markers listed after the first two attempts (router's count), new ones at S2's top edge
+     - 19,329 (synthesis)
+     - not written
+   * - r44
+     - credit_bank
+     - n/a
+     - as r43 with clock leaf buffers moved among their registers (85aa8da, ``CLOCK_LEAF_REACH = 20``); stopped in the third attempt
+     - -0.48 (SS, estimate)
+     - -0.0005
+     - +10.05 ps (FF, estimate)
+     - n/a
+     - 122 new markers after the second attempt, round the moved leaf in the band above S1
+     - as r43
+     - not written
+   * - r45
+     - credit_bank
+     - n/a
+     - as r43, markers that the flow's route left no longer failing it (d1adf50); fails
+     - -0.48 (SS, estimate)
+     - -0.0005
+     - +10.05 ps (FF, estimate)
+     - n/a
+     - 2 new markers after 3 attempts (M3 spacing at S2's top edge), 1 as the flow left it
+     - as r43
+     - not written
+   * - r47
+     - credit_bank
+     - n/a
+     - as r45 with the frozen area from S2's left edge (``ECO_FROZEN_AREA="68 80 100 100"``); fails
+     - -0.48 (SS, estimate)
+     - -0.0005
+     - +6.69 ps (FF, estimate)
+     - n/a
+     - 3 new markers after 3 attempts (M3 spacing at S2's top edge), 1 as the flow left it
+     - as r43
+     - not written
+   * - r48
+     - daphne_me
+     - 12
+     - r42 from its global route, the trunk held special through the detailed route (218aec3, 8 threads); stopped after the route, whose writer had destroyed the held nets' wires
+     - not judged
+     - not judged
+     - not judged
+     - as r42
+     - 3 after 12 iterations (router's count), none on the trunk
+     - as r42
+     - not written
 
 Records:
 
@@ -588,6 +654,8 @@ Records:
 * ``r38_credit_bank_band_route.rst``: why detailed routing stalled in the band above column 0 (r35, r37), and the band moves spread across each column's inner edge.
 * ``r40_credit_bank_band_or.rst``: the band's OR of the two column words kept as its own gate in synthesis, and the global route that did not clear.
 * ``r41_walk_change_layout.rst``: both levels laid out again after the walk change, the partition with the band spread (r37, r39, r41), with their sign-off runs.
+* ``r42_daphne_me_trunk.rst``: why r41's clock root net was open, and the top's trunk at three times its width, FIXED (r42) and then held special through the detailed route (r48, r49).
+* ``r43_credit_bank_route_eco.rst``: the partition's route ECO on r39, with leaf buffers moved, with only new markers failing it, and with a larger frozen area (r43, r44, r45, r47).
 * ``r29_daphne_me_clock_segments.rst``: the clock across both levels by the plan's segments on r23, and where the partitions' 136 ps of spread comes from.
 * ``r30_daphne_me_clock_tree.rst``: the top's tree rebuilt from r29's causes (runs r30, r31, r31b and trial r31c), judged at the tree step and at global route.
 * ``r32_credit_bank_route_eco.rst``: the route ECO as a flow stage on r23's partition, with every repair move.

@@ -104,9 +104,14 @@ have a typical corner only.
   -40.2 ps, from the input queue's count) and four on the write buffer
   (-9.2 ps). Keeping that OR as its own gate (run r40) placed the
   read select so that global routing did not clear, so it is not in the RTL.
-  The flow repairs setup and hold on global-route parasitics only; the
-  route ECO (`make eco-LEVEL`, outside `make signoff`; runs r32 to r34 ran it
-  at commit e3cfc45 on the earlier RTL) was not run on r39. 100 pins break the slew limit at the slow corner.
+  The flow repairs setup and hold on global-route parasitics only. The
+  route ECO (`make eco-LEVEL`, outside `make signoff`) was run four times
+  on r39 (runs r43 to r47): its Vt-swap repair takes setup to -0.48 ps and
+  the pins over the slew limit from 100 to 40 on its estimate, but its
+  route ends each time with new markers, M3 spacing against S2's
+  obstruction along S2's top edge on nets of the repair, where the flow's
+  own route leaves none; so no ECO database stands, and the figures here
+  are r39's. 100 pins break the slew limit at the slow corner.
 - The partition's detailed routing ends with 1 marker after 40 iterations
   (run r39), an M4 short between S2's obstruction and a net at S2's pin
   edge, where earlier runs left their last markers too. The band moves
@@ -117,7 +122,10 @@ have a typical corner only.
 - Clock slew in the partition reaches 74.2 ps at the typical corner on 10
   of its 2,968 clock pins, against 60 ps (run r39), the only check without
   a pending row before that run: the leaf buffer of column 0's data clock
-  stands 39 um and more from the 14 flops that it drives.
+  stands 39 um and more from the 14 flops that it drives. The route ECO
+  can put such leaf buffers among their registers (`CLOCK_LEAF_REACH`,
+  unset): at 20 um it moved that leaf and two others into the band, and
+  its route then ended with 122 new markers round them (run r44).
 - The partition's routing rests on one placement. The outline of 52.0%,
   8 sites narrower than r11's, moved 456 gates that join both SRAM pairs
   into the band (r11: 250), and global routing left 1,000 to 2,000
@@ -371,10 +379,13 @@ Other targets:
 - `make eco-LEVEL`: the route ECO on the level's routed database (slew,
   load, setup and hold repaired on extracted parasitics, only the changed
   nets routed again), which writes the level's `6_final` files and GDS in
-  place of the flow's and fails on a router marker (runs r32 to r34 at
-  commit e3cfc45, on the partition before its SRAM input registers). It is
-  outside `make signoff` and CI, and the layouts of runs r39 and r41 do not
-  use it.
+  place of the flow's and fails on a router marker other than those that
+  the flow's route left at the same place. With `CLOCK_LEAF_REACH` (um) it
+  also puts clock leaf buffers that stand that far outside their registers
+  among them. Runs r32 to r34 ran it on the partition before its SRAM
+  input registers, runs r43 to r47 on r39, none to a database without new
+  markers (runs/r43_credit_bank_route_eco.rst). It is outside `make
+  signoff` and CI, and no layout in the figures here uses it.
 - `make same-pair-seven`: the same-pair stream with seven writes waiting,
   which fails (a listed miss); run by `make signoff`.
 - `make throughput-sixteen`: both workload parts with the core built at 16
