@@ -1194,8 +1194,9 @@ Clocking
 buffer at the centre of the spine, 145 um away. An H-tree on M6 and M7 with
 three levels of equal branches (145 um, 72 um and 15 um) reaches the eight
 partition clock pins, so each pin is 232 um of wire from the root. The
-trunk is routed before every other net, on M6 and M7 at twice the width
-and spacing. The top registers are balanced to the partition flops and
+trunk is routed before every other net, on M6 and M7 at three times the
+width and twice the spacing, and is held apart while the signals are
+routed in detail. The top registers are balanced to the partition flops and
 hang on the column of the H-tree nearest them, so that no top tree spans
 more than one column pitch: the ungated flops on a tap beside the
 column's leaf buffer, and the clock gates, each placed among its own

@@ -616,6 +616,17 @@ placement timing uses). Area is standard cells and taps.
      - 3 after 12 iterations (router's count), none on the trunk
      - as r42
      - not written
+   * - r49
+     - daphne_me
+     - 12
+     - as r48 with the trunk's wires kept aside through the detailed route and up to 20 iterations (4d0408a, 8 threads), to GDS, sign-off and own checks
+     - -413.0 (SS, sign-off), -47.7 (TT)
+     - -171.4
+     - -51.2 ps (FF)
+     - as r42
+     - 0 after 13 iterations (router's count); sign-off: no marker, no open, no short, no deck marker on 354 windows
+     - as r42
+     - 9,129 final
 
 Records:
 

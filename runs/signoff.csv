@@ -26,12 +26,12 @@ daphne_me,core_area_um2,169809
 daphne_me,die_area_um2,171766
 daphne_me,excepted_endpoints,2589
 daphne_me,exceptions,8
-daphne_me,hold_slack_ns,-0.049509
+daphne_me,hold_slack_ns,-0.051201
 daphne_me,max_delays_ns,15.176
 daphne_me,period_ns,1.176
-daphne_me,power_mw,232.618
+daphne_me,power_mw,232.658
 daphne_me,screens_per_kcycle_scaled,1809.33
-daphne_me,setup_slack_ns,-0.389586
+daphne_me,setup_slack_ns,-0.413045
 daphne_me,synth_cells,44888
 daphne_me,timed_endpoints,49424
-daphne_me,wire_length_um,984404
+daphne_me,wire_length_um,991592

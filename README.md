@@ -11,40 +11,37 @@ pair in one cycle, and grants or skips. Grants leave as fill records to the
 publisher and as consumed quantities back to the book engine. Limits, rates and
 counters sit behind an AHB-Lite port on its own 250 MHz clock.
 
-![daphne_me after routing, run r41](runs/r41/daphne_me_routed.png)
+![daphne_me after routing, run r49](runs/r49/daphne_me_routed.png)
 
-The design is **not signed off**. Both levels were laid out again from
-synthesis after the walk change, in clean clones with an empty HOME: the
-partition in run r39 (commit 8e61b9c) and the top in run r41 (commit
-10405ce) on r39's routed views, with the sign-off runs at commit ce4829a.
-`signoff` says OPEN for the partition, every miss under a pending row. For
-the top it says FAIL on routing, DRC, LVS and parasitics, which had no
-pending rows in that run; `signoff/pending` now lists each of them with its
-cause, and the top's other misses are open under their rows. These two runs were made step by step,
-not by one `make signoff` (the last, run r23 at commit 3a15e2f, built the
-earlier RTL).
+The design is **not signed off**. The partition is run r39 (commit
+8e61b9c), laid out from synthesis in a clean clone; `signoff` says OPEN
+for it, every miss under a pending row. The top is run r49 (commit
+4d0408a): run r41's placement on r39's routed views (commit 10405ce), with
+the clock trunk at three times its width and held apart while the signals
+are routed in detail. Its sign-off run at that commit says OPEN: 23 checks pass, and ir, slack, clocks, electrical and levels are open, every miss under a pending row.
+These layouts were made step by step, not by one `make signoff` (the
+last, run r23 at commit 3a15e2f, built the earlier RTL).
 
 The partition misses setup by 105.7 ps at the slow corner, 115 of its 127
 failing endpoints on the read select into B2, and meets hold (+6.5 ps).
 Detailed routing leaves 1 marker at S2's pin edge, with no deck marker and
 no LVS short. Clock slew reaches 74.2 ps at the typical corner on 10 of
-its clock pins, against 60 ps.
+its clock pins, against 60 ps. Its route ECO (runs r43 to r47) repairs
+setup to -0.48 ps on its estimate but has not yet routed without new
+markers, so no layout here uses it.
 
-The top routes with no marker by the router's count after 9 iterations,
-but `signoff` finds its clock root net open between two gate taps, which
-also leaves that net without parasitics, and 6 spacing and area markers on
-the M6 trunk. The deck finds 10 markers on the 354 windows drawn, all
-where the trunk's double width on M6 and M7 is an even multiple of the
-minimum width, which the deck forbids. It misses setup by 389.6 ps at the
-slow corner (r23: 528.3 ps), since nothing repairs it after global route, and hold by
-49.5 ps at the fast corner. Clock slew over 60 ps is down to 164 pins
-(r23: 1,088). It drops 2.69% on VSS by `signoff`, whose solver feeds each
-partition's current into the middle of its supply straps; our own check
-with that current along the straps reads 0.60% on VDD and 0.61% on VSS
-(`make ir-top-spread`). The
-flat run across both levels (r41 with r39) puts the insertion delay at
-620 ps and the skew at 252 ps, against 595 and 100 ps, read with the
-clock root net partly unannotated.
+The top routes with no marker after 13 iterations, and `signoff` finds no
+open, no short and no routing marker (r41's open clock root net came from
+the detailed router taking part of the trunk out; run r42 and its record
+give the cause). The deck finds no marker on the 354 windows drawn. It misses setup by 413.0 ps at the slow corner
+(r41: 389.6 ps, r23: 528.3 ps), since nothing repairs it after global
+route, and hold by 51.2 ps at the fast corner. Clock slew over 60 ps
+stands on 152 pins (r23: 1,088). It drops 2.69% on VSS by `signoff`, whose
+solver feeds each partition's current into the middle of its supply
+straps; our own check with that current along the straps reads 0.61% on VDD and 0.61% on VSS
+(`make ir-top-spread`). The flat run across both levels (r49 with r39),
+now with the root net whole, puts the insertion delay at 660 ps and the
+skew at 244 ps, against 595 and 100 ps.
 
 ## Targets and results
 
@@ -58,25 +55,25 @@ clock root net partly unannotated.
 | synthesized cells per level | at most 1.5 times the planned 40,000 | partition 19,325, top 44,888 at 12 contexts | credit_bank r39, daphne_me r41 (`signoff` figure) |
 | partition utilization | 52% | 53.9% (`signoff` figure after routing) | credit_bank r39 |
 | die outline | 2:1, channels at most 12 um | 586.1 by 293.1 um, channels 11.772 um, spine 32.5 um (`make floorplan-check` passes) | daphne_me r16 (580.4 by 290.6 um, 10 um channels up to r15) |
-| SLVT share | at most 32% | partition 13.4%, top 8.1%, overall 12.0% (final databases, `make slvt-share`) | credit_bank r39, daphne_me r41 |
+| SLVT share | at most 32% | partition 13.4%, top 8.1%, overall 12.0% (final databases, `make slvt-share`) | credit_bank r39, daphne_me r49 |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20 (`make function-LEVEL` at 6c85095) | `make ci` |
 | coverage, lines and branches | 90% | partition 100%, top 99.5% and 99.4% | `make ci` |
 | partition clock tree: latency, skew, hold buffers | 300 ps, 40 ps, under 10% | latency 259.0 ps, skew 46.5 ps, hold buffers 0.95% (`signoff` and `make hold-buffer-area`; skew missed); clock slew 74.2 ps at TT on 10 pins against 60 ps | credit_bank r39 |
-| insertion delay and skew across both levels | 595 ps, 100 ps | 620.2 ps and 251.8 ps (slow), skew 190.6 ps (fast), missed, read with the top's clock root net partly unannotated (r20 with r19: 682.5 and 198.6 ps slow) | flat run, daphne_me r41 with credit_bank r39 |
-| hold buffers | under 10% of cell area per level | partition 0.95%, top 4.03% (final databases, `make hold-buffer-area`) | credit_bank r39, daphne_me r41 |
-| IR drop over both levels | 3% | VSS 2.693% (top) + 0.128% (partition) = 2.822%, VDD 1.345% (`make ir-sum` on the `signoff` figures) | daphne_me r41, credit_bank r39 |
-| top IR drop | 2.5% | `signoff`: VDD 1.22%, VSS 2.69% at `u_bank_4`'s centre (pending, 'tool:' row); own check with each partition's current along its straps: VDD 0.601%, VSS 0.614% (`make ir-top-spread`) | daphne_me r41 |
+| insertion delay and skew across both levels | 595 ps, 100 ps | 660.3 ps and 244.1 ps (slow), skew 183.0 ps (fast), missed (r41, with its clock root net partly unannotated: 620.2 and 251.8 ps; r20 with r19: 682.5 and 198.6 ps slow) | flat run, daphne_me r49 with credit_bank r39 |
+| hold buffers | under 10% of cell area per level | partition 0.95%, top 4.03% (final databases, `make hold-buffer-area`) | credit_bank r39, daphne_me r49 |
+| IR drop over both levels | 3% | VSS 2.693% (top) + 0.128% (partition) = 2.822%, VDD 1.345% (`make ir-sum` on the `signoff` figures) | daphne_me r49, credit_bank r39 |
+| top IR drop | 2.5% | `signoff`: VDD 1.22%, VSS 2.69% at `u_bank_4`'s centre (pending, 'tool:' row); own check with each partition's current along its straps: VDD 0.614%, VSS 0.613% (`make ir-top-spread`) | daphne_me r49 |
 | setup and hold at both corners, DRC, LVS | none failing | partition: setup -105.7 ps (SS), met at TT (+207.4 ps), hold met (+6.5 ps); 1 router marker at S2's pin edge, no deck marker, no LVS short | credit_bank r39 |
-| | | top: setup -389.6 ps (SS), -36.2 ps (TT), hold -49.5 ps (FF); no router marker by the router's count, but `signoff` finds the clock root net open, 6 M6 spacing and area markers on the clock trunk and 10 deck markers (M6.W.3, M7.W.3) on the trunk's double width; no LVS short | daphne_me r41 |
+| | | top: setup -413.0 ps (SS), -47.7 ps (TT), hold -51.2 ps (FF); no router marker, no open and no short (`signoff` routing, LVS and parasitics pass); no deck marker on the 354 windows drawn | daphne_me r49 |
 | partition IR drop, power | 0.5% | 0.13%, 27.4 mW (`signoff` on the workload) | credit_bank r39 |
 
 The run records are in [runs/](runs/runs.rst), and the sign-off figures of
 both levels in `runs/signoff.csv` (`signoff run signoff/LEVEL.toml --record`,
-runs r39 and r41). Every miss of those runs stands in `signoff/pending`
+runs r39 and r49). Every miss of those runs stands in `signoff/pending`
 with its figure and cause. The partition's second run of r39 reads the
-current pending file and says OPEN. The top's run of r41 said FAIL on
-routing, DRC, LVS and parasitics, whose rows were added after it; it has
-not been run again with them. The rows without a colon are our own checks.
+current pending file and says OPEN. The top's run of r49 read the pending
+file as it stands, less the wording of the rows that it updated. The rows
+without a colon are our own checks.
 Figures that rest on the fakeram SRAM views are estimates, since those views
 have a typical corner only.
 
@@ -169,19 +166,23 @@ have a typical corner only.
   136 ps of spread is 35.4 ps between their pins (the H-tree routed on M4
   and M5) and 100.5 ps inside each partition, whose SRAM clock pins come
   about 100 ps before its latest flops. The top's tree is now built by
-  column (run r31b): the trunk on M6 and M7 with a double width and
-  spacing rule, each clock gate among its registers on a tap of the root
+  column (run r31b): the trunk on M6 and M7 with a wide-wire rule (twice
+  the width and spacing then, three times the width since run r42), each
+  clock gate among its registers on a tap of the root
   net, the ungated flops on a tap beside their column's leaf, and tree nets
   over 60 ps of slew split. At global route it reads setup -327.0 ps
   (r23: -464.7 ps), clock slew over 60 ps on 152 pins (1,182), and an
   estimate across both levels of 545.7 ps insertion and 130.5 ps skew
   (618.9 and 139.5 ps), with hold at the fast corner -29.3 ps (-9.8 ps).
-  Run r41 routed it in detail for the first time. Clock slew over 60 ps
-  is down to 164 pins at the typical corner (86.0 ps at worst), and the
-  flat run reads 620.2 ps of insertion delay, but 251.8 ps of skew. In r41
-  the root net is open between two gate taps (clock_gates_1 and
-  clock_gates_3), and the trunk's M6 wires carry 6 spacing and area
-  markers, which the router's own count did not show. Neither is traced.
+  Run r41 routed it in detail for the first time; there the root net was
+  open between two gate taps, because the detailed router had taken 70 um
+  of it out while it cleared markers nearby, and the trunk's rule of twice
+  the width broke the deck's M6.W.3 and M7.W.3. The trunk now has three
+  times the width, and the flow holds it apart from the signals' detailed
+  route and gives it back its own wires after it (run r49;
+  runs/r42_daphne_me_trunk.rst). Clock slew over 60 ps stands on 152 pins
+  at the typical corner (91.6 ps at worst), and the flat run reads 660.3 ps
+  of insertion delay and 244.1 ps of skew at the slow corner.
 - The top's detailed routing left 254 (r16) and 700 (r18) markers, most
   of them on M2 and M3 at the spine's centre, where the contexts'
   `record_quantity` registers meet the gates that select among them. The
@@ -296,7 +297,8 @@ partition's 3 (`CI_TOP_JOBS`, `CI_PARTITION_JOBS`), and the flow takes
 21 on 15 cores, and 15 minutes (896 s, commit a84b170, with the partition's
 SRAM input registers and the top's tree by column) beside one partition route
 at 6 threads. On a machine without other load it took 8 minutes (480 s,
-commit 20395f0), 24 of 24 steps. The same checks one after another took 47
+commit 20395f0), 24 of 24 steps, and 9 minutes (560 s, commit 4d0408a)
+beside a top detailed route at 8 threads. The same checks one after another took 47
 minutes at commit d277b6f (run record `runs/ci_parallel.rst`).
 
 `make signoff` builds both levels to GDS, writes the partition views from its
@@ -320,7 +322,9 @@ ran the same steps by parts in one session on a machine without other
 load: the partition to its views in 45 minutes at 6 threads, the top to
 GDS in 2 hours 2 minutes at 8 threads, the top's sign-off run in 31
 minutes at 10 jobs and the partition's in 14 minutes at 4, and our own
-checks beside them (runs/r41_walk_change_layout.rst).
+checks beside them (runs/r41_walk_change_layout.rst). Run r49, the top
+from r42's global route, took 42 minutes to route in detail and 8 to
+finish at 8 threads, and its sign-off run 31 minutes at 12 jobs.
 
 `make views` writes the views of both levels from their final databases into
 `build/views/LEVEL/`, and `make signoff` runs it once both levels are at GDS.
