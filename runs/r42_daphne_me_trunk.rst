@@ -1,9 +1,9 @@
-The top's clock trunk at three times its width, held through the detailed route (r42, r48)
-=========================================================================================
+The top's clock trunk at three times its width, held through the detailed route (r42, r48, r49)
+==============================================================================================
 
 Run r41's sign-off found the top's clock root net open and 10 deck markers
 on the clock trunk. Both came from the trunk's own rule and from what the
-detailed router did with the trunk's wires. Both runs here start from
+detailed router did with the trunk's wires. The runs here start from
 r41's placement (commit 10405ce; nothing under ``flow/`` or ``rtl/``
 changed after it until these runs), on r39's routed partition views, at 8
 threads.

@@ -16,9 +16,9 @@ counters sit behind an AHB-Lite port on its own 250 MHz clock.
 The design is **not signed off**. The partition is run r39 (commit
 8e61b9c), laid out from synthesis in a clean clone; `signoff` says OPEN
 for it, every miss under a pending row. The top is run r49 (commit
-4d0408a): run r41's placement on r39's routed views (commit 10405ce), with
-the clock trunk at three times its width and held apart while the signals
-are routed in detail. Its sign-off run at that commit says OPEN: 23 checks pass, and ir, slack, clocks, electrical and levels are open, every miss under a pending row.
+4d0408a): run r41's placement on r39's routed views (commit 10405ce), and
+run r42's tree and global route, with the clock trunk at three times its
+width, held apart while the signals are routed in detail. Its sign-off run at that commit says OPEN: 23 checks pass, and ir, slack, clocks, electrical and levels are open, every miss under a pending row.
 These layouts were made step by step, not by one `make signoff` (the
 last, run r23 at commit 3a15e2f, built the earlier RTL).
 
