@@ -62,6 +62,8 @@ signoff:
 	  "hand-off views check on a bad input" "$(MAKE) views-check-bad" \
 	  "sign-off credit_bank" "signoff run signoff/credit_bank.toml -j $(SIGNOFF_JOBS)" \
 	  "sign-off daphne_me" "signoff run signoff/daphne_me.toml -j $(SIGNOFF_JOBS)" \
+	  "gaps at short edges" "$(MAKE) short-edge-gaps" \
+	  "gaps at short edges on a bad input" "$(MAKE) short-edge-gaps-bad" \
 	  "credit_bank scan shift" "$(MAKE) scan-shift-credit_bank" \
 	  "daphne_me scan shift" "$(MAKE) scan-shift-daphne_me" \
 	  "scan shift on a bad input" "$(MAKE) scan-shift-bad" \

@@ -99,3 +99,28 @@ ir-top-spread-bad: | $(CHECKS_WORK)/bad
 	$(call expect_failure,$(ir_top_spread) --partition-report tests/cases/credit_bank_power_tenfold.json \
 	  --out $(CHECKS_WORK)/ir_top_spread_bad, \
 	  $(CHECKS_WORK)/ir_top_spread_bad.log,IR SPREAD FAIL: V[DS][DS] drops [0-9.]+% against 2.5%)
+
+# GAPS AT SHORT EDGES
+# M1 to M3 spacing by the lengths of the two facing edges (ASAP7 design rule
+# manual, M1-M3 design rules, S.1 to S.5), on both levels' GDS. The flow's
+# KLayout deck, which the sign-off command runs, drops these markers where
+# they touch an edge of the other length class (scripts/short_edge_gaps.py).
+CHECKS_PARTITION_GDS ?= $(FLOW_WORK)/credit_bank/results/6_final.gds
+CHECKS_TOP_GDS ?= $(FLOW_WORK)/daphne_me/results/6_final.gds
+.PHONY: short-edge-gaps short-edge-gaps-bad
+short-edge-gaps: | $(CHECKS_WORK)/bad
+	set -o pipefail; python3 scripts/short_edge_gaps.py --markers $(CHECKS_WORK)/short_edge_gaps.txt \
+	  credit_bank=$(CHECKS_PARTITION_GDS) daphne_me=$(CHECKS_TOP_GDS) | tee $(CHECKS_WORK)/short_edge_gaps.log
+
+# The partition's GDS with one M2 pair for each of S.1 to S.5 below the die
+# (tests/cases/short_edge_gaps_bad.py): the check must fail, and list each
+# added pair among its markers.
+short-edge-gaps-bad: | $(CHECKS_WORK)/bad
+	python3 tests/cases/short_edge_gaps_bad.py $(CHECKS_PARTITION_GDS) $(CHECKS_WORK)/bad/credit_bank_short_edge_gaps.gds
+	$(call expect_failure,python3 scripts/short_edge_gaps.py --markers $(CHECKS_WORK)/short_edge_gaps_bad.txt \
+	  credit_bank=$(CHECKS_WORK)/bad/credit_bank_short_edge_gaps.gds, \
+	  $(CHECKS_WORK)/short_edge_gaps_bad.log,SHORT EDGE GAPS FAIL)
+	for rule in S.1 S.2 S.3 S.4 S.5; do \
+	  awk -v rule=M2.$$rule '$$2 == rule && $$7 < -1 { found = 1 } END { exit !found }' \
+	    $(CHECKS_WORK)/short_edge_gaps_bad.txt || { echo "short edge gaps: the added M2.$$rule pair was not found"; exit 1; }; \
+	done

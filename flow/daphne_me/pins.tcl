@@ -22,10 +22,13 @@ proc port_names {block patterns} {
 
 # CLOCKS AND RESETS
 # clk enters in the centre channel, straight under the root buffer at the
-# centre of the spine.
+# centre of the spine, on an M7 track (0.016 um + 0.064 um steps). The pin is
+# as wide as the wire that the router draws to it, M7's minimum of 0.032 um:
+# the design rule manual allows no M7 width that is an even multiple of the
+# minimum (M7.W.3).
 set pitch [expr {2 * 0.064}]
 set clock_x [expr {round($centre_x / $pitch) * $pitch + 0.016}]
-place_pin -pin_name clk -layer M7 -location [list $clock_x 0] -pin_size {0.064 0.5} -force_to_die_boundary
+place_pin -pin_name clk -layer M7 -location [list $clock_x 0] -pin_size {0.032 0.5} -force_to_die_boundary
 set_io_pin_constraint -region bottom:[expr {$centre_x - 20}]-[expr {$centre_x + 20}] \
   -pin_names [port_names $block {hclk rst_n hresetn scan_en scan_mode}]
 
