@@ -627,6 +627,28 @@ placement timing uses). Area is standard cells and taps.
      - 0 after 13 iterations (router's count); sign-off: no marker, no open, no short, no deck marker on 354 windows
      - as r42
      - 9,129 final
+   * - r50
+     - credit_bank
+     - n/a
+     - flow at 5ceaef8 (unchanged since r39) from synthesis in a clean clone (6 threads), to GDS, views, sign-off and the gap check
+     - -105.7 (SS, sign-off)
+     - -7.3
+     - +6.5 ps
+     - as r39
+     - as r39 (1 after 40 iterations); own check: 1,832 M3.S.2 gaps of 21 nm at supply via stacks
+     - 19,329 (synthesis)
+     - 3,143 final
+   * - r51
+     - daphne_me
+     - 12
+     - top at 5ceaef8, clock pin 0.032 um wide, from synthesis on r50's views (12 threads); detailed route not ended at the commit of its first record
+     - -309.0 (SS, global route)
+     - -77.4
+     - -33.7 ps (FF, global route)
+     - 68 after 15 extra rounds
+     - not ended
+     - 44,896 with the 8 partitions (synthesis report)
+     - not written
 
 Records:
 
@@ -667,6 +689,7 @@ Records:
 * ``r41_walk_change_layout.rst``: both levels laid out again after the walk change, the partition with the band spread (r37, r39, r41), with their sign-off runs.
 * ``r42_daphne_me_trunk.rst``: why r41's clock root net was open, and the top's trunk at three times its width, FIXED (r42) and then held special through the detailed route (r48, r49).
 * ``r43_credit_bank_route_eco.rst``: the partition's route ECO on r39, with leaf buffers moved, with only new markers failing it, and with a larger frozen area (r43, r44, r45, r47).
+* ``r50_clock_pin_short_edges.rst``: the top's clock pin at M7's minimum width (M7.W.3), and the own check of gaps at short edges on M1 to M3, with run r50 (the partition as r39) and run r51 (the top from synthesis).
 * ``r29_daphne_me_clock_segments.rst``: the clock across both levels by the plan's segments on r23, and where the partitions' 136 ps of spread comes from.
 * ``r30_daphne_me_clock_tree.rst``: the top's tree rebuilt from r29's causes (runs r30, r31, r31b and trial r31c), judged at the tree step and at global route.
 * ``r32_credit_bank_route_eco.rst``: the route ECO as a flow stage on r23's partition, with every repair move.

@@ -88,6 +88,21 @@ def pair_keys(region, reach):
     return found
 
 
+def gap_box(pair):
+    """The gap itself: the span of the shorter edge across to the other one
+    (the pair's box where the edges are not parallel to an axis)."""
+    short, other = sorted((pair.first, pair.second), key=lambda edge: edge.length())
+    if short.dx() == 0 and other.dx() == 0:
+        low = max(min(short.p1.y, short.p2.y), min(other.p1.y, other.p2.y))
+        high = min(max(short.p1.y, short.p2.y), max(other.p1.y, other.p2.y))
+        return db.Box(min(short.p1.x, other.p1.x), low, max(short.p1.x, other.p1.x), high)
+    if short.dy() == 0 and other.dy() == 0:
+        low = max(min(short.p1.x, short.p2.x), min(other.p1.x, other.p2.x))
+        high = min(max(short.p1.x, short.p2.x), max(other.p1.x, other.p2.x))
+        return db.Box(low, min(short.p1.y, other.p1.y), high, max(short.p1.y, other.p1.y))
+    return pair.bbox()
+
+
 def measure(layout, layer_name):
     """Every gap under its rule on one layer that a shape outside the kit's cells
     takes part in: (rule, gap nm, edge lengths nm, box um). None if the layer
@@ -115,7 +130,7 @@ def measure(layout, layer_name):
         gap = pair.distance() * dbu_nm
         rule = rule_of(first, second, gap)
         if rule:
-            found.append((rule, gap, first, second, pair.bbox().to_dtype(layout.dbu)))
+            found.append((rule, gap, first, second, gap_box(pair).to_dtype(layout.dbu)))
     return found
 
 

@@ -20,7 +20,21 @@ for it, every miss under a pending row. The top is run r49 (commit
 run r42's tree and global route, with the clock trunk at three times its
 width, held apart while the signals are routed in detail. Its sign-off run at that commit says OPEN: 23 checks pass, and ir, slack, clocks, electrical and levels are open, every miss under a pending row.
 These layouts were made step by step, not by one `make signoff` (the
-last, run r23 at commit 3a15e2f, built the earlier RTL).
+last, run r23 at commit 3a15e2f, built the earlier RTL). The partition's
+flow from synthesis in a clean clone at commit 5ceaef8 (run r50, 6
+threads) gives r39 again: `signoff` wrote the same 17 figures.
+
+The top's clock pin is 0.032 um wide on M7 from commit 5ceaef8 on. r49
+and every top layout before it drew it 0.064 um wide, twice M7's minimum
+width, which the design rule manual forbids (M7.W.3). The pin's end at
+(293.136, 0.500) um falls under the deck's M7.W.3 by its text, in a
+window that r49's sign-off run did not draw (`signoff run signoff/daphne_me.toml --only drc --seed 1` draws
+it). Run r51, the top from synthesis at commit 5ceaef8 on r50's
+views (12 threads), repeats r41's placement and r42's tree and global
+route (setup -10.8 ps after the tree, -309.0 ps at global route, overflow
+68 after 15 extra rounds); it had not finished its detailed route at the
+commit that added this paragraph, so no top GDS with the 0.032 um pin is
+judged here.
 
 The partition misses setup by 105.7 ps at the slow corner, 115 of its 127
 failing endpoints on the read select into B2, and meets hold (+6.5 ps).
@@ -63,7 +77,7 @@ skew at 244 ps, against 595 and 100 ps.
 | hold buffers | under 10% of cell area per level | partition 0.95%, top 4.03% (final databases, `make hold-buffer-area`) | credit_bank r39, daphne_me r49 |
 | IR drop over both levels | 3% | VSS 2.693% (top) + 0.128% (partition) = 2.822%, VDD 1.345% (`make ir-sum` on the `signoff` figures) | daphne_me r49, credit_bank r39 |
 | top IR drop | 2.5% | `signoff`: VDD 1.22%, VSS 2.69% at `u_bank_4`'s centre (pending, 'tool:' row); own check with each partition's current along its straps: VDD 0.614%, VSS 0.613% (`make ir-top-spread`) | daphne_me r49 |
-| setup and hold at both corners, DRC, LVS | none failing | partition: setup -105.7 ps (SS), met at TT (+207.4 ps), hold met (+6.5 ps); 1 router marker at S2's pin edge, no deck marker, no LVS short | credit_bank r39 |
+| setup and hold at both corners, DRC, LVS | none failing | partition: setup -105.7 ps (SS), met at TT (+207.4 ps), hold met (+6.5 ps); 1 router marker at S2's pin edge, no deck marker, no LVS short; 1,832 M3.S.2 gaps of 21 nm against 25 nm at supply via stacks (`make short-edge-gaps`, which the deck does not see) | credit_bank r39 (r50 the same) |
 | | | top: setup -413.0 ps (SS), -47.7 ps (TT), hold -51.2 ps (FF); no router marker, no open and no short (`signoff` routing, LVS and parasitics pass); no deck marker on the 354 windows drawn | daphne_me r49 |
 | partition IR drop, power | 0.5% | 0.13%, 27.4 mW (`signoff` on the workload) | credit_bank r39 |
 
@@ -116,6 +130,27 @@ have a typical corner only.
   column's inner edge (run r38); at their own x they stood at up to 121%
   density above column 0, and the router stalled there at 124 markers
   (run r37).
+- The design rule manual sets M1 to M3 spacing by the lengths of the two
+  facing edges (M1-M3 design rules, S.1 to S.5: 18 nm between sides over
+  36 nm, 25 nm from an end of 36 nm or less to such a side, 27 and 31 nm
+  between ends). The flow's KLayout deck, which `signoff` runs, keeps
+  such a marker only where it touches no edge of the other length class,
+  so a gap at a wire's end is never reported. `make short-edge-gaps`
+  (`scripts/short_edge_gaps.py`) measures the five rules on both levels'
+  GDS and stands in for the deck there (pending row `short_edge_gaps`,
+  'tool:'); `make short-edge-gaps-bad` adds one M2 pair for each rule
+  below the partition's die and must find all five. On the partition
+  (run r50, as r39) it finds 1,832 M3.S.2 gaps of 21 nm against 25 nm,
+  each between the 34 nm end of the M3 piece of a supply via stack (90 by
+  34 nm, from an M2 rail up to an M5 strap) and a signal wire on the next
+  M3 track, which the technology LEF lets the router place 18 nm away;
+  no M2 gap and no judged M1 gap. The top's GDS is not measured here
+  (r49's has the 0.064 um clock pin, and r51 had not reached GDS). M1's
+  S.2, S.4 and S.5 gaps, from vias onto the cells' pins, are counted (partition: 3,055,
+  2,225 and 902) and not judged, as `signoff` judges M1.S.2 and M1.S.4-5
+  for no stock block. A router rule for these ends (an end-of-line
+  spacing of 25 nm for edges up to 36 nm, in a copy of the platform's
+  technology LEF) and both levels laid out again with it are not done.
 - Clock slew in the partition reaches 74.2 ps at the typical corner on 10
   of its 2,968 clock pins, against 60 ps (run r39), the only check without
   a pending row before that run: the leaf buffer of column 0's data clock
@@ -305,8 +340,9 @@ minutes at commit d277b6f (run record `runs/ci_parallel.rst`).
 routed database, runs `signoff` on both levels and then our own checks: scan
 shift through every chain, the four-state reset check, SLVT share, hold-buffer
 area, flat timing across both levels, the IR drop summed over the levels, the
-top's IR drop with each partition's current along its straps, and the
-floorplan check. Run r23, `make signoff NUM_CORES=14 SIGNOFF_JOBS=14` in a
+top's IR drop with each partition's current along its straps, the
+floorplan check, and the gaps at short edges on M1 to M3 with its bad
+input. Run r23, `make signoff NUM_CORES=14 SIGNOFF_JOBS=14` in a
 clean clone at commit 3a15e2f with an empty HOME on a 15-core machine, took
 5 hours 41 minutes (20,485 s) from its start to its end: the partition to GDS 1 hour 29 minutes (global route 32 minutes,
 detailed route 33 minutes), its views 1 minute, the top to GDS 2 hours 43
