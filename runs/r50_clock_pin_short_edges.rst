@@ -66,10 +66,14 @@ electrical, as r39 (49 minutes, beside the top's flow).
    credit_bank M1.S.5 (not judged): 902 gaps, smallest 18.0 nm
    credit_bank M1: no judged gap under its spacing
    credit_bank M2: no judged gap under its spacing
-   credit_bank M3.S.2: 1832 gaps, smallest 21.0 nm between edges of 50626.0 and 34.0 nm
+   credit_bank M3.S.2: 1832 gaps, smallest 21.0 nm between edges of 50626.0 and 34.0 nm at (31.457, 80.190) um
+
+``make short-edge-gaps-bad`` on r50's GDS fails, as it should, and finds
+the five added M2 pairs (S.1 16 nm, S.2 23 nm, S.3 25 nm, S.4 and S.5 29
+nm) beside the 1,832 M3.S.2 gaps.
 
 All 1,832 M3.S.2 gaps are 21 nm between a 34 nm edge and a longer one.
-At the first, (31.457, 60.204) um, read in r50's database: the 34 nm edge
+At one of them, (31.457, 85.050) um, read in r50's database: the 34 nm edge
 is the west end of an M3 piece of 90 by 34 nm (x = 31.467 to 31.557 um)
 in VDD's via stack from the M2 rail at y = 85.05 um up to the M5 strap at
 x = 31.452 to 31.572 um, and the long edge is a signal wire on the next M3
