@@ -96,6 +96,7 @@ machine: synthesis 2 minutes, floorplan 3, placement 35 (global placement
 machine: placement 17, tree 7, global route 22). It repeats r41's
 placement and r42's tree and global route: setup -10.8 ps and hold +8.5 ps
 at the fast corner after the tree, setup -309.0 ps at global route,
-overflow 68 after 15 extra rounds. Its detailed route had not ended at the
-commit that added this record; its GDS, the first with the 0.032 um clock
-pin, is not judged here.
+overflow 68 after 15 extra rounds. Its detailed route left 44,377
+markers after iteration 0 (r42: 44,549) and was stopped in
+its second iteration, about 50 minutes after it began; no GDS was written, so no
+top GDS with the 0.032 um clock pin is judged here.

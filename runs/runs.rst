@@ -641,12 +641,12 @@ placement timing uses). Area is standard cells and taps.
    * - r51
      - daphne_me
      - 12
-     - top at 5ceaef8, clock pin 0.032 um wide, from synthesis on r50's views (12 threads); detailed route not ended at the commit of its first record
+     - top at 5ceaef8, clock pin 0.032 um wide, from synthesis on r50's views (12 threads); stopped in the detailed route's second iteration
      - -309.0 (SS, global route)
      - -77.4
      - -33.7 ps (FF, global route)
      - 68 after 15 extra rounds
-     - not ended
+     - 44,377 after iteration 0; stopped
      - 44,896 with the 8 partitions (synthesis report)
      - not written
 

@@ -32,9 +32,8 @@ window that r49's sign-off run did not draw (`signoff run signoff/daphne_me.toml
 it). Run r51, the top from synthesis at commit 5ceaef8 on r50's
 views (12 threads), repeats r41's placement and r42's tree and global
 route (setup -10.8 ps after the tree, -309.0 ps at global route, overflow
-68 after 15 extra rounds); it had not finished its detailed route at the
-commit that added this paragraph, so no top GDS with the 0.032 um pin is
-judged here.
+68 after 15 extra rounds); it was stopped in its detailed route, so no
+top GDS with the 0.032 um pin is judged here.
 
 The partition misses setup by 105.7 ps at the slow corner, 115 of its 127
 failing endpoints on the read select into B2, and meets hold (+6.5 ps).
@@ -145,7 +144,7 @@ have a typical corner only.
   34 nm, from an M2 rail up to an M5 strap) and a signal wire on the next
   M3 track, which the technology LEF lets the router place 18 nm away;
   no M2 gap and no judged M1 gap. The top's GDS is not measured here
-  (r49's has the 0.064 um clock pin, and r51 had not reached GDS). M1's
+  (r49's has the 0.064 um clock pin, and r51 was stopped before GDS). M1's
   S.2, S.4 and S.5 gaps, from vias onto the cells' pins, are counted (partition: 3,055,
   2,225 and 902) and not judged, as `signoff` judges M1.S.2 and M1.S.4-5
   for no stock block. A router rule for these ends (an end-of-line
