@@ -89,14 +89,95 @@ Run r51: the top
 The top's flow from synthesis at commit 5ceaef8 on r50's views, 12
 threads, in a work tree of its own: ``make final-daphne_me
 ABSTRACT_STAGE=6_final`` through the tree and its check, then the flow's
-own ``route`` and ``finish`` targets and the stage checks, so that the
-tree's timing report ran beside the global route. Stage times on this
-machine: synthesis 2 minutes, floorplan 3, placement 35 (global placement
-25), tree 18 and its timing report 14, global route 41 (r41 at 8 threads on another
-machine: placement 17, tree 7, global route 22). It repeats r41's
-placement and r42's tree and global route: setup -10.8 ps and hold +8.5 ps
-at the fast corner after the tree, setup -309.0 ps at global route,
-overflow 68 after 15 extra rounds. Its detailed route left 44,377
-markers after iteration 0 (r42: 44,549) and was stopped in
-its second iteration, about 50 minutes after it began; no GDS was written, so no
-top GDS with the 0.032 um clock pin is judged here.
+own ``route`` target, so that the tree's timing report ran beside the
+global route. Stage times on this machine: synthesis 2 minutes, floorplan
+3, placement 35 (global placement 25), tree 18 and its timing report 14,
+global route 41 (r41 at 8 threads on another machine: placement 17, tree
+7, global route 22). It repeats r41's placement and r42's tree and global
+route: setup -10.8 ps and hold +8.5 ps at the fast corner after the tree,
+setup -309.0 ps at global route, overflow 68 after 15 extra rounds. That
+first detailed route (44,377 markers after iteration 0, r42: 44,549) was
+stopped in its second iteration at the end of its session.
+
+In the next session the same build folder still held r51's global-route
+database, and nothing under ``flow/`` had changed since commit 5ceaef8
+(the commits after it touch the README, the records, the pending file
+and ``scripts/short_edge_gaps.py``). The flow's own targets
+``do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc``, the route's
+stage check, ``do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+do-gds`` and the final stage check ran from that database, at 12 threads,
+with the make variables of ``flow/flow.mk``; the ``do-`` targets leave
+out make's date checks, which would have started the flow again from
+synthesis in a new checkout. Detailed route 84 minutes, markers after
+iterations 0 to 13::
+
+   44377 7394 5356 802 274 110 68 33 13 13 5 3 3 0
+
+Finish 12 minutes. The flow's final report: worst setup slack -413.04 ps,
+total -172.1 ns; both stage checks pass. ``make slvt-share`` and ``make
+hold-buffer-area`` on r50 and r51 give r39's and r49's figures (top 8.1%
+SLVT, 4.03% hold buffers). The layout picture is
+``runs/r51/daphne_me_routed.png`` (``make runs-picture-daphne_me RUN=r51
+PICTURE_STAGE=6_final PICTURE_NAME=routed PICTURE_RESOLUTION=0.3``).
+
+The clock pin in r51's GDS (read with KLayout, outside the repository):
+on M7's pin datatype (70/251) the pin is 0.032 by 0.5 um, x = 293.120 to
+293.152 um, y = 0 to 0.5 um. On M7's drawing datatype (70/0), which the
+deck reads, the only shape in that column is the router's wire, 0.032 um
+wide, from y = 0.436 to 1.195 um; the flow's DEF-to-GDS map writes every
+pin on the pin datatype alone, and the other pins' wires also begin
+inside their pins (at y = 0.034 um in pins of 0 to 0.069 um). No M7 shape
+near the pin is 0.064 um wide.
+
+``signoff run signoff/daphne_me.toml --only drc --seed 1 -j 14 --out
+build/signoff/daphne_me.drc_seed1`` (62 minutes; a first run at 5 jobs
+was stopped after 70 windows and run again at 14)::
+
+   PASS  drc          3 of 3 items passed, 3716 s
+           note: the deck ran on 354 of the die's 1770 windows; --seed draws others
+           note: 242150 markers lie in 18 rules that stock blocks break too, and are not judged
+
+Window 200 of that run is the one that holds the pin's M7 (the only
+window whose GDS has M7 at x = 293.10 to 293.17 um, y = 0.40 to 0.60 um);
+its report holds only V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2 and
+V6.M7.AUX.2 markers, rules that stock blocks break too, and no M7.W.3.
+
+``signoff run signoff/daphne_me.toml -j 6 --record`` beside it (5 jobs)
+was stopped after 58 minutes, in its ``drc`` check (55 of 354 windows
+done) and its ``mutants`` check, since the two ``drc`` runs at about 2.4
+minutes a window would not have ended in the session; ``runs/signoff.csv``
+is therefore r49's. The 28 checks that had ended gave r49's verdicts: 21
+pass; ir, slack, clocks and electrical open with r49's figures (setup
+-413.0 ps at SS and -47.7 ps at TT, hold -51.2 ps at FF, 1,251 pins over
+the slew limit and 8 over capacitance at SS, clock slew 91.686 ps at TT on
+152 pins, VSS drop 2.6934%); frozen, rebuilt and antenna have nothing to
+judge. ``mutants``, ``levels``, ``goals``, ``faults`` and ``drc`` with its
+default windows did not end.
+
+``make short-edge-gaps`` on r50's and r51's GDS (38 minutes)::
+
+   daphne_me M1.S.2 (not judged): 32951 gaps, smallest 18.0 nm
+   daphne_me M1.S.4 (not judged): 25883 gaps, smallest 19.0 nm
+   daphne_me M1.S.5 (not judged): 10454 gaps, smallest 18.0 nm
+   daphne_me M1: no judged gap under its spacing
+   daphne_me M2: no judged gap under its spacing
+   daphne_me M3.S.2: 17299 gaps, smallest 21.0 nm between edges of 2152.0 and 34.0 nm at (314.524, 147.420) um
+
+with the partition's lines as in r50. Every M3.S.2 gap of the top is 21
+nm between a 34 nm edge and a longer one. Split by the partitions'
+outlines (their placements in the top's DEF and the 135.108 by 125.28 um
+size of their LEF): 14,656 lie inside the eight partitions, eight times
+r50's 1,832, and 2,643 in the top's own layout. Eight of the top's own,
+picked at random, each are the end of a 90 by 34 nm M3 piece with vias on
+both sides beside an 18 nm wide wire; the top's grid joins its M2 rails
+to its M5 straps (``flow/daphne_me/pdn.tcl``), and its DEF lists such 90
+nm M3 pieces in those via stacks among the supply nets' shapes. ``make
+short-edge-gaps-bad`` on r50's GDS fails again, as it should, and finds
+the five added pairs (2 minutes 11 seconds).
+
+The deck retried: ``signoff run signoff/credit_bank.toml --only drc -j 2
+--out build/signoff/credit_bank.drc_retry`` on r50's GDS (signoff 1.6d,
+37 of the die's 182 windows) passes: its 19,835 markers lie in 11 rules
+that stock blocks break too, none of them an M3 rule, and the deck's
+M3.S.2 line still keeps a marker only where it touches no edge of 36 nm
+and over.

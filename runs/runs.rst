@@ -641,14 +641,14 @@ placement timing uses). Area is standard cells and taps.
    * - r51
      - daphne_me
      - 12
-     - top at 5ceaef8, clock pin 0.032 um wide, from synthesis on r50's views (12 threads); stopped in the detailed route's second iteration
-     - -309.0 (SS, global route)
-     - -77.4
-     - -33.7 ps (FF, global route)
+     - top at 5ceaef8, clock pin 0.032 um wide, from synthesis on r50's views (12 threads); to global route in one session, then from its global-route database to GDS, the drc check with ``--seed 1`` and the gap check; its full sign-off run stopped for time in ``drc`` and ``mutants``
+     - -413.0 (SS, sign-off), -47.7 (TT); -309.0 at global route
+     - -172.1 (flow's final report)
+     - -51.2 ps (FF, sign-off)
      - 68 after 15 extra rounds
-     - 44,377 after iteration 0; stopped
+     - 0 after iterations 0 to 13 (router's count); sign-off: no open, no short, no routing marker; no judged deck marker on the 354 windows of ``--seed 1``, the clock pin's among them; own check: 17,299 M3.S.2 gaps of 21 nm (2,643 in the top's own layout)
      - 44,896 with the 8 partitions (synthesis report)
-     - not written
+     - 9,129 final (``make hold-buffer-area``)
 
 Records:
 

@@ -11,29 +11,37 @@ pair in one cycle, and grants or skips. Grants leave as fill records to the
 publisher and as consumed quantities back to the book engine. Limits, rates and
 counters sit behind an AHB-Lite port on its own 250 MHz clock.
 
-![daphne_me after routing, run r49](runs/r49/daphne_me_routed.png)
+![daphne_me after routing, run r51](runs/r51/daphne_me_routed.png)
 
 The design is **not signed off**. The partition is run r39 (commit
 8e61b9c), laid out from synthesis in a clean clone; `signoff` says OPEN
-for it, every miss under a pending row. The top is run r49 (commit
-4d0408a): run r41's placement on r39's routed views (commit 10405ce), and
-run r42's tree and global route, with the clock trunk at three times its
-width, held apart while the signals are routed in detail. Its sign-off run at that commit says OPEN: 23 checks pass, and ir, slack, clocks, electrical and levels are open, every miss under a pending row.
+for it, every miss under a pending row. The partition's flow from
+synthesis in a clean clone at commit 5ceaef8 (run r50, 6 threads) gives
+r39 again: `signoff` wrote the same 17 figures. The top is run r51
+(commit 5ceaef8), laid out from synthesis on r50's views: it repeats run
+r41's placement and run r42's tree and global route, with the clock trunk
+at three times its width, held apart while the signals are routed in
+detail (as run r49, commit 4d0408a), and its clock pin at M7's minimum
+width. r51's sign-off run was stopped for time in its `drc` and
+`mutants` checks; the 28 checks that had ended (21 pass; ir, slack,
+clocks and electrical open; 3 with nothing to judge) gave r49's verdicts
+and r49's slack, slew, clock-slew and IR figures, so `runs/signoff.csv` and
+the figures below that `signoff` alone gives are still r49's (its run at
+commit 4d0408a says OPEN: 23 checks pass, and ir, slack, clocks,
+electrical and levels are open, every miss under a pending row).
 These layouts were made step by step, not by one `make signoff` (the
-last, run r23 at commit 3a15e2f, built the earlier RTL). The partition's
-flow from synthesis in a clean clone at commit 5ceaef8 (run r50, 6
-threads) gives r39 again: `signoff` wrote the same 17 figures.
+last, run r23 at commit 3a15e2f, built the earlier RTL).
 
-The top's clock pin is 0.032 um wide on M7 from commit 5ceaef8 on. r49
-and every top layout before it drew it 0.064 um wide, twice M7's minimum
-width, which the design rule manual forbids (M7.W.3). The pin's end at
-(293.136, 0.500) um falls under the deck's M7.W.3 by its text, in a
-window that r49's sign-off run did not draw (`signoff run signoff/daphne_me.toml --only drc --seed 1` draws
-it). Run r51, the top from synthesis at commit 5ceaef8 on r50's
-views (12 threads), repeats r41's placement and r42's tree and global
-route (setup -10.8 ps after the tree, -309.0 ps at global route, overflow
-68 after 15 extra rounds); it was stopped in its detailed route, so no
-top GDS with the 0.032 um pin is judged here.
+The top's clock pin is 0.032 um wide and 0.5 um long on M7 from commit
+5ceaef8 on. r49 and every top layout before it drew it 0.064 um wide,
+twice M7's minimum width, which the design rule manual forbids (M7.W.3);
+its end at (293.136, 0.500) um lay in a window that r49's sign-off run did
+not draw. `signoff run signoff/daphne_me.toml --only drc --seed 1` draws
+that window. In run r51 it drew 354 of the die's 1,770 windows of 10 um,
+the pin's among them (window 200, which holds the pin's M7), and `drc`
+passes: no M7.W.3 marker and no other judged marker; the 242,150 markers
+that it counts lie in 18 rules that stock blocks break too, which
+`signoff` does not judge.
 
 The partition misses setup by 105.7 ps at the slow corner, 115 of its 127
 failing endpoints on the read select into B2, and meets hold (+6.5 ps).
@@ -43,10 +51,12 @@ its clock pins, against 60 ps. Its route ECO (runs r43 to r47) repairs
 setup to -0.48 ps on its estimate but has not yet routed without new
 markers, so no layout here uses it.
 
-The top routes with no marker after 13 iterations, and `signoff` finds no
-open, no short and no routing marker (r41's open clock root net came from
-the detailed router taking part of the trunk out; run r42 and its record
-give the cause). The deck finds no marker on the 354 windows drawn. It misses setup by 413.0 ps at the slow corner
+The top routes with no marker after 13 iterations (r49; r51 after
+iterations 0 to 13), and `signoff` finds no open, no short and no routing
+marker in either (r41's open clock root net came from the detailed router
+taking part of the trunk out; run r42 and its record give the cause). The
+deck finds no judged marker on the 354 windows that r49's run drew, nor
+on the 354 that `--seed 1` draws in r51, the clock pin's among them. Both miss setup by 413.0 ps at the slow corner
 (r41: 389.6 ps, r23: 528.3 ps), since nothing repairs it after global
 route, and hold by 51.2 ps at the fast corner. Clock slew over 60 ps
 stands on 152 pins (r23: 1,088). It drops 2.69% on VSS by `signoff`, whose
@@ -68,16 +78,16 @@ skew at 244 ps, against 595 and 100 ps.
 | synthesized cells per level | at most 1.5 times the planned 40,000 | partition 19,325, top 44,888 at 12 contexts | credit_bank r39, daphne_me r41 (`signoff` figure) |
 | partition utilization | 52% | 53.9% (`signoff` figure after routing) | credit_bank r39 |
 | die outline | 2:1, channels at most 12 um | 586.1 by 293.1 um, channels 11.772 um, spine 32.5 um (`make floorplan-check` passes) | daphne_me r16 (580.4 by 290.6 um, 10 um channels up to r15) |
-| SLVT share | at most 32% | partition 13.4%, top 8.1%, overall 12.0% (final databases, `make slvt-share`) | credit_bank r39, daphne_me r49 |
+| SLVT share | at most 32% | partition 13.4%, top 8.1%, overall 12.0% (final databases, `make slvt-share`) | credit_bank r39, daphne_me r49; credit_bank r50 with daphne_me r51 the same |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20 (`make function-LEVEL` at 6c85095) | `make ci` |
 | coverage, lines and branches | 90% | partition 100%, top 99.5% and 99.4% | `make ci` |
 | partition clock tree: latency, skew, hold buffers | 300 ps, 40 ps, under 10% | latency 259.0 ps, skew 46.5 ps, hold buffers 0.95% (`signoff` and `make hold-buffer-area`; skew missed); clock slew 74.2 ps at TT on 10 pins against 60 ps | credit_bank r39 |
 | insertion delay and skew across both levels | 595 ps, 100 ps | 660.3 ps and 244.1 ps (slow), skew 183.0 ps (fast), missed (r41, with its clock root net partly unannotated: 620.2 and 251.8 ps; r20 with r19: 682.5 and 198.6 ps slow) | flat run, daphne_me r49 with credit_bank r39 |
-| hold buffers | under 10% of cell area per level | partition 0.95%, top 4.03% (final databases, `make hold-buffer-area`) | credit_bank r39, daphne_me r49 |
+| hold buffers | under 10% of cell area per level | partition 0.95%, top 4.03% (final databases, `make hold-buffer-area`) | credit_bank r39, daphne_me r49; credit_bank r50 with daphne_me r51 the same |
 | IR drop over both levels | 3% | VSS 2.693% (top) + 0.128% (partition) = 2.822%, VDD 1.345% (`make ir-sum` on the `signoff` figures) | daphne_me r49, credit_bank r39 |
-| top IR drop | 2.5% | `signoff`: VDD 1.22%, VSS 2.69% at `u_bank_4`'s centre (pending, 'tool:' row); own check with each partition's current along its straps: VDD 0.614%, VSS 0.613% (`make ir-top-spread`) | daphne_me r49 |
+| top IR drop | 2.5% | `signoff`: VDD 1.22%, VSS 2.69% at `u_bank_4`'s centre (pending, 'tool:' row); own check with each partition's current along its straps: VDD 0.614%, VSS 0.613% (`make ir-top-spread`) | daphne_me r49 (`signoff` on r51: VSS 2.6934% again; own check not run on r51) |
 | setup and hold at both corners, DRC, LVS | none failing | partition: setup -105.7 ps (SS), met at TT (+207.4 ps), hold met (+6.5 ps); 1 router marker at S2's pin edge, no deck marker, no LVS short; 1,832 M3.S.2 gaps of 21 nm against 25 nm at supply via stacks (`make short-edge-gaps`, which the deck does not see) | credit_bank r39 (r50 the same) |
-| | | top: setup -413.0 ps (SS), -47.7 ps (TT), hold -51.2 ps (FF); no router marker, no open and no short (`signoff` routing, LVS and parasitics pass); no deck marker on the 354 windows drawn | daphne_me r49 |
+| | | top: setup -413.0 ps (SS), -47.7 ps (TT), hold -51.2 ps (FF); no router marker, no open and no short (`signoff` routing, LVS and parasitics pass); no deck marker on the 354 windows drawn | daphne_me r49; r51 the same (its sign-off run stopped in `drc`), and no judged deck marker on the 354 windows of `--seed 1`, the clock pin's among them; 17,299 M3.S.2 gaps of 21 nm against 25 nm, 14,656 inside the eight partitions (8 times r50's 1,832) and 2,643 in the top's own layout, at the same supply via stacks (`make short-edge-gaps`, which the deck does not see) |
 | partition IR drop, power | 0.5% | 0.13%, 27.4 mW (`signoff` on the workload) | credit_bank r39 |
 
 The run records are in [runs/](runs/runs.rst), and the sign-off figures of
@@ -143,10 +153,17 @@ have a typical corner only.
   each between the 34 nm end of the M3 piece of a supply via stack (90 by
   34 nm, from an M2 rail up to an M5 strap) and a signal wire on the next
   M3 track, which the technology LEF lets the router place 18 nm away;
-  no M2 gap and no judged M1 gap. The top's GDS is not measured here
-  (r49's has the 0.064 um clock pin, and r51 was stopped before GDS). M1's
-  S.2, S.4 and S.5 gaps, from vias onto the cells' pins, are counted (partition: 3,055,
-  2,225 and 902) and not judged, as `signoff` judges M1.S.2 and M1.S.4-5
+  no M2 gap and no judged M1 gap. On the top (run r51, its GDS with the
+  eight partitions merged in) it finds 17,299 M3.S.2 gaps of 21 nm: the
+  partitions' 14,656 (8 times 1,832) and 2,643 in the top's own layout,
+  every one between a 34 nm edge and a longer one (eight of the top's,
+  picked at random and read in the GDS: each the end of a 90 by 34 nm M3
+  piece of a via stack beside an 18 nm signal wire; the top's grid joins
+  its M2 rails to its M5 straps with such stacks, whose M3 piece its DEF
+  lists among the supply nets' shapes); no M2 gap and no
+  judged M1 gap. M1's S.2, S.4 and S.5 gaps, from vias onto the cells'
+  pins, are counted (partition: 3,055, 2,225 and 902; top with its
+  partitions: 32,951, 25,883 and 10,454) and not judged, as `signoff` judges M1.S.2 and M1.S.4-5
   for no stock block. A router rule for these ends (an end-of-line
   spacing of 25 nm for edges up to 36 nm, in a copy of the platform's
   technology LEF) and both levels laid out again with it are not done.
@@ -360,6 +377,12 @@ minutes at 10 jobs and the partition's in 14 minutes at 4, and our own
 checks beside them (runs/r41_walk_change_layout.rst). Run r49, the top
 from r42's global route, took 42 minutes to route in detail and 8 to
 finish at 8 threads, and its sign-off run 31 minutes at 12 jobs.
+Runs r50 and r51 ran on a machine two to three times slower: the
+partition to GDS in 1 hour 59 minutes at 6 threads; the top's stages from
+synthesis to global route in about 1 hour 40 minutes at 12 threads, its
+detailed route in 84 minutes and its finish in 12; `make short-edge-gaps`
+on both levels in 38 minutes; the top's `drc` check alone with `--seed 1`
+in 62 minutes at 14 jobs.
 
 `make views` writes the views of both levels from their final databases into
 `build/views/LEVEL/`, and `make signoff` runs it once both levels are at GDS.
